@@ -1,0 +1,898 @@
+..
+   =============================================================================
+   specification.rst
+   Function, architecture and floorplan of the view interpolator
+   =============================================================================
+
+==================================
+Lobatse-DIBR Block Specification
+==================================
+
+1 Design
+========
+
+Lobatse-DIBR is the second-view renderer of a 3D TV frame-rate converter. For
+each interpolated 2D frame that the upconverter produces, the block projects the
+depth maps of the two source frames on either side to the interpolated instant,
+converts the projected depth into disparity, splats each pixel to its position
+in the second view with a z-test, and fills the disocclusions from the
+background. The second view leaves the block at the rate at which the frame
+arrived.
+
+The block is implemented flat in sky130hd. It contains 13 SRAM macros and about
+85,000 synthesized cells and closes at 104 MHz at the slow corner (ss, 1.60 V,
+100 C). Pixels enter on the west edge, four 24-bit pixels to a beat, and the
+second view leaves on the east edge in the same format. Depth samples and block
+vectors come from the memory fabric on the north edge. The view parameters are
+written over a register ring on the south edge.
+
+The block must sustain 2.8 pixels per clock, which is enough for a 1080p second
+view at 120 Hz (section 10.4). The parameter LANES sets how many pixels per
+clock pass through the projection, disparity, splat and hole fill. The planned
+value is 4, and 2 is accepted, in which case the part serves 60 Hz panels. A
+value of 3 is not offered because a group of three pixels can straddle two 8x8
+vector blocks.
+
+The top module dibr has the parameters listed in the following table.
+
+============  ==============  =======  ==========================================================
+Parameter     Values          Default  Use
+============  ==============  =======  ==========================================================
+LANES         4 or 2          4        Pixels per clock through projection, disparity, splat and
+                                       hole fill
+RING_STATION  6'h00 to 6'h3F  6'h05    Station number that the block answers on the register ring
+============  ==============  =======  ==========================================================
+
+The ports, stream formats, register map and reset behaviour are given in the
+Lobatse-DIBR Interface Specification.
+
+2 Frame Geometry
+================
+
+A frame is processed as two stripes, stripe 0 first. A stripe is 1,024 pixels
+wide and EL lines high. Column x of stripe s (x from 0 to 1023) is frame column
+896 s + x, and the two stripes overlap by 128 columns. The block emits all
+columns of both stripes, and the output formatter keeps stripe 0 up to frame
+column 959 and stripe 1 from frame column 960.
+
+The number of lines per stripe follows from the LINES register.
+
+::
+
+   EL = max(16, LINES & 0x7F8)      lines per stripe, a multiple of 8 from 16 to 2040
+   R  = EL / 4                      depth rows per stripe
+   B  = EL / 8                      vector block rows per stripe
+
+With the reset value of LINES (1080), EL is 1080, R is 270 and B is 135. The
+depth maps are at quarter resolution in both directions. A depth row of a
+stripe holds 256 samples and sample i lies at stripe pixel 4i. A vector covers
+an 8x8 block, and a block row of a stripe holds 128 vectors.
+
+A frame starts when the west, depth and vector streams each present the first
+beat of a frame and their frame numbers agree. The rules for this alignment are
+part of the Lobatse-DIBR Interface Specification, section 4.
+
+3 Computation
+=============
+
+This section defines the output bit for bit. The reference model implements
+these steps, stripe by stripe and line by line, and each pixel on the east port
+must equal it.
+
+All values are integers. >>> is an arithmetic right shift (rounding toward
+minus infinity), >> a logical shift of a non-negative value, and clamp(a, lo,
+hi) is min(max(a, lo), hi). P is the PHASE register, and the interpolated
+instant lies P/256 of the way from the prior frame A to the next frame B. A
+register takes the value captured for the frame (section 7). Lines y run from 0
+to EL - 1 and pixels x from 0 to 1023 within a stripe.
+
+3.1 Projection
+--------------
+
+Output pixel (x, y) uses the vector (vx, vy, conf) of block (x >> 3, y >> 3) of
+the same stripe, with vx and vy in quarter pixels. The vector is split between
+the two source frames, and the source positions are formed in sixteenths of a
+depth sample. A quarter pixel is one sixteenth of a sample, and the vector adds
+to the position without scaling.
+
+::
+
+   shAx = (P * vx + 128) >>> 8          shBx = vx - shAx
+   shAy = (P * vy + 128) >>> 8          shBy = vy - shAy
+
+   ua = 4x - shAx       va = 4y - shAy        position in map A
+   ub = 4x + shBx       vb = 4y + shBy        position in map B
+
+   ry = y >> 2
+   lo = max(ry - 6, 0)
+   hi = min(ry + 7, R - 1)
+
+Each map M is sampled bilinearly at its position (u, v) with 4 fractional bits.
+M[j][i] is sample i of depth row j of map M in the same stripe.
+
+::
+
+   u' = clamp(u, 0, 4080)        i = u' >> 4     f = u' & 15     i1 = min(i + 1, 255)
+   v' = clamp(v, 16*lo, 16*hi)   j = v' >> 4     g = v' & 15     j1 = min(j + 1, hi)
+
+   t0 = M[j][i]  * (16 - f) + M[j][i1]  * f
+   t1 = M[j1][i] * (16 - f) + M[j1][i1] * f
+   dM = (t0 * (16 - g) + t1 * g + 128) >> 8
+
+Vertical positions beyond rows lo to hi are clamped to those rows, so the
+projection of a line reads at most 14 rows (section 5.3). Only j1 can
+lie outside lo to hi, when g is 0, and it then carries a weight of zero.
+
+The two samples are blended by confidence. At confidence 0 both maps weigh one
+half, and at full confidence the weight of map B is the temporal phase P/256.
+
+::
+
+   ce = min(255, (conf * CONF_SCALE) >> 4)
+   c2 = ce + (ce >> 7)                                  0 to 256
+   wB = 32768 + (P - 128) * c2                          0 to 65280
+   dP = (dA * (65536 - wB) + dB * wB + 32768) >> 16
+   d  = max(dP, 1)
+
+The projected depth d lies from 1 to 255, and 255 is nearest. Depth 0 is kept
+free to mark an empty z-buffer word.
+
+3.2 Disparity
+-------------
+
+The depth is converted to a horizontal shift with a signed Q8.8 gain and a
+zero-parallax offset, and the shift is clamped.
+
+::
+
+   L    = min(DISP_LIMIT, 61)
+   disp = clamp(((d - ZERO_PARALLAX) * GAIN + 128) >>> 8, -L, L)
+   tx   = x + disp
+
+A pixel is splatted only if tx lies from 0 to 1023. The clamp at 61 pixels keeps
+the splat of each kept column within its stripe (section 3.5).
+
+3.3 Splat
+---------
+
+Each line has a z-buffer of 1,024 words {depth[7:0], color[23:0]}, all
+zero when the line starts. The pixels of the line are splatted in source order.
+
+::
+
+   for x = 0 to 1023:
+     if tx is in range and d > z[tx].depth:
+       z[tx] = {d, color[x]}
+
+A pixel replaces the stored word only when it is strictly nearer. On equal
+depth the earlier, leftmost source pixel stays. The block splats several pixels
+per clock (section 4.4) and must reach exactly the result of this sequential
+loop.
+
+3.4 Hole Fill
+-------------
+
+Once a line has been splatted, each empty pixel takes a depth-weighted mean of
+its neighbours within three columns. A carried pair, the depth and color of the
+last non-empty pixel to the left, stands in for each left tap that is empty or
+lies before column 0. This keeps the background in the mean across a
+disocclusion that is wider than the filter. At the start of each line the
+carried pair is depth 0 with the BACKGROUND color.
+
+::
+
+   (cd, cc) = (0, BACKGROUND)
+   for i = 0 to 1023:
+     if z[i].depth != 0:
+       out[i] = z[i].color
+     else:
+       taps = empty list
+       for k = 1 to 3:                                    left taps
+         j = i - k
+         if j >= 0 and z[j].depth != 0: append (z[j].depth, z[j].color)
+         else:                          append (cd, cc)
+       for k = 1 to 3:                                    right taps
+         j = i + k
+         if j <= 1023 and z[j].depth != 0: append (z[j].depth, z[j].color)
+       w(t) = WEIGHT[t.depth >> 4]
+       S    = sum of w(t) over the taps
+       if S == 0:
+         out[i] = cc
+       else, for each 8-bit channel ch of the color:
+         out[i].ch = (sum of w(t) * t.color.ch + (S >> 1)) / S     integer division
+     if z[i].depth != 0:
+       (cd, cc) = (z[i].depth, z[i].color)
+
+S is at most 6 x 255 = 1530, the numerators are below 2^19 and the quotients
+are at most 255. The WEIGHT table is indexed by depth / 16, and its reset values
+fall with depth so that far pixels weigh more. Each stripe is filled separately,
+and a right tap beyond column 1023 of the stripe is absent.
+
+3.5 Stripe Seam
+---------------
+
+The reference model works stripe by stripe, as the block does. Against a
+full-frame computation the splat of the kept columns is exact, because a column
+takes sources from 61 columns on either side. The last kept column of stripe 0
+(stripe column 959) takes sources up to column 1020 and the first of stripe 1
+(stripe column 64) from column 3. The hole-fill taps are exact for the same
+reason, since stripe column 962 takes sources up to 1023 and column 61 from 0.
+
+Two cases differ from a full frame:
+
+* The carried pair of stripe 1 differs where an empty kept pixel has no
+  non-empty pixel from stripe column 61 up to its column. Its carry then
+  comes from stripe columns 0 to 60, whose splat lacks the sources to the left
+  of the stripe, or from the BACKGROUND register when the line holds nothing to
+  the left.
+
+* The projection clamps each horizontal position to the 256 samples of the
+  stripe. Where the phase-scaled vector points past the edge of the stripe, a
+  full frame would read samples of the neighbouring stripe. At the seam this
+  needs a shift of more than 61 pixels (stripe 0, column 959) or 64 pixels
+  (stripe 1, column 64) toward the cut.
+
+4 Units and Pipeline
+====================
+
+4.1 Units
+---------
+
+Data moves west to east through the input stage, projection, disparity, splat,
+hole fill and output stage, and depth joins from the north. The following table
+lists the modules with their planned size at LANES = 4.
+
+==============  ======  ======  =================================================================
+Module          Macros  Cells   Function
+==============  ======  ======  =================================================================
+dibr_input              4,000   West port registers and skid buffer, stripe and line counters,
+                                frame start, color delay
+dibr_fabric             3,000   North port registers and skid buffers, window and vector writers,
+                                window row tracking
+dibr_project    5       18,000  Phase-scaled positions, 128-bit sample extraction, two bilinear
+                                samples per lane, blend
+dibr_disparity          3,000   Gain, zero-parallax offset, clamp, target column
+dibr_splat      8       15,000  Lane-to-bank crossbar, request queues, four bank pipelines with
+                                z-test and forwarding, set swap, initial clear
+dibr_holefill           35,000  Readout and clear of the finished line, 7-tap depth-weighted
+                                filter, carried pair
+dibr_output             1,500   East port registers and skid buffer
+dibr_ring               4,500   Ring station, staging and held banks, parameter transfer, status
+                                crossings
+Wrappers                1,000   dibr_sram_512x32, dibr_sram_256x32, dibr_clock_gate, dibr_sync,
+                                dibr_reset_sync
+==============  ======  ======  =================================================================
+
+The input stage delays the colors of each beat to meet their depths at the
+splat, and color does not pass through the projection.
+
+4.2 Pipeline Rules
+------------------
+
+The following rules hold in all units and set the structure at each clock
+boundary.
+
+1. Every input of the west and north ports goes straight into a plain flop at
+   its edge, with no enable, reset or logic in front of it. The captured valid
+   is qualified by the registered ready of the block, and a skid buffer behind
+   the port registers takes the beats that were in flight when ready fell.
+   up_ready, fab_depth_ready and fab_vec_ready come from flops.
+
+2. All east outputs come from flops. sv_ready drives the hold select of the
+   east output registers directly, without a register, because a registered
+   copy would drop one beat and repeat another at each stall.
+
+3. Each SRAM input is driven by a flop placed next to its pin. Where the pins
+   of one signal lie on two edges of a macro (addr1 and csb1), the flop is
+   duplicated at each pin group and both copies load in the same cycle. Each
+   SRAM output is captured in a flop before any logic.
+
+4. A stall reaches an earlier stage only through a registered ready and a skid
+   buffer. An SRAM read cannot be held once it has been issued, which is why
+   each read stage keeps a buffer of its read latency plus two entries and
+   issues a read only against a free entry.
+
+5. Multipliers, the bilinear sums and the 7-tap sums are pipelined so that the
+   placed design, with scan flops, clock gates, OCV and uncertainty, is within
+   5% of the period (-0.48 ns) at the slow corner before routing.
+
+4.3 Latencies
+-------------
+
+The latencies that the structure fixes are listed in the following table. The
+arithmetic stages of the projection, disparity and hole fill are as deep as
+rule 5 needs, and no port depends on their count.
+
+=================================  =================================================
+Path                               Latency
+=================================  =================================================
+SRAM read through its wrapper      rd_en in cycle t gives rd_data in cycle t+3
+SRAM write through its wrapper     wr_en in cycle t lands at the falling edge inside
+                                   cycle t+2
+Splat bank pipeline                5 edges from issue at the queue head to the write
+                                   latch
+Readout read to clear of one word  at least 2 cycles
+Any synchronized crossing          2 cycles of the receiving clock
+=================================  =================================================
+
+A line leaves the east port only after its last pixel has been splatted, so the
+east stream trails the west stream by about one line (256 cycles) plus the
+pipeline depth.
+
+4.4 Splat Engine
+----------------
+
+Each lane computes the bank (tx & 3) and the word (tx >> 2) of its target.
+Each bank has a request queue of four entries, which accepts up to LANES
+requests per cycle. A lane enters its queue only together with or after all
+earlier lanes of the same beat that is bound for the same bank, and a beat
+retires when all its valid lanes are queued. A beat stalls only when a queue
+lacks room. All requests for one pixel pass through one queue in source
+order, which is why the parallel splat equals the loop of section 3.3.
+
+A beat in lock-step would cost 1 + 3g cycles on a surface whose disparity
+changes by g pixels per pixel, which misses the goal near g = 0.15. The queues
+absorb these collisions instead (section 10.4).
+
+Behind its queue each bank has a pipeline, which issues one request per cycle
+from the queue head and does not stall. The bank slice sits in the central
+channel between the two macros of its bank (section 8.4). The following table
+gives the stages, with edges counted from the issue.
+
+====  =======================================================================================
+Edge  Event
+====  =======================================================================================
+1     Request registered at the address pin groups of the splat set
+2     Read latched by the macro on port 1, address compared with the three requests in flight
+3     Read data captured at the macro's read-data edge
+4     Newest matching word selected, depth compared, result registered beside the port 0 pin
+      groups
+5     Write latched by the macro on port 0
+====  =======================================================================================
+
+Each request leaves a result word, the word that its pixel holds after the
+request. That is the new word where the depth test passed and the stored word
+where it failed. A read latched at edge 3, 4 or 5 of an earlier request to the
+same word would miss its write, and a read latched at edge 5 meets the write
+latch on the same address, which the macro leaves undefined. The bank therefore
+forwards from its last three results, as the following table shows for a
+request B issued k cycles after a request A to the same word.
+
+==  =====================  ===========================================
+k   Stored word used by B  Held in
+==  =====================  ===========================================
+1   Result of A            Result register, loaded at edge 4 of A
+2   Result of A            First copy of the result, one cycle older
+3   Result of A            Second copy of the result, two cycles older
+4+  Read data of B         Read capture register of the macro
+==  =====================  ===========================================
+
+Where several earlier requests match, the newest wins. Back-to-back requests to
+one pixel thus run at full rate. The read data travels from its capture flop at
+the edge of the macro to the bank slice within the compare cycle.
+
+4.5 Line Handoff
+----------------
+
+The z-buffer has two sets. Each line is splatted into one while the hole fill
+reads the line before out of the other, and the first line after the initial
+clear uses set 0. The splat and the hole fill exchange a line by these rules:
+
+1. The splat engine offers a finished line (rdo_line_valid) only when the last
+   write of that line has landed and the hole fill has released the previous
+   readout set.
+
+2. The hole fill reads word w of all four banks at once (128 bits) while the
+   line is offered, and clears the same word no earlier than two cycles after
+   the cycle in which it issued that read. The clear is latched at least one
+   edge after the read, which makes the read return the splatted word.
+
+3. The hole fill releases the set (rdo_line_done) only after it has issued the
+   clear of word 255. The splat engine leaves the set untouched until then and
+   may then splat the next line into it.
+
+A set is therefore splatted only after it has been cleared, and read out only
+after its last write has landed. After a core reset the splat engine clears all
+eight macros, both sets at once, which takes 256 cycles, and the input ports
+stay closed until it ends.
+
+5 Memories
+==========
+
+5.1 Macros
+----------
+
+The block uses two macros of the kit, sky130_sram_2kbyte_1rw1r_32x512_8
+(512x32, 683.1 x 416.5 um) and sky130_sram_1kbyte_1rw1r_32x256_8 (256x32,
+479.8 x 397.5 um). Port 0 reads or writes, and the block uses it only to write.
+Port 1 only reads. The macros latch their inputs on the rising clock edge and
+access the array at the following falling edge. At the typical corner the read
+data appears about 0.45 ns after the falling edge, and the kit provides no
+Liberty for other corners.
+
+The floorplan follows the pin edges, which the following table gives in the
+macro's own orientation.
+
+======  ==========================================================================
+Edge    Pins
+======  ==========================================================================
+Bottom  din0, dout0, wmask0 and two bits of addr0, then part of addr1 at the right
+        end
+Left    The rest of addr0, csb0, web0, and clk0 on the 512x32
+Right   Part of addr1, with csb1 at the top
+Top     dout1, clk1 and the rest of addr1
+======  ==========================================================================
+
+Each macro sits in a wrapper (dibr_sram_512x32 or dibr_sram_256x32) that holds
+the pin registers of rule 3 and the read capture register, which keeps the last
+word read until the next read returns. A request in cycle t is latched by the
+macro at the end of t+1. The wrapper ties wmask0 high and does not read on port
+0. A read and a write latched at the same edge on one address give an undefined
+read, and the design does not issue them.
+
+5.2 Instances
+-------------
+
+The following table lists the 13 instances and the use of each port.
+
+=======================  ======  ============  ===============  =============================
+Instance                 Macro   Port 0        Port 1           Contents
+=======================  ======  ============  ===============  =============================
+u_dw_a_even, u_dw_a_odd  512x32  Fabric write  Projection read  Window A, even and odd rows
+u_dw_b_even, u_dw_b_odd  512x32  Fabric write  Projection read  Window B, even and odd rows
+u_vec                    256x32  Fabric write  Projection read  Two block rows of 128 vectors
+u_zb_s0_b0 to b3         256x32  Splat, clear  Z-test, readout  Z-buffer set 0, banks 0 to 3
+u_zb_s1_b0 to b3         256x32  Splat, clear  Z-test, readout  Z-buffer set 1, banks 0 to 3
+=======================  ======  ============  ===============  =============================
+
+The wrapper instances carry these names, and the macro inside each is u_macro.
+
+5.3 Window Slots
+----------------
+
+A depth window holds 16 rows of each map. Row j of map M is stored in the even
+macro of M when j is even and in the odd macro when j is odd, at the word and
+byte given below, four samples to a word. Both rows of a bilinear footprint are
+then read in the same clock.
+
+::
+
+   word = ((j >> 1) & 7) * 64 + (i >> 2)
+   byte = i & 3
+
+A block of eight pixels passes in two beats at four lanes and needs at most four
+consecutive samples of a row, which lie in two adjacent words. One read of each
+macro per clock, 128 bits in all, therefore serves four lanes.
+
+The projection of a line reads at most 14 rows (lo to hi), so the 16 slots let
+the fabric write two rows ahead. The writer stores a row only when no line still
+to be projected can read the row that its slot holds, and stalls the depth
+stream until then. A fabric write and a projection read therefore do not meet on
+one slot. A 64-bit depth beat carries two words for the same macro and the
+writer stores one word per cycle, so the depth stream is taken at most every
+second cycle, against a need of 16 beats per line of 256 cycles.
+
+The vector buffer holds block row b at words (b & 1) * 128 + c, for block column
+c, each word as the stream delivers it. Block row b + 2 is written only when all
+lines of block row b have been projected.
+
+5.4 Z-Buffer Sets
+-----------------
+
+Pixel column c of a line lies in bank c & 3 at word c >> 2 of the set that the
+line uses, as a word {depth[31:24], color[23:0]}. The splat writes through port
+0 and reads for the z-test through port 1 of the splat set. The hole fill reads
+through port 1 and clears through port 0 of the readout set. The two sets always
+have different roles, and the splat and the hole fill do not share a macro.
+
+6 Clocks, Resets and Modes
+==========================
+
+6.1 Clocks
+----------
+
+The block has two clocks, which are unrelated in the functional mode. The
+following table gives their periods in each mode.
+
+========  ============================  ==============
+Clock     func                          shift
+========  ============================  ==============
+core_clk  9.615 ns (104 MHz)            40 ns (25 MHz)
+ring_clk  50 ns (20 MHz), asynchronous  40 ns (25 MHz)
+========  ============================  ==============
+
+6.2 Resets
+----------
+
+Both resets are active low and assert asynchronously. Each is released through
+a dibr_reset_sync of two stages in the domain that it resets, and test_mode
+bypasses the synchronizers so that the raw pin reaches the flops in shift
+mode. The following table lists the three synchronized resets.
+
+=========  ========  =================  ===========================================================
+Reset      Domain    Asserted while     Clears
+=========  ========  =================  ===========================================================
+Core       core_clk  core_rst_n is low  Core pipeline, captured set and unit copies, frame counter,
+                                        core side of the transfer
+Ring       ring_clk  ring_rst_n is low  Staging bank, CTRL flags, ring station, ring side of the
+                                        transfer
+Held bank  ring_clk  both pins are low  Held bank
+=========  ========  =================  ===========================================================
+
+The held bank is reset only when both pins are low together, as at power-up.
+A reset of either domain alone leaves it as the last commit wrote it, and a ring
+reset cannot change what the core captures. A core reset alone empties the core
+pipeline, resets the captured set and unit copies and starts the initial clear,
+after which the held bank is sent again (section 7). The behaviour at the ports
+is specified in the Lobatse-DIBR Interface Specification, section 8.
+
+6.3 Modes
+---------
+
+In the func mode scan_en and test_mode are 0. In the shift mode both are 1, and
+the chains shift at 25 MHz with the reset synchronizers bypassed.
+
+6.4 Crossings
+-------------
+
+Each signal that passes between the two clock domains, or enters from an
+asynchronous pin, is listed in the following table.
+
+===============  ========  ========  ============  ==================================================
+Signal           From      To        Scheme        Notes
+===============  ========  ========  ============  ==================================================
+core_rst_n       pin       core_clk  reset         Core dibr_reset_sync
+ring_rst_n       pin       ring_clk  reset         Ring dibr_reset_sync
+Held-bank reset  pins      ring_clk  reset         Both pins low, released by a third dibr_reset_sync
+req              ring_clk  core_clk  synchronizer  Two stages, raised at a commit or a resend
+ack              core_clk  ring_clk  synchronizer  Two stages
+Held bank        ring_clk  core_clk  qualified     Stable while req or the synchronized ack is high,
+                                                   captured under the synchronized req
+Resend request   core_clk  ring_clk  synchronizer  Level, from a core reset until the next capture
+FRAME_COUNT      core_clk  ring_clk  synchronizer  Gray code, one two-stage synchronizer per bit
+Frame error      core_clk  ring_clk  synchronizer  One toggle per framing error, edge-detected in the
+                                                   ring domain
+Error seen       ring_clk  core_clk  synchronizer  Returns the toggle, so the next flip waits until
+                                                   the ring has seen the last
+===============  ========  ========  ============  ==================================================
+
+No other signal crosses. The parameter outputs of the ring module are the
+captured set, which lies in the core domain. The ring-domain synchronizers of
+ack, the resend request, FRAME_COUNT and the frame error are reset only with the
+held bank, so they keep tracking the core through a ring reset alone. The frame
+error toggle is reset the same way, and a core reset alone does not set
+FRAME_ERROR.
+
+7 Parameter Transfer
+====================
+
+The parameters pass through four copies on their way from the ring to the
+units, as the following table shows.
+
+============  ========  ===========  ============================================================
+Copy          Domain    Reset by     Loaded
+============  ========  ===========  ============================================================
+Staging bank  ring_clk  ring reset   By each ring write to its address
+Held bank     ring_clk  both resets  From staging at an accepted commit
+Captured set  core_clk  core reset   From the held bank at a transfer
+Unit copies   core_clk  core reset   From the captured set when the first beat of a frame reaches
+                                     the unit
+============  ========  ===========  ============================================================
+
+A transfer is a four-phase handshake:
+
+1. A commit (CTRL bit 0 written as 1) copies the staging bank into the held bank
+   and raises req, provided that no transfer is busy. BUSY is req or the
+   synchronized ack.
+
+2. The core synchronizes req. When req is high and ack is low, the core captures
+   the held bank into the captured set at the next frame start, or at once while
+   the initial clear runs, and raises ack.
+
+3. The ring lowers req when it sees ack.
+
+4. The core lowers ack when it sees req low, and BUSY falls when the ring sees
+   ack low.
+
+The held bank is stable from the commit until BUSY falls. A commit while BUSY
+is high is refused, leaves the held bank unchanged and sets COMMIT_ERROR. A
+transfer is captured at a frame start and takes effect for the frame that
+starts with it. Each unit loads its copy when the first beat of that frame
+reaches it, and the last lines of the previous frame finish with the previous
+parameters.
+
+After a core reset the ring sends the held bank once more, as a transfer that
+does not copy staging, provided that a commit has been accepted since the held
+bank was last reset. Before the first commit the held bank holds the register
+reset values, which the core already has, and no resend is made. The resend
+starts as soon as no transfer is busy, and a transfer already pending serves
+instead. The core holds its request until it captures a transfer, so a ring
+that is in reset at the time sends the held bank when its reset ends. The
+resend takes about 0.3 us of the 2.5 us clear, and when the ring is out of reset
+it is captured before the first frame. At power-up no resend is made, BUSY
+stays 0, and the first commit of the host is accepted.
+
+8 Floorplan and Clocking
+========================
+
+8.1 Die and Core
+----------------
+
+The first floorplan uses a die of 3,060 x 2,200 um (6.73 mm2, aspect 1.39), with
+the core 5 um inside the die edge. After the first placement the outline is set
+so that standard cells, taps and macros fill 56% of the core (section 10.3).
+Signals route on met1 to met5.
+
+8.2 Macro Placement
+-------------------
+
+The following table places each macro by its lower-left corner in um. The
+orientation FS flips a macro top to bottom, and each macro is turned so that
+its bottom edge, which holds the write pins, faces the logic that drives it.
+
+===========  ==============  =======  ======  ======================================================
+Instance     x               y        Orient  Reason
+===========  ==============  =======  ======  ======================================================
+u_dw_a_even  68.5            1,733.5  FS      Write pins face the north channel, read data faces the
+                                              projection
+u_dw_a_odd   815.1           1,733.5  FS      As u_dw_a_even
+u_dw_b_even  1,561.7         1,733.5  FS      As u_dw_a_even
+u_dw_b_odd   2,308.3         1,733.5  FS      As u_dw_a_even
+u_vec        68.5            1,200.0  FS      Beside window A, port 0 pins on the west channel
+u_zb_s0_bk   68.5 + 539.8 k  50.0     FS      Write and read-address pins face the central channel,
+                                              read data the south channel
+u_zb_s1_bk   68.5 + 539.8 k  557.5    N       Write and read-address pins face the central channel,
+                                              read data the middle band
+===========  ==============  =======  ======  ======================================================
+
+8.3 Channels
+------------
+
+Channels between macros are about 60 um wide, and 45 um is left between a macro
+and the core edge where its pins face that edge (the north channel above the
+windows and the south channel below set 0). The central channel between the two
+z-buffer sets is 110 um wide, because it holds the four bank slices.
+
+8.4 Regions
+-----------
+
+The units are placed along the data flow. The following table gives the region
+of each, with bounds taken from the macro edges.
+
+=====================  ===========================================================================
+Units                  Region (um)
+=====================  ===========================================================================
+Fabric writers         North channel (y above 2,150) and the channels between the window macros
+Input stage            West end of the middle band, around u_vec (x below about 600, y from 955 to
+                       1,733.5)
+Projection             Middle band under the windows (y from 955 to 1,733.5, x up to 2,228)
+Disparity              Lower part of the middle band, between the projection and the splat
+Splat bank slices      Central channel (y from 447.5 to 557.5), each under its bank column
+Z-buffer read capture  South channel for set 0, foot of the middle band for set 1
+Hole fill and output   East strip (x above 2,228, y below 1,733.5), 827 um wide and 1.43 mm2
+Ring and reset, scan   South end of the east strip, beside their pins
+=====================  ===========================================================================
+
+The read data of u_dw_b_odd, which lies above the east strip, is captured at the
+top of the strip and passed west to the projection.
+
+8.5 Pins
+--------
+
+Pins are placed from the pin order file that the project writes for its
+neighbours. The following table gives the edges, and the Lobatse-DIBR Interface
+Specification lists the ports.
+
+=====  ====  =====  ================================================================================
+Edge   Pins  Layer  Ports
+=====  ====  =====  ================================================================================
+West   102   met3   Upconverter pixel port (``up_*``)
+North  106   met2   Depth and vector streams from the memory fabric (``fab_depth_*``, ``fab_vec_*``)
+East   102   met3   Second view to the output formatter (``sv_*``)
+South  104   met2   Clocks, resets, register ring (``ring_*``), scan and test pins
+=====  ====  =====  ================================================================================
+
+The west pins spread over the middle band beside the input stage, the north pins
+run along the north channel, and the east pins along the east strip below the
+window macros. The south pins gather at the south end of the east strip, apart
+from core_clk.
+
+8.6 Power Grid
+--------------
+
+The supplies are VPWR and VGND, and the vccd1 and vssd1 pins of the macros join
+them. The grid is built as the following table gives.
+
+=====  ==========  ======  ======  ===================================================================
+Layer  Direction   Width   Pitch   Coverage
+=====  ==========  ======  ======  ===================================================================
+met1   horizontal  rail    row     Each standard-cell row
+met4   vertical    1.6 um  100 um  Open standard-cell areas, plus a VPWR and VGND pair in each channel
+                                   between macros
+met5   horizontal  3.0 um  100 um  Whole die, reaching the met4 supply pins of each macro through via4
+=====  ==========  ======  ======  ===================================================================
+
+The channels between z-buffer columns are 539.8 um apart, so no regular met4
+pitch lands a strap in each of them, which is why each channel gets a pair of
+its own. Each row segment must reach a strap, which the floorplan check confirms
+by query. The block supply pins are the met5 strap ends on the west and east
+edges.
+
+8.7 Clock Entry
+---------------
+
+The core_clk pin lies on the south edge at x = 1,658, in the gap between
+z-buffer banks 2 and 3, and the clock runs north through that gap to a root near
+the die centre. The clock pins of the macros are balanced with the register
+leaves. ring_clk enters on the south edge beside the ring at the south end of
+the east strip, and its tree stays within that area.
+
+9 Scan
+======
+
+Scan uses mux-D flops in 16 chains between scan_in[15:0] and scan_out[15:0]. The
+ring-domain flops form a separate chain, on scan_in[15] and scan_out[15], and
+the core-domain flops fill chains 0 to 14, which are balanced in length. No
+chain ends on the first stage of a synchronizer. Clock gates are
+sky130_fd_sc_hd__sdlclkp cells behind dibr_clock_gate, with scan_en on the test
+enable, and the gated registers shift. test_mode bypasses the reset
+synchronizers so that the reset pins control the flops directly during shift.
+
+The scan ports are present in the RTL with scan_out tied low and scan_in
+unread, and the chains are stitched after synthesis.
+
+10 Sizes and Margins
+====================
+
+10.1 Period and Port Budgets
+----------------------------
+
+The core period is 9.615 ns. Setup is checked at the slow corner (ss, 1.60 V,
+100 C) with 0.29 ns of uncertainty and a derate of 5% on cells and nets, and
+hold at the fast corner (ff, 1.95 V, -40 C) with 50 ps. The port budgets give
+the outside world a share of the period, and the block keeps the rest minus the
+uncertainty. The following table derives the time inside the block for each
+interface.
+
+==========  ========  ============  ============  =============================
+Interface   Period    Outside, max  Outside, min  Inside, slow corner
+==========  ========  ============  ============  =============================
+``up_*``    9.615 ns  65%, 6.25 ns  0             9.615 - 6.25 - 0.29 = 3.07 ns
+``fab_*``   9.615 ns  40%, 3.85 ns  0             9.615 - 3.85 - 0.29 = 5.48 ns
+``sv_*``    9.615 ns  50%, 4.81 ns  0             9.615 - 4.81 - 0.29 = 4.52 ns
+``ring_*``  50 ns     40%, 20.0 ns  0             50 - 20 - 0.29 = 29.71 ns
+==========  ========  ============  ============  =============================
+
+The inside time covers the path between the pin and the first or last flop,
+after the 5% derate. The upconverter drives its side unregistered and feeds
+up_ready into its stall logic, so the west port keeps only a third of the
+period, which a plain flop at each pin fits. The east port spends one mux level
+of its 4.52 ns on the sv_ready hold select. With an outside minimum of 0, each
+input path must exceed the hold time of its flop by 50 ps at the fast corner.
+
+10.2 SRAM Read Budget
+---------------------
+
+The macro reads at the falling edge, 4.81 ns into the cycle, and its data
+appears about 0.45 ns later, 5.3 ns after the rising edge. The capture flop at
+the read-data edge then has 9.615 - 5.3 - 0.29 = 4.0 ns for the short wire and
+its setup. The macros have only a typical Liberty, which the timing run derates
+by 10%, and the SRAM path figures are estimates.
+
+10.3 Macro Area and Die Size
+----------------------------
+
+The macros take 4 x 683.1 x 416.5 um plus 9 x 479.8 x 397.5 um, which is 1.138
+plus 1.717, or 2.854 mm2. At 56% utilization the core must be (2.854 + A) /
+0.56, where A is the area of standard cells and taps. The die must stay under 7
+mm2 with an aspect of at most 1.5. At the aspect of 1.39 a 7 mm2 die has a core
+of about 6.95 mm2, which leaves A at most 0.56 x 6.95 - 2.854 = 1.03 mm2.
+
+The first floorplan assumes A = 0.89 mm2, which asks for a core of 6.69 mm2. The
+die of 3,060 x 2,200 um has a core of 3,050 x 2,190 um, or 6.68 mm2, which is
+56.0% full at that area.
+
+10.4 Throughput
+---------------
+
+A 1080p frame in two stripes of 1,024 columns holds 2 x 1,024 x 1,080 =
+2,211,840 pixels. At 120 Hz that is 265.4 million pixels per second, or 2.55
+pixels per clock at 104 MHz. The goal of 2.8 pixels per clock leaves 10% above
+that need, and it allows a loss of 30% of the peak of 4 pixels per clock. The
+loss budget is shared as the following table shows.
+
+==============================  =====  ==========================================================
+Loss                            Share  Cost
+==============================  =====  ==========================================================
+Line swap drain                 3.0%   Up to 8 cycles per line of 256
+Window fill at stripe start     0.4%   8 rows of both maps, 512 beats at one beat per two cycles,
+                                       1,024 cycles per stripe of 276,480
+Queue-full stalls of the splat  26.6%  The rest of the budget
+Total                           30%
+==============================  =====  ==========================================================
+
+The workload run of the bench prints the figure pixels_per_clock, with sv_ready
+high and both fabric streams always valid. It holds slanted surfaces with
+disparity gradients up to 0.2 pixel per pixel, depth edges and moving vectors.
+
+10.5 IR Drop
+------------
+
+Static IR drop is limited to 3% of the 1.80 V typical supply, 54 mV on each
+rail, at the power of the workload at the typical corner. The macros count 5 mW
+for each 512x32 and 3 mW for each 256x32, 4 x 5 + 9 x 3 = 47 mW in all, and the
+logic is estimated at 150 mW. Each rail then carries about 110 mA.
+
+The met5 straps bring the current in from the west and east edges. A strap of
+3.0 um across the 3,050 um core has about 0.0285 x 3,050 / 3 = 29 ohm, and each
+of the 22 straps of one net carries about 5 mA. Fed from both ends and loaded
+evenly, a strap drops I R / 8, about 18 mV, or a third of the limit. The met4
+straps and met1 rails add little at a pitch of 100 um, and the rest of the
+budget covers uneven load, vias and the macros. The sign-off figure uses the
+power of the workload run in place of the logic estimate.
+
+10.6 Shift-Mode Port Budgets
+----------------------------
+
+In shift mode both clocks run at 40 ns. All inputs and outputs, scan_in and
+scan_out included, gets 40% of the period outside the block (16 ns) against the
+clock of the register that it meets, leaving 40 - 16 - 0.29 = 23.71 ns inside.
+scan_en and test_mode are constant in each mode and carry no budget. The
+minimum outside delay is 0, as in the functional mode.
+
+11 Kit Update
+=============
+
+After the first sign-off the foundry bans the 3-input XOR and XNOR cells, the
+smallest clock buffer and clock inverter and the two slowest delay gates, and it
+raises unit capacitance by 12% on li1, met1 and met2 and by 6% on met3 to met5.
+A build script derives both from the installed kit. The ECO on the frozen routed
+database swaps each banned instance for allowed cells, repairs timing against
+the new tables and routes incrementally.
+
+The ECO must leave no banned instance, move no macro or pin and change at most
+8% of the standard-cell instances, about 6,800 of 85,000. The banned delay gates
+can only be rebuilt from faster cells and the higher capacitance slows all
+long paths, so the frozen design keeps setup margin, and its hold fix uses
+allowed cells where it can. From the first routed run on, the banned instances
+are counted by type and the routed database is timed against the scaled tables.
+
+12 Model Checking
+=================
+
+The splat engine reads the z-buffer and writes it back five edges later, and it
+hands each line to the hole fill, which reads it out and clears it. Both
+protocols are checked with Murphi models ahead of their RTL, which make model
+runs outside CI.
+
+12.1 Splat Bank Pipeline
+------------------------
+
+The first model steps the splat engine cycle by cycle with two lanes, two banks
+and the fewest words per bank at which two requests can meet on one word and on
+one bank. It holds the request queues, the stages of each bank pipeline, the
+result registers and the macro with its latch and falling-edge timing, and it
+has only the stalls and the forwarding stated in section 4.4. It checks that
+each pixel ends with the word of the sequential splat, that no request is lost
+or repeated, that no read is used from an edge at which a write to its word is
+latched, and that the pipeline always drains.
+
+12.2 Line Handoff
+-----------------
+
+The second model covers the messages by which a line passes from the splat to
+the readout, the clear and the output. It holds the two sets, the line offer,
+the reads and clears of each word, the release of the set and the swap, and a
+message that a state does not expect is an error. It checks that a set is
+splatted only after it has been cleared, read out only after its last write has
+landed and cleared only after each read has been latched, that lines leave in
+order, and that no state deadlocks.
+
+12.3 Findings
+-------------
+
+The findings of both models are recorded in this section, each with the
+decision that it led to, what the model leaves out, and the bench test into
+which its counterexample was turned.
+
+.. Findings list: entered from the model runs, one numbered item per finding.
