@@ -203,7 +203,8 @@ beat of each frame, each input stream seeks the start of a frame. A seeking
 stream takes beats whose sof flag is low and drops them. When it takes a beat
 whose sof flag is high, it holds that beat and stalls. Its ready falls within
 the cycles that its skid buffer covers, and any beat taken meanwhile is kept
-behind the held beat. The block compares the frame numbers of the held beats
+behind the held beat. At most four beats of a frame, the sof beat included,
+are taken before the frame starts. The block compares the frame numbers of the held beats
 by these rules:
 
 1. When all three streams hold a sof beat and the numbers are equal, the frame
