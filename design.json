@@ -19,6 +19,7 @@
     "rtl/dibr_disparity_lane.sv",
     "rtl/dibr_disparity_skid.sv",
     "rtl/dibr_disparity.sv",
+    "rtl/dibr_splat_bank.sv",
     "rtl/dibr_splat.sv",
     "rtl/dibr_holefill_divide.sv",
     "rtl/dibr_holefill_fifo.sv",

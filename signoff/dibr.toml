@@ -25,3 +25,17 @@ sdc  = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+
+[[timing.macro_pin]]
+name   = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/wmask0*"]
+reason = "No kit cell meets the 0.04 ns slew limit of the SRAM address and mask pins. The SDC max transition holds them instead."
+
+# -----------------------------------------------------------------------------
+# Shift-mode port budgets, as the specification sets them
+# -----------------------------------------------------------------------------
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0, 40]
+output_pct = [0, 40]

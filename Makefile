@@ -1,0 +1,117 @@
+# =============================================================================
+# Makefile
+# Build of the flat block from RTL to placement
+# =============================================================================
+
+SHELL         := /bin/bash
+.SHELLFLAGS   := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+include flow/config.mk
+
+OPENROAD       = openroad -exit -no_init -no_splash -threads $(NUM_CORES)
+SIGNOFF        = signoff
+
+RESULTS        = build/dibr
+KIT            = $(RESULTS)/kit
+
+ifeq ($(origin RTL_FILES),undefined)
+RTL_FILES     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+endif
+export RTL_FILES
+
+export SRAM_LIB_FILES = $(foreach macro,$(SRAM_MACROS),$(KIT)/$(macro).lib)
+export SYNTH_DIR      = $(RESULTS)/synth
+export SYNTH_NETLIST  = $(SYNTH_DIR)/$(DESIGN_NAME).v
+export RESULTS
+
+FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan.tcl flow/pdn.tcl
+KIT_VIEWS         = $(SLOW_LIB_FILES) $(SRAM_LIB_FILES) $(TECH_LEF) $(SC_LEF) $(SRAM_LEF_FILES)
+LAYOUT_INPUTS     = flow/config.mk flow/libraries.tcl tools/tools.mk $(KIT_VIEWS)
+SYNTH_SETTINGS    = DESIGN_NAME RTL_FILES DONT_USE_CELLS SYNTH_RESET_INPUTS SYNTH_KEEP_MODULES
+
+.PHONY: synth floorplan place report picture model bench early check-floorplan clean FORCE
+
+synth:     $(SYNTH_NETLIST)
+floorplan: $(RESULTS)/floorplan/$(DESIGN_NAME).odb
+place:     $(RESULTS)/place/$(DESIGN_NAME).odb
+report:    $(RESULTS)/place/timing.rpt
+picture:   $(RESULTS)/place/$(DESIGN_NAME).png
+
+# -----------------------------------------------------------------------------
+# Stage inputs by content
+# -----------------------------------------------------------------------------
+
+# Each stage depends on a list of its inputs' checksums and settings, which
+# is rewritten only when one of them changes. A stage is then redone when
+# the content of an input changes, and never for a new date alone.
+define inputs_sum
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); $(foreach name,$(SETTINGS),echo '$(name)=$($(name))';) } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(SYNTH_DIR)/inputs.sha256: SETTINGS = $(SYNTH_SETTINGS)
+$(SYNTH_DIR)/inputs.sha256: $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SYNTH_SDC) $(KIT_VIEWS) FORCE
+	$(inputs_sum)
+
+$(RESULTS)/floorplan/inputs.sha256: $(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS) $(PIN_ORDER_CFG) $(SYNTH_SDC) $(LAYOUT_INPUTS) FORCE
+	$(inputs_sum)
+
+$(RESULTS)/place/inputs.sha256: $(RESULTS)/floorplan/$(DESIGN_NAME).odb flow/place.tcl $(SYNTH_SDC) $(LAYOUT_INPUTS) FORCE
+	$(inputs_sum)
+
+$(RESULTS)/place/report.sha256: $(RESULTS)/place/$(DESIGN_NAME).odb flow/report.tcl $(SYNTH_SDC) $(LAYOUT_INPUTS) FORCE
+	$(inputs_sum)
+
+# -----------------------------------------------------------------------------
+# Kit views
+# -----------------------------------------------------------------------------
+
+# The SRAM Liberty limits address and mask slew to 0.04 ns, which no cell
+# meets. The copy drops that limit, and the SDC's max transition holds the
+# pins instead.
+$(KIT)/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+# -----------------------------------------------------------------------------
+# Stages
+# -----------------------------------------------------------------------------
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	rm -rf $(SYNTH_DIR)/stages
+	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1
+
+$(RESULTS)/floorplan/$(DESIGN_NAME).odb: $(RESULTS)/floorplan/inputs.sha256
+	$(PNR_RUN) flow/floorplan.tcl > $(RESULTS)/floorplan/floorplan.log 2>&1
+
+$(RESULTS)/place/$(DESIGN_NAME).odb: $(RESULTS)/place/inputs.sha256
+	$(PNR_RUN) flow/place.tcl > $(RESULTS)/place/place.log 2>&1
+
+$(RESULTS)/place/timing.rpt: $(RESULTS)/place/report.sha256
+	$(PNR_RUN) flow/report.tcl > $(RESULTS)/place/report.log 2>&1
+
+$(RESULTS)/place/$(DESIGN_NAME).png: $(RESULTS)/place/$(DESIGN_NAME).odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(RESULTS)/place/picture.log 2>&1
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+check-floorplan: $(RESULTS)/place/$(DESIGN_NAME).odb
+	CHECK_DEF=$(RESULTS)/place/$(DESIGN_NAME).def $(OPENROAD) scripts/check_floorplan.tcl \
+	  2>&1 | tee $(RESULTS)/place/check_floorplan.log
+
+early: $(RESULTS)/place/$(DESIGN_NAME).odb
+	$(SIGNOFF) run signoff/dibr.toml --early $(RESULTS)/place/$(DESIGN_NAME).def
+
+bench:
+	$(SIGNOFF) run signoff/dibr.toml --only lock,design,bench
+
+model:
+	$(MAKE) -C formal
+
+clean:
+	rm -rf $(RESULTS)

@@ -1,0 +1,96 @@
+# =============================================================================
+# config.mk
+# Flow settings of the flat block, by stage
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Design and kit
+# -----------------------------------------------------------------------------
+
+export DESIGN_NAME         = dibr
+export PLATFORM            = sky130hd
+export PLATFORM_DIR        = $(FLOW_HOME)/platforms/$(PLATFORM)
+export NUM_CORES          ?= 6
+
+export TECH_LEF            = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+export SC_LEF              = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+export SLOW_LIB_FILES      = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+export SRAM_DIR            = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+export SRAM_MACROS         = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+export SRAM_LEF_FILES      = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+
+# The kit's own list, read from the flow platform at build time
+export DONT_USE_CELLS     := $(strip $(shell sed -n '/^export DONT_USE_CELLS/,/[^\\]$$/p' $(PLATFORM_DIR)/config.mk \
+                               | sed 's/^export DONT_USE_CELLS *+*=//; s/\\//g'))
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+export SYNTH_SDC           = constraints/func.sdc
+export SYNTH_RESET_INPUTS  = core_rst_n ring_rst_n
+export SYNTH_KEEP_MODULES  = dibr_input dibr_fabric dibr_project dibr_disparity dibr_splat \
+                             dibr_holefill dibr_output dibr_ring dibr_sram_512x32 dibr_sram_256x32
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+export DIE_AREA            = 0 0 3060 2200
+export CORE_AREA           = 5 5 3055 2195
+export PLACE_SITE          = unithd
+export CORE_UTILIZATION    = 56
+
+# Macro halo (x y) and the rule for SRAM top edges, which stand this far
+# above a multiple of the step, in um
+export MACRO_PLACE_HALO    = 10 10
+export SRAM_TOP_STEP       = 6.9
+export SRAM_TOP_OFFSET     = 0.8
+
+# Lengths of a channel between macros left open beside its soft blockage,
+# at the port 0 pin edge and at the other end, in um
+export CHANNEL_PIN_REACH   = 200
+export CHANNEL_OUTER_REACH = 40
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+
+export PIN_ORDER_CFG       = flow/pin_order.cfg
+export IO_PLACER_H         = met3
+export IO_PLACER_V         = met2
+export IO_MIN_DISTANCE     = 4
+export CORE_CLK_PIN_X      = 1658
+
+# -----------------------------------------------------------------------------
+# Taps and power grid
+# -----------------------------------------------------------------------------
+
+export TAP_CELL_NAME       = sky130_fd_sc_hd__tapvpwrvgnd_1
+export ENDCAP_CELL_NAME    = sky130_fd_sc_hd__decap_3
+export TAP_DISTANCE        = 14
+
+export PDN_MET4_WIDTH      = 1.6
+export PDN_MET4_PITCH      = 100
+export PDN_MET4_PAIR_GAP   = 4.0
+export PDN_MET5_WIDTH      = 3.0
+export PDN_MET5_PITCH      = 100
+
+# Keeps met5 straps off the bottom and top edges of the macros, where they
+# would meet the met4 supply pins without room for a via
+export PDN_MET5_OFFSET     = 10
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+export PLACE_DENSITY       = 0.50
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER   = met1
+export MAX_ROUTING_LAYER   = met5
