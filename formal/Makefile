@@ -1,0 +1,70 @@
+# ==============================================================================
+# Makefile
+# Murphi models of the splat engine
+# ==============================================================================
+
+BUILD   ?= ../build/formal
+THREADS ?= 2
+LIMIT   ?= 300
+
+RUMUR  ?= rumur
+CC     ?= cc
+CFLAGS ?= -O2 -mcx16
+
+MODELS := splat_pipe splat_pipe_q4 line_handoff
+
+.PHONY: all clean
+
+all: $(MODELS:%=$(BUILD)/%.log)
+
+# ------------------------------------------------------------------------------
+# Model variants
+# ------------------------------------------------------------------------------
+
+$(BUILD)/splat_pipe.m: splat_pipe.m Makefile | $(BUILD)
+	cp $< $@
+
+# The pipeline model also runs at the planned queue depth of four. Three beats
+# cannot fill the beat buffer there, so that cover is dropped, because the
+# verifier fails on a cover that is never reached.
+$(BUILD)/splat_pipe_q4.m: splat_pipe.m Makefile | $(BUILD)
+	sed -e 's/QUEUE_SIZE : 2;/QUEUE_SIZE : 4;/' -e '/^cover "the skid buffer is full/,+1d' $< > $@
+	grep -q 'QUEUE_SIZE : 4;' $@
+
+$(BUILD)/line_handoff.m: line_handoff.m Makefile | $(BUILD)
+	cp $< $@
+
+# ------------------------------------------------------------------------------
+# Verifiers
+# ------------------------------------------------------------------------------
+
+# The pipeline model checks progress with its own ranking assertion, so the
+# stuttering check is off there. Its idle clock is a legal self-loop.
+$(BUILD)/splat_pipe.c $(BUILD)/splat_pipe_q4.c: DEADLOCK := off
+$(BUILD)/line_handoff.c: DEADLOCK := stuttering
+
+$(BUILD)/%.c: $(BUILD)/%.m
+	$(RUMUR) --threads $(THREADS) --deadlock-detection=$(DEADLOCK) --output $@ $<
+
+$(BUILD)/%.verifier: $(BUILD)/%.c
+	$(CC) $(CFLAGS) -o $@ $< -lpthread
+
+# ------------------------------------------------------------------------------
+# Runs
+# ------------------------------------------------------------------------------
+
+$(BUILD)/%.log: $(BUILD)/%.verifier FORCE
+	timeout $(LIMIT) $< > $@.tmp 2>&1 || { tail -40 $@.tmp; echo "FAIL $*"; exit 1; }
+	grep -q 'No error found' $@.tmp || { tail -40 $@.tmp; echo "FAIL $*"; exit 1; }
+	mv $@.tmp $@
+	grep -E 'states, .* rules fired' $@ | sed 's/^/PASS $*: /'
+
+$(BUILD):
+	mkdir -p $@
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
+.PHONY: FORCE
+.SECONDARY:

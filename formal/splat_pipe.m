@@ -1,0 +1,557 @@
+-- =============================================================================
+-- splat_pipe.m
+-- Splat bank queues and pipeline, cycle by cycle
+-- =============================================================================
+
+const
+  LANES      : 2;
+  BANKS      : 2;
+  WORDS      : 2;
+  COLUMNS    : 3;
+  QUEUE_SIZE : 2;
+  SKID_SIZE  : 2;
+  BEATS      : 3;
+  MAX_DEPTH  : 2;
+  COLORS     : 4;
+  CHOICES    : 6;
+  MAX_POTENTIAL : 200;
+
+type
+  lane_t   : 0..LANES-1;
+  bank_t   : 0..BANKS-1;
+  word_t   : 0..WORDS-1;
+  column_t : 0..COLUMNS-1;
+  depth_t  : 0..MAX_DEPTH;
+  color_t  : 0..COLORS-1;
+  slot_t   : 0..QUEUE_SIZE-1;
+  skid_t   : 0..SKID_SIZE-1;
+  age_t    : 1..3;
+  choice_t : 0..CHOICES;
+
+  lane_r : record
+    valid  : boolean;
+    column : column_t;
+    depth  : depth_t;
+    color  : color_t;
+  end;
+
+  beat_r : array [lane_t] of lane_r;
+
+  zword_r : record
+    depth : depth_t;
+    color : color_t;
+  end;
+
+  request_r : record
+    valid        : boolean;
+    word         : word_t;
+    depth        : depth_t;
+    color        : color_t;
+    expect_write : boolean;
+  end;
+
+  queue_r : record
+    count : 0..QUEUE_SIZE;
+    entry : array [slot_t] of request_r;
+  end;
+
+  compare_r : record
+    request       : request_r;
+    match         : array [age_t] of boolean;
+    read_depth    : depth_t;
+    read_poisoned : boolean;
+  end;
+
+  write_r : record
+    valid : boolean;
+    word  : word_t;
+    depth : depth_t;
+    color : color_t;
+  end;
+
+var
+  offer_valid   : boolean;
+  offer         : beat_r;
+  beats_offered : 0..BEATS;
+  beats_retired : 0..BEATS;
+  outstanding   : 0..LANES*BEATS;
+
+  ready_q    : boolean;
+  skid_count : 0..SKID_SIZE;
+  skid       : array [skid_t] of beat_r;
+
+  queue      : array [bank_t] of queue_r;
+  issue_q    : array [bank_t] of request_r;
+  latch_q    : array [bank_t] of request_r;
+  compare_q  : array [bank_t] of compare_r;
+  decision_q : array [bank_t] of write_r;
+  written_q  : array [bank_t] of write_r;
+  landed_q   : array [bank_t] of write_r;
+
+  memory    : array [bank_t] of array [word_t] of zword_r;
+  issued    : array [bank_t] of array [word_t] of zword_r;
+  reference : array [column_t] of zword_r;
+
+-- -----------------------------------------------------------------------------
+-- Helpers
+-- -----------------------------------------------------------------------------
+
+function bank_of(column : column_t) : bank_t;
+begin
+  return column % BANKS;
+end;
+
+function word_of(column : column_t) : word_t;
+begin
+  return column / BANKS;
+end;
+
+-- The color is the source position, so a tie won by the later pixel shows.
+procedure make_lane(var lane : lane_r; choice : choice_t; index : lane_t);
+var
+  code : 0..CHOICES-1;
+begin
+  undefine lane;
+  lane.valid := false;
+  if choice != 0 then
+    code        := choice - 1;
+    lane.valid  := true;
+    lane.column := code % COLUMNS;
+    lane.depth  := code / COLUMNS + 1;
+    lane.color  := (beats_offered * LANES + index) % COLORS;
+  end;
+end;
+
+procedure idle_request(var request : request_r);
+begin
+  undefine request;
+  request.valid := false;
+end;
+
+procedure idle_write(var stage : write_r);
+begin
+  undefine stage;
+  stage.valid := false;
+end;
+
+procedure idle_compare(var stage : compare_r);
+begin
+  undefine stage;
+  idle_request(stage.request);
+end;
+
+function pipeline_empty() : boolean;
+begin
+  if skid_count != 0 then
+    return false;
+  end;
+  for b : bank_t do
+    if queue[b].count != 0 | issue_q[b].valid | latch_q[b].valid
+       | compare_q[b].request.valid | decision_q[b].valid | written_q[b].valid then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+function held_requests() : 0..LANES*BEATS;
+var
+  held : 0..LANES*BEATS;
+begin
+  held := 0;
+  for k : skid_t do
+    if k < skid_count then
+      for l : lane_t do
+        if skid[k][l].valid then
+          held := held + 1;
+        end;
+      end;
+    end;
+  end;
+  for b : bank_t do
+    for s : slot_t do
+      if queue[b].entry[s].valid then
+        assert s < queue[b].count "queue entry beyond the count";
+        held := held + 1;
+      end;
+    end;
+    if issue_q[b].valid then
+      held := held + 1;
+    end;
+    if latch_q[b].valid then
+      held := held + 1;
+    end;
+    if compare_q[b].request.valid then
+      held := held + 1;
+    end;
+  end;
+  return held;
+end;
+
+-- Remaining work, weighted by how far each item is from its landed write
+function potential() : 0..MAX_POTENTIAL;
+var
+  total : 0..MAX_POTENTIAL;
+begin
+  total := 0;
+  if offer_valid then
+    total := total + 1;
+    for l : lane_t do
+      if offer[l].valid then
+        total := total + 12;
+      end;
+    end;
+  end;
+  for k : skid_t do
+    if k < skid_count then
+      total := total + 1;
+      for l : lane_t do
+        if skid[k][l].valid then
+          total := total + 11;
+        end;
+      end;
+    end;
+  end;
+  for b : bank_t do
+    for s : slot_t do
+      if queue[b].entry[s].valid then
+        total := total + 6 + s;
+      end;
+    end;
+    if issue_q[b].valid then
+      total := total + 5;
+    end;
+    if latch_q[b].valid then
+      total := total + 4;
+    end;
+    if compare_q[b].request.valid then
+      total := total + 3;
+    end;
+    if decision_q[b].valid then
+      total := total + 2;
+    end;
+    if written_q[b].valid then
+      total := total + 1;
+    end;
+  end;
+  return total;
+end;
+
+-- -----------------------------------------------------------------------------
+-- One core clock cycle
+-- -----------------------------------------------------------------------------
+
+procedure clock();
+var
+  pop        : array [bank_t] of boolean;
+  head       : array [bank_t] of request_r;
+  decision   : array [bank_t] of write_r;
+  next_match : array [bank_t] of array [age_t] of boolean;
+  read_depth : array [bank_t] of depth_t;
+  poisoned   : array [bank_t] of boolean;
+  current    : depth_t;
+  free       : 0..QUEUE_SIZE;
+  rank       : 0..LANES;
+  count      : 0..QUEUE_SIZE;
+  taken      : array [lane_t] of boolean;
+  remaining  : boolean;
+begin
+
+  -- Compare stage: newest matching write, else the captured read
+  for b : bank_t do
+    idle_write(decision[b]);
+    if compare_q[b].request.valid then
+      if compare_q[b].match[1] & decision_q[b].valid then
+        current := decision_q[b].depth;
+      elsif compare_q[b].match[2] & written_q[b].valid then
+        current := written_q[b].depth;
+      elsif compare_q[b].match[3] & landed_q[b].valid then
+        current := landed_q[b].depth;
+      else
+        assert !compare_q[b].read_poisoned "read latched with a write to the same word was used";
+        current := compare_q[b].read_depth;
+      end;
+      assert (compare_q[b].request.depth > current) = compare_q[b].request.expect_write
+        "write decision differs from the sequential z-test";
+      outstanding := outstanding - 1;
+      if compare_q[b].request.depth > current then
+        decision[b].valid := true;
+        decision[b].word  := compare_q[b].request.word;
+        decision[b].depth := compare_q[b].request.depth;
+        decision[b].color := compare_q[b].request.color;
+      end;
+    end;
+  end;
+
+  -- Hazard match, one cycle ahead of the compare
+  for b : bank_t do
+    for a : age_t do
+      next_match[b][a] := false;
+    end;
+    if latch_q[b].valid then
+      if compare_q[b].request.valid then
+        next_match[b][1] := compare_q[b].request.word = latch_q[b].word;
+      end;
+      if decision_q[b].valid then
+        next_match[b][2] := decision_q[b].word = latch_q[b].word;
+      end;
+      if written_q[b].valid then
+        next_match[b][3] := written_q[b].word = latch_q[b].word;
+      end;
+    end;
+  end;
+
+  -- Falling edge: latched read and latched write
+  for b : bank_t do
+    undefine read_depth[b];
+    poisoned[b] := false;
+    if latch_q[b].valid then
+      if written_q[b].valid & written_q[b].word = latch_q[b].word then
+        poisoned[b] := true;
+      else
+        read_depth[b] := memory[b][latch_q[b].word].depth;
+      end;
+    end;
+    if written_q[b].valid then
+      memory[b][written_q[b].word].depth := written_q[b].depth;
+      memory[b][written_q[b].word].color := written_q[b].color;
+    end;
+  end;
+
+  -- Queue head issue
+  for b : bank_t do
+    pop[b] := queue[b].count != 0;
+    idle_request(head[b]);
+    if pop[b] then
+      head[b] := queue[b].entry[0];
+      if head[b].depth > issued[b][head[b].word].depth then
+        head[b].expect_write := true;
+        issued[b][head[b].word].depth := head[b].depth;
+        issued[b][head[b].word].color := head[b].color;
+      else
+        head[b].expect_write := false;
+      end;
+      for s : slot_t do
+        if s < QUEUE_SIZE - 1 then
+          queue[b].entry[s] := queue[b].entry[s + 1];
+        end;
+      end;
+      idle_request(queue[b].entry[QUEUE_SIZE - 1]);
+      queue[b].count := queue[b].count - 1;
+    end;
+  end;
+
+  -- Bank pipeline shift
+  for b : bank_t do
+    landed_q[b]  := written_q[b];
+    written_q[b] := decision_q[b];
+    decision_q[b] := decision[b];
+    if latch_q[b].valid then
+      compare_q[b].request       := latch_q[b];
+      compare_q[b].match         := next_match[b];
+      compare_q[b].read_poisoned := poisoned[b];
+      if poisoned[b] then
+        undefine compare_q[b].read_depth;
+      else
+        compare_q[b].read_depth := read_depth[b];
+      end;
+    else
+      idle_compare(compare_q[b]);
+    end;
+    latch_q[b] := issue_q[b];
+    issue_q[b] := head[b];
+  end;
+
+  -- Dispatch of the head beat in lane order
+  if skid_count != 0 then
+    for l : lane_t do
+      taken[l] := false;
+      if skid[0][l].valid then
+        rank := 0;
+        for m : lane_t do
+          if m < l & skid[0][m].valid then
+            if bank_of(skid[0][m].column) = bank_of(skid[0][l].column) then
+              rank := rank + 1;
+            end;
+          end;
+        end;
+        alias b : bank_of(skid[0][l].column) do
+          free := QUEUE_SIZE - queue[b].count;
+          if rank < free then
+            taken[l] := true;
+          end;
+        end;
+      end;
+    end;
+
+    for l : lane_t do
+      if taken[l] then
+        alias b : bank_of(skid[0][l].column) do
+          count := queue[b].count;
+          assert count < QUEUE_SIZE "queue overflow";
+          queue[b].entry[count].valid := true;
+          queue[b].entry[count].word  := word_of(skid[0][l].column);
+          queue[b].entry[count].depth := skid[0][l].depth;
+          queue[b].entry[count].color := skid[0][l].color;
+          undefine queue[b].entry[count].expect_write;
+          queue[b].count := count + 1;
+        end;
+        undefine skid[0][l];
+        skid[0][l].valid := false;
+      end;
+    end;
+
+    remaining := false;
+    for l : lane_t do
+      if skid[0][l].valid then
+        remaining := true;
+      end;
+    end;
+    if !remaining then
+      for k : skid_t do
+        if k < SKID_SIZE - 1 then
+          skid[k] := skid[k + 1];
+        end;
+      end;
+      undefine skid[SKID_SIZE - 1];
+      skid_count := skid_count - 1;
+      beats_retired := beats_retired + 1;
+    end;
+  end;
+
+  -- Source beat and sequential reference
+  if offer_valid & ready_q then
+    assert skid_count < SKID_SIZE "skid buffer overflow";
+    skid[skid_count] := offer;
+    skid_count := skid_count + 1;
+    for l : lane_t do
+      if offer[l].valid then
+        outstanding := outstanding + 1;
+        if offer[l].depth > reference[offer[l].column].depth then
+          reference[offer[l].column].depth := offer[l].depth;
+          reference[offer[l].column].color := offer[l].color;
+        end;
+      end;
+    end;
+    undefine offer;
+    offer_valid := false;
+  end;
+
+  -- Registered ready
+  ready_q := skid_count < SKID_SIZE;
+end;
+
+-- -----------------------------------------------------------------------------
+-- Reset state
+-- -----------------------------------------------------------------------------
+
+startstate "after the initial clear"
+begin
+  undefine offer;
+  offer_valid   := false;
+  beats_offered := 0;
+  beats_retired := 0;
+  outstanding   := 0;
+  ready_q       := true;
+  skid_count    := 0;
+  for k : skid_t do
+    undefine skid[k];
+  end;
+  for b : bank_t do
+    queue[b].count := 0;
+    for s : slot_t do
+      idle_request(queue[b].entry[s]);
+    end;
+    idle_request(issue_q[b]);
+    idle_request(latch_q[b]);
+    idle_compare(compare_q[b]);
+    idle_write(decision_q[b]);
+    idle_write(written_q[b]);
+    idle_write(landed_q[b]);
+    for w : word_t do
+      memory[b][w].depth := 0;
+      memory[b][w].color := 0;
+      issued[b][w].depth := 0;
+      issued[b][w].color := 0;
+    end;
+  end;
+  for c : column_t do
+    reference[c].depth := 0;
+    reference[c].color := 0;
+  end;
+end;
+
+-- -----------------------------------------------------------------------------
+-- Source and clock
+-- -----------------------------------------------------------------------------
+
+-- The source holds an offered beat until it is accepted.
+ruleset choice0 : choice_t; choice1 : choice_t do
+  rule "source offers a beat"
+    !offer_valid & beats_offered < BEATS
+  ==>
+  begin
+    make_lane(offer[0], choice0, 0);
+    make_lane(offer[1], choice1, 1);
+    offer_valid   := true;
+    beats_offered := beats_offered + 1;
+    clock();
+  end;
+end;
+
+-- Without a new beat every cycle must move some request or write forward,
+-- which bounds the drain and rules out a deadlock or a livelock.
+rule "clock without a new beat"
+  true
+==>
+var
+  before : 0..MAX_POTENTIAL;
+begin
+  before := potential();
+  clock();
+  assert before = 0 | potential() < before "no progress: a beat or a write is stuck";
+  assert before != 0 | (beats_retired = beats_offered & pipeline_empty()) "idle with work left";
+end;
+
+-- -----------------------------------------------------------------------------
+-- Properties
+-- -----------------------------------------------------------------------------
+
+invariant "z-buffer equals the sequential z-test when idle"
+  (pipeline_empty() & !offer_valid)
+  -> forall c : column_t do
+       memory[bank_of(c)][word_of(c)].depth = reference[c].depth
+       & memory[bank_of(c)][word_of(c)].color = reference[c].color
+     end;
+
+invariant "requests issue to each word in source order"
+  (skid_count = 0 & !offer_valid & forall b : bank_t do queue[b].count = 0 end)
+  -> forall c : column_t do
+       issued[bank_of(c)][word_of(c)].depth = reference[c].depth
+       & issued[bank_of(c)][word_of(c)].color = reference[c].color
+     end;
+
+invariant "every accepted request is held in exactly one place"
+  held_requests() = outstanding;
+
+
+cover "a queue is full"
+  exists b : bank_t do queue[b].count = QUEUE_SIZE end;
+
+cover "the skid buffer is full and ready is low"
+  skid_count = SKID_SIZE & !ready_q;
+
+cover "a beat waits with one lane queued"
+  skid_count != 0 & !skid[0][0].valid & skid[0][1].valid;
+
+cover "forwarding from the write decision"
+  exists b : bank_t do compare_q[b].request.valid & compare_q[b].match[1] & decision_q[b].valid end;
+
+cover "forwarding from the last write"
+  exists b : bank_t do compare_q[b].request.valid & compare_q[b].match[2] & written_q[b].valid end;
+
+cover "forwarding from the landed write"
+  exists b : bank_t do compare_q[b].request.valid & compare_q[b].match[3] & landed_q[b].valid end;
+
+cover "a read latched with a write to its word"
+  exists b : bank_t do compare_q[b].request.valid & compare_q[b].read_poisoned end;
