@@ -1,0 +1,27 @@
+..
+   =============================================================================
+   README.rst
+   Table of implementation runs
+   =============================================================================
+
+==========================
+Lobatse-DIBR Run Records
+==========================
+
+1 Runs
+======
+
+Each run below was made from the commit named, with the flow and settings
+of that commit. Slack figures are at the slow corner (ss, 1.60 V, 100 C)
+with 5% derates and 0.29 ns of setup uncertainty, from the flow's own
+timing report unless the record says otherwise. Placed figures use ideal
+clocks. Figures that rest on the typical-only SRAM Liberty are estimates.
+
+The following table lists every run that decided something.
+
+======  =========  ==========  ========  ========  ========  ========  =====  ==============================  ================================
+Run     Commit     Stage       WNS (ns)  TNS (ns)  Hold      Overflow  DRC    Area                            Record
+======  =========  ==========  ========  ========  ========  ========  =====  ==============================  ================================
+R01     f3b4d69    synthesis   n/a       n/a       n/a       n/a       n/a    68,352 cells (LANES 4)          ``r01_first_synthesis.rst``
+R02     f3b4d69    placement   0.000     0.000     +0.312    n/a       n/a    1.073 mm2 cells, 58.9% util.    ``r02_first_placement.rst``
+======  =========  ==========  ========  ========  ========  ========  =====  ==============================  ================================
