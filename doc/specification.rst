@@ -895,4 +895,49 @@ The findings of both models are recorded in this section, each with the
 decision that it led to, what the model leaves out, and the bench test into
 which its counterexample was turned.
 
-.. Findings list: entered from the model runs, one numbered item per finding.
+The models run at the sizes below and finish within five minutes each.
+Both were first shown to catch each of their checks on a one-line fault in
+a copy of the model, and those traces are the bench's directed cases.
+
+======================  ==================================================  ============  =========
+Run                     Size                                                States        Result
+======================  ==================================================  ============  =========
+splat_pipe              2 lanes, 2 banks, 3 columns, queue of 2, 3 beats    6,373,745     no error
+splat_pipe_q4           as above with the planned queue of 4                6,413,597     no error
+line_handoff            2 sets of 2 words, line tags modulo 3, buffer of 5  6,259,976     no error
+======================  ==================================================  ============  =========
+
+The models led to the following decisions, which the RTL follows.
+
+1. An access is issued in cycle t, its read is latched at the end of t+1
+   and its data is valid in t+3, when the compare drives the write, which is
+   latched at the end of t+4. A later access to the same word issued one, two
+   or three cycles after an earlier one misses its write, so the compare takes
+   the newest of the write decision, the last write, the landed write and the
+   read data. Only winning writes are recorded and only the depth byte is
+   forwarded.
+2. At a distance of three cycles the read is latched at the same edge as the
+   write to the same word. Its data is undefined and is never used, because
+   the landed write is forwarded. The kit's SRAM model prints a warning for
+   each such access, and the bench runs show them.
+3. The word match is computed one cycle ahead and qualified in the compare
+   cycle, so the compare cycle holds the capture flop, the set select, a 4:1
+   depth select, an 8-bit compare and the write enable.
+4. Queue room counts the pop of the same cycle. Lanes are queued in lane order
+   for each bank, and a beat retires when none of its lanes is pending.
+5. The swap waits until the end-of-line beat has retired, every queue and
+   every bank stage is empty and the previous line's readout is done. The
+   model shows that the compare stage may still be busy at the swap but the
+   latch stage may not; the RTL keeps the stricter rule at one cycle per line.
+6. rdo_line_valid falls at the edge after the done pulse, so it is low for at
+   least one cycle between lines. Done may come in the cycle of the clear of
+   word 255 and never earlier.
+7. The clear of a word two cycles after its read has one cycle of margin.
+8. The set select of the read data travels with each read, because the data
+   of word 255 can arrive after done.
+
+The pipeline model leaves out line ends, frame marks and the full beat
+buffer at a queue of four (three beats cannot fill it). The handoff model
+does no z-test (every access writes) and clears each word at the earliest
+allowed cycle. Neither model checks liveness beyond its progress assertion
+and the absence of states in which every choice leaves the state unchanged.
