@@ -206,13 +206,14 @@ module dibr_disparity #(
     .WIDTH (OUT_WIDTH),
     .DEPTH (OUT_DEPTH)
   ) u_out_buffer (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (valid_q[3]),
-    .push_data ({depth_q[3], target, target_valid}),
-    .pop       (out_pop),
-    .not_empty (lanes_valid),
-    .head_data (out_head)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .push        (valid_q[3]),
+    .push_data   ({depth_q[3], target, target_valid}),
+    .pop         (out_pop),
+    .not_empty   (lanes_valid),
+    .head_data   (out_head)
   );
 
   assign spl_valid = lanes_valid && pix_head_valid;

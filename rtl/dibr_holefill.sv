@@ -34,8 +34,10 @@ module dibr_holefill (
   output logic [1:0]   fill_frame
 );
 
-  // Cycles from the tap register to the quotients
-  localparam int Latency = 10;
+  // Cycles from the product register to the quotients, and to the cycle in
+  // which a result is counted in the output buffer
+  localparam int QuotientDelay = 4;
+  localparam int ResultDelay   = 10;
 
   // ---------------------------------------------------------------------------
   // Readout
@@ -55,6 +57,7 @@ module dibr_holefill (
   dibr_holefill_readout u_readout (
     .clk               (clk),
     .rst_n             (rst_n),
+    .test_enable       (test_enable),
     .clear_busy        (clear_busy),
     .rdo_line_valid    (rdo_line_valid),
     .rdo_line_sof      (rdo_line_sof),
@@ -76,43 +79,10 @@ module dibr_holefill (
   );
 
   // ---------------------------------------------------------------------------
-  // Window and carry
-  // ---------------------------------------------------------------------------
-
-  logic         frame_start;
-  logic         window_valid;
-  logic [289:0] window_pixels;
-  logic [115:0] window_carry;
-  logic         window_first;
-  logic         window_last;
-  logic         window_sof;
-  logic [1:0]   window_frame;
-
-  dibr_holefill_window u_window (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .beat_take     (beat_take),
-    .beat_pixels   (beat_pixels),
-    .beat_first    (beat_first),
-    .beat_last     (beat_last),
-    .beat_sof      (beat_sof),
-    .beat_frame    (beat_frame),
-    .frame_start   (frame_start),
-    .window_valid  (window_valid),
-    .window_pixels (window_pixels),
-    .window_carry  (window_carry),
-    .window_first  (window_first),
-    .window_last   (window_last),
-    .window_sof    (window_sof),
-    .window_frame  (window_frame)
-  );
-
-  // ---------------------------------------------------------------------------
   // Parameter copies
   // ---------------------------------------------------------------------------
 
-  // The copies change as the first beat of a frame enters the window
-  // register, so the beats ahead of it have already passed the tap stage.
+  logic         frame_start;
   logic [23:0]  background;
   logic [127:0] weights;
 
@@ -128,36 +98,80 @@ module dibr_holefill (
   );
 
   // ---------------------------------------------------------------------------
-  // Taps
+  // Window and carry
+  // ---------------------------------------------------------------------------
+
+  logic         window_valid;
+  logic [239:0] window_weight;
+  logic [239:0] window_color;
+  logic [39:0]  window_lane_weight;
+  logic [95:0]  window_lane_color;
+  logic [3:0]   window_lane_pass;
+  logic         window_first;
+  logic         window_last;
+  logic         window_sof;
+  logic [1:0]   window_frame;
+
+  dibr_holefill_window u_window (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .beat_take          (beat_take),
+    .beat_pixels        (beat_pixels),
+    .beat_first         (beat_first),
+    .beat_last          (beat_last),
+    .beat_sof           (beat_sof),
+    .beat_frame         (beat_frame),
+    .background         (background),
+    .weights            (weights),
+    .frame_start        (frame_start),
+    .window_valid       (window_valid),
+    .window_weight      (window_weight),
+    .window_color       (window_color),
+    .window_lane_weight (window_lane_weight),
+    .window_lane_color  (window_lane_color),
+    .window_lane_pass   (window_lane_pass),
+    .window_first       (window_first),
+    .window_last        (window_last),
+    .window_sof         (window_sof),
+    .window_frame       (window_frame)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Tap products
   // ---------------------------------------------------------------------------
 
   logic         taps_valid;
-  logic [191:0] taps_weight;
-  logic [575:0] taps_color;
+  logic [479:0] taps_product;
+  logic [215:0] taps_lane_product;
+  logic [43:0]  taps_divisor;
+  logic [3:0]   taps_pass;
   logic         taps_first;
   logic         taps_last;
   logic         taps_sof;
   logic [1:0]   taps_frame;
 
   dibr_holefill_taps u_taps (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .background    (background),
-    .weights       (weights),
-    .window_valid  (window_valid),
-    .window_pixels (window_pixels),
-    .window_carry  (window_carry),
-    .window_first  (window_first),
-    .window_last   (window_last),
-    .window_sof    (window_sof),
-    .window_frame  (window_frame),
-    .taps_valid    (taps_valid),
-    .taps_weight   (taps_weight),
-    .taps_color    (taps_color),
-    .taps_first    (taps_first),
-    .taps_last     (taps_last),
-    .taps_sof      (taps_sof),
-    .taps_frame    (taps_frame)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .window_valid       (window_valid),
+    .window_weight      (window_weight),
+    .window_color       (window_color),
+    .window_lane_weight (window_lane_weight),
+    .window_lane_color  (window_lane_color),
+    .window_lane_pass   (window_lane_pass),
+    .window_first       (window_first),
+    .window_last        (window_last),
+    .window_sof         (window_sof),
+    .window_frame       (window_frame),
+    .taps_valid         (taps_valid),
+    .taps_product       (taps_product),
+    .taps_lane_product  (taps_lane_product),
+    .taps_divisor       (taps_divisor),
+    .taps_pass          (taps_pass),
+    .taps_first         (taps_first),
+    .taps_last          (taps_last),
+    .taps_sof           (taps_sof),
+    .taps_frame         (taps_frame)
   );
 
   // ---------------------------------------------------------------------------
@@ -171,11 +185,13 @@ module dibr_holefill (
     logic [10:0] divisor;
 
     dibr_holefill_sum u_sum (
-      .clk        (clk),
-      .tap_weight (taps_weight[48*lane +: 48]),
-      .tap_color  (taps_color[144*lane +: 144]),
-      .numerator  (numerator),
-      .divisor    (divisor)
+      .clk          (clk),
+      .tap_product  (taps_product[48*lane +: 336]),
+      .lane_product (taps_lane_product[54*lane +: 54]),
+      .lane_divisor (taps_divisor[11*lane +: 11]),
+      .lane_pass    (taps_pass[lane]),
+      .numerator    (numerator),
+      .divisor      (divisor)
     );
 
     dibr_holefill_divide u_divide (
@@ -190,20 +206,20 @@ module dibr_holefill (
   // Beat tags
   // ---------------------------------------------------------------------------
 
-  logic [Latency-1:0] tag_valid_q;
-  logic [3:0]         tag_q [Latency];
+  logic [ResultDelay-1:0] tag_valid_q;
+  logic [3:0]             tag_q [QuotientDelay];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_valid_q <= '0;
     end else begin
-      tag_valid_q <= {tag_valid_q[Latency-2:0], taps_valid};
+      tag_valid_q <= {tag_valid_q[ResultDelay-2:0], taps_valid};
     end
   end
 
   always_ff @(posedge clk) begin
     tag_q[0] <= {taps_first && taps_sof, taps_last, taps_frame};
-    for (int stage = 1; stage < Latency; stage++) begin
+    for (int stage = 1; stage < QuotientDelay; stage++) begin
       tag_q[stage] <= tag_q[stage-1];
     end
   end
@@ -212,16 +228,20 @@ module dibr_holefill (
   // Output buffer
   // ---------------------------------------------------------------------------
 
+  // A result is written as soon as its quotients are ready, and counted only
+  // when the fixed filter latency has passed, which sets the east port timing.
   dibr_holefill_fifo u_fifo (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .admit      (beat_take),
-    .room       (room),
-    .write      (tag_valid_q[Latency-1]),
-    .write_data ({tag_q[Latency-1], quotient}),
-    .read_valid (fill_valid),
-    .read_ready (fill_ready),
-    .read_data  ({fill_sof, fill_eol, fill_frame, fill_data})
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .admit       (beat_take),
+    .room        (room),
+    .write       (tag_valid_q[QuotientDelay-1]),
+    .write_data  ({tag_q[QuotientDelay-1], quotient}),
+    .reveal      (tag_valid_q[ResultDelay-1]),
+    .read_valid  (fill_valid),
+    .read_ready  (fill_ready),
+    .read_data   ({fill_sof, fill_eol, fill_frame, fill_data})
   );
 
 endmodule

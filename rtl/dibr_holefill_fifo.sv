@@ -6,14 +6,16 @@
 module dibr_holefill_fifo (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   // Admission into the filter
   input  logic        admit,
   output logic        room,
 
-  // Filter results
+  // Filter results, written when ready and counted later
   input  logic        write,
   input  logic [99:0] write_data,
+  input  logic        reveal,
 
   // Output stage
   output logic        read_valid,
@@ -28,7 +30,8 @@ module dibr_holefill_fifo (
   // ---------------------------------------------------------------------------
 
   // The filter never stalls. A beat is admitted only while the beats already
-  // in the filter and in this buffer leave an entry for it.
+  // in the filter and in this buffer leave an entry for it. The entry of an
+  // admitted beat has therefore been read before its result is written.
   logic [4:0] occupancy_q;
   logic       read;
 
@@ -47,15 +50,29 @@ module dibr_holefill_fifo (
   // Storage
   // ---------------------------------------------------------------------------
 
-  logic [99:0] entry_q [Entries];
+  logic [99:0] entries [Entries];
   logic [3:0]  write_index_q;
   logic [3:0]  read_index_q;
   logic [4:0]  count_q;
 
-  always_ff @(posedge clk) begin
-    if (write) begin
-      entry_q[write_index_q] <= write_data;
+  // Each entry is clock gated rather than enabled bit by bit, because it
+  // loads only once in sixteen results.
+  for (genvar entry = 0; entry < Entries; entry++) begin : g_entry
+    logic        entry_clk;
+    logic [99:0] entry_q;
+
+    dibr_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (write && write_index_q == 4'(entry)),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q <= write_data;
     end
+
+    assign entries[entry] = entry_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -72,11 +89,11 @@ module dibr_holefill_fifo (
         read_index_q <= read_index_q + 4'd1;
       end
 
-      count_q <= count_q + 5'(write) - 5'(read);
+      count_q <= count_q + 5'(reveal) - 5'(read);
     end
   end
 
   assign read_valid = count_q != 5'd0;
-  assign read_data  = entry_q[read_index_q];
+  assign read_data  = entries[read_index_q];
 
 endmodule

@@ -6,6 +6,7 @@
 module dibr_holefill_readout (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
   input  logic         clear_busy,
 
   // Splat readout port
@@ -122,8 +123,8 @@ module dibr_holefill_readout (
 
   // Each pixel is kept as {present, depth[7:4], color}, which is all that
   // the filter uses of its depth.
-  logic [115:0] entry_pixels_q [Entries];
-  logic [4:0]   entry_flags_q  [Entries];
+  logic [115:0] entry_pixels [Entries];
+  logic [4:0]   entry_flags  [Entries];
   logic [2:0]   write_index_q;
   logic [2:0]   read_index_q;
   logic [2:0]   count_q;
@@ -138,11 +139,27 @@ module dibr_holefill_readout (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rdo_rd_data_valid) begin
-      entry_pixels_q[write_index_q] <= packed_pixels;
-      entry_flags_q[write_index_q]  <= {push_word_q == 8'h00, push_word_q == 8'hff, line_sof_q, line_frame_q};
+  // Each entry is clock gated rather than enabled bit by bit, because it
+  // loads only once in five reads.
+  for (genvar entry = 0; entry < Entries; entry++) begin : g_entry
+    logic         entry_clk;
+    logic [115:0] entry_pixels_q;
+    logic [4:0]   entry_flags_q;
+
+    dibr_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (rdo_rd_data_valid && write_index_q == 3'(entry)),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_pixels_q <= packed_pixels;
+      entry_flags_q  <= {push_word_q == 8'h00, push_word_q == 8'hff, line_sof_q, line_frame_q};
     end
+
+    assign entry_pixels[entry] = entry_pixels_q;
+    assign entry_flags[entry]  = entry_flags_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -166,10 +183,10 @@ module dibr_holefill_readout (
   end
 
   assign beat_valid  = count_q != 3'd0;
-  assign beat_pixels = entry_pixels_q[read_index_q];
-  assign beat_first  = entry_flags_q[read_index_q][4];
-  assign beat_last   = entry_flags_q[read_index_q][3];
-  assign beat_sof    = entry_flags_q[read_index_q][2];
-  assign beat_frame  = entry_flags_q[read_index_q][1:0];
+  assign beat_pixels = entry_pixels[read_index_q];
+  assign beat_first  = entry_flags[read_index_q][4];
+  assign beat_last   = entry_flags[read_index_q][3];
+  assign beat_sof    = entry_flags[read_index_q][2];
+  assign beat_frame  = entry_flags[read_index_q][1:0];
 
 endmodule

@@ -1,29 +1,30 @@
 // =============================================================================
 // dibr_holefill_taps.sv
-// Depth weight lookup and tap selection
+// Tap products shared by the four lanes
 // =============================================================================
 
 module dibr_holefill_taps (
   input  logic           clk,
   input  logic           rst_n,
 
-  // Parameter copies
-  input  logic [23:0]    background,
-  input  logic [127:0]   weights,
-
   // Window
   input  logic           window_valid,
-  input  logic [289:0]   window_pixels,
-  input  logic [115:0]   window_carry,
+  input  logic [239:0]   window_weight,
+  input  logic [239:0]   window_color,
+  input  logic [39:0]    window_lane_weight,
+  input  logic [95:0]    window_lane_color,
+  input  logic [3:0]     window_lane_pass,
   input  logic           window_first,
   input  logic           window_last,
   input  logic           window_sof,
   input  logic [1:0]     window_frame,
 
-  // Six taps for each lane
+  // Products and weight sums
   output logic           taps_valid,
-  output logic [191:0]   taps_weight,
-  output logic [575:0]   taps_color,
+  output logic [479:0]   taps_product,
+  output logic [215:0]   taps_lane_product,
+  output logic [43:0]    taps_divisor,
+  output logic [3:0]     taps_pass,
   output logic           taps_first,
   output logic           taps_last,
   output logic           taps_sof,
@@ -31,90 +32,32 @@ module dibr_holefill_taps (
 );
 
   // ---------------------------------------------------------------------------
-  // Weight lookup
+  // Weight sums
   // ---------------------------------------------------------------------------
 
-  logic [15:0] weight_nonzero;
-  logic [7:0]  pixel_weight   [10];
-  logic        pixel_nonzero  [10];
-  logic        pixel_present  [10];
-  logic [23:0] pixel_color    [10];
-  logic [7:0]  carry_weight   [4];
-  logic        carry_nonzero  [4];
-  logic [23:0] carry_color    [4];
-
-  always_comb begin
-    for (int bin = 0; bin < 16; bin++) begin
-      weight_nonzero[bin] = |weights[8*bin +: 8];
-    end
-
-    for (int index = 0; index < 10; index++) begin
-      pixel_present[index] = window_pixels[29*index+28];
-      pixel_weight[index]  = weights[8*window_pixels[29*index+24 +: 4] +: 8];
-      pixel_nonzero[index] = weight_nonzero[window_pixels[29*index+24 +: 4]];
-      pixel_color[index]   = window_pixels[29*index +: 24];
-    end
-
-    for (int lane = 0; lane < 4; lane++) begin
-      carry_weight[lane]  = weights[8*window_carry[29*lane+24 +: 4] +: 8];
-      carry_nonzero[lane] = weight_nonzero[window_carry[29*lane+24 +: 4]];
-      carry_color[lane]   = window_carry[29*lane+28] ? background : window_carry[29*lane +: 24];
-    end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Tap selection
-  // ---------------------------------------------------------------------------
-
-  // An empty left neighbour is replaced by the lane's carry, and an empty
-  // right neighbour drops out with weight 0. A present pixel, or a hole whose
-  // taps all weigh 0, passes one color through with weight 1, so the
-  // divider returns that color unchanged.
-  logic [191:0] weight_next;
-  logic [575:0] color_next;
+  // A lane that passes one color through divides by 1.
+  logic [10:0] divisor_next [4];
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      logic [7:0]  tap_weight  [6];
-      logic [23:0] tap_color   [6];
-      logic        any_nonzero;
-
-      any_nonzero = 1'b0;
-      for (int k = 1; k <= 3; k++) begin
-        if (pixel_present[lane+3-k]) begin
-          tap_weight[k-1] = pixel_weight[lane+3-k];
-          tap_color[k-1]  = pixel_color[lane+3-k];
-          any_nonzero     = any_nonzero | pixel_nonzero[lane+3-k];
-        end else begin
-          tap_weight[k-1] = carry_weight[lane];
-          tap_color[k-1]  = carry_color[lane];
-          any_nonzero     = any_nonzero | carry_nonzero[lane];
-        end
-
-        tap_weight[k+2] = pixel_present[lane+3+k] ? pixel_weight[lane+3+k] : 8'd0;
-        tap_color[k+2]  = pixel_color[lane+3+k];
-        any_nonzero     = any_nonzero | (pixel_present[lane+3+k] & pixel_nonzero[lane+3+k]);
-      end
-
-      if (pixel_present[lane+3] || !any_nonzero) begin
-        tap_weight[0] = 8'd1;
-        tap_color[0]  = pixel_present[lane+3] ? pixel_color[lane+3] : carry_color[lane];
-        for (int k = 1; k < 6; k++) begin
-          tap_weight[k] = 8'd0;
+      divisor_next[lane] = 11'(window_lane_weight[10*lane +: 10]);
+      for (int k = 0; k < 7; k++) begin
+        if (k != 3) begin
+          divisor_next[lane] = divisor_next[lane] + 11'(window_weight[24*(lane+k) +: 8]);
         end
       end
-
-      for (int k = 0; k < 6; k++) begin
-        weight_next[48*lane+8*k +: 8]   = tap_weight[k];
-        color_next[144*lane+24*k +: 24] = tap_color[k];
+      if (window_lane_pass[lane]) begin
+        divisor_next[lane] = 11'd1;
       end
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Tap register
+  // Product register
   // ---------------------------------------------------------------------------
 
+  // Each window pixel is weighted once and its products serve every lane
+  // that takes it as a tap.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       taps_valid <= 1'b0;
@@ -124,12 +67,24 @@ module dibr_holefill_taps (
   end
 
   always_ff @(posedge clk) begin
-    taps_weight <= weight_next;
-    taps_color  <= color_next;
-    taps_first  <= window_first;
-    taps_last   <= window_last;
-    taps_sof    <= window_sof;
-    taps_frame  <= window_frame;
+    for (int index = 0; index < 10; index++) begin
+      for (int channel = 0; channel < 3; channel++) begin
+        taps_product[48*index+16*channel +: 16] <= window_weight[24*index+8*channel +: 8]
+                                                   * window_color[24*index+8*channel +: 8];
+      end
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int channel = 0; channel < 3; channel++) begin
+        taps_lane_product[54*lane+18*channel +: 18] <= window_lane_weight[10*lane +: 10]
+                                                       * window_lane_color[24*lane+8*channel +: 8];
+      end
+      taps_divisor[11*lane +: 11] <= divisor_next[lane];
+    end
+    taps_pass  <= window_lane_pass;
+    taps_first <= window_first;
+    taps_last  <= window_last;
+    taps_sof   <= window_sof;
+    taps_frame <= window_frame;
   end
 
 endmodule

@@ -120,13 +120,14 @@ module dibr_project #(
     .WIDTH (32),
     .DEPTH (VEC_DEPTH)
   ) u_vec_buffer (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (fetch_pending_q[2]),
-    .push_data (vec_rd_data),
-    .pop       (block_commit),
-    .not_empty (vector_valid),
-    .head_data (vector)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .push        (fetch_pending_q[2]),
+    .push_data   (vec_rd_data),
+    .pop         (block_commit),
+    .not_empty   (vector_valid),
+    .head_data   (vector)
   );
 
   // ---------------------------------------------------------------------------
@@ -539,13 +540,14 @@ module dibr_project #(
     .WIDTH (8 * LANES + 1),
     .DEPTH (OUT_DEPTH)
   ) u_out_buffer (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (valid_q[19]),
-    .push_data ({first_q[19], lane_depth}),
-    .pop       (out_pop),
-    .not_empty (dep_valid),
-    .head_data ({dep_first, dep_depth})
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .push        (valid_q[19]),
+    .push_data   ({first_q[19], lane_depth}),
+    .pop         (out_pop),
+    .not_empty   (dep_valid),
+    .head_data   ({dep_first, dep_depth})
   );
 
   assign out_pop = dep_valid && dep_ready;

@@ -9,6 +9,7 @@ module dibr_project_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
@@ -18,15 +19,29 @@ module dibr_project_fifo #(
 
   localparam int PW = $clog2(DEPTH);
 
-  logic [WIDTH-1:0] entry_q [DEPTH];
+  logic [WIDTH-1:0] entries [DEPTH];
   logic [PW-1:0]    wr_ptr_q;
   logic [PW-1:0]    rd_ptr_q;
   logic [PW:0]      count_q;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry_q[wr_ptr_q] <= push_data;
+  // Each entry is clock gated rather than enabled bit by bit, because it
+  // loads only once per pass of the write pointer.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] entry_q;
+
+    dibr_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (push && wr_ptr_q == PW'(i)),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q <= push_data;
     end
+
+    assign entries[i] = entry_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -52,7 +67,7 @@ module dibr_project_fifo #(
     head_data = '0;
     for (int i = 0; i < DEPTH; i++) begin
       if (rd_ptr_q == PW'(i)) begin
-        head_data = entry_q[i];
+        head_data = entries[i];
       end
     end
   end

@@ -326,7 +326,7 @@ module dibr_holefill_tb;
     for (int frame = 0; frame < frames; frame++) begin
       int lines;
       make_frame_parameters(frame);
-      lines = 3 + frame % 2;
+      lines = (test_name == "frames") ? 2 : 3 + frame % 2;
       for (int k = 0; k < lines; k++) begin
         make_line(line_count, kind % 9);
         line_frame[line_count]     = frame;
@@ -662,10 +662,18 @@ module dibr_holefill_tb;
     rdo_line_sof     = 1'b0;
     rdo_line_frame   = '0;
     #1;
-    stalls_on = (test_name != "rate");
-    gap_limit = (test_name == "rate") ? 0 : 6;
+    // The frames test packs two-line frames back to back at full rate, so the
+    // parameters change between adjacent beats of the filter.
+    stalls_on = (test_name != "rate") && (test_name != "frames");
+    gap_limit = stalls_on ? 6 : 0;
 
-    build_lines(test_name == "rate" ? 4 : 10);
+    if (test_name == "rate") begin
+      build_lines(4);
+    end else if (test_name == "frames") begin
+      build_lines(FrameLimit);
+    end else begin
+      build_lines(10);
+    end
     param_background = frame_background[0];
     for (int bin = 0; bin < 16; bin++) begin
       param_weights[8*bin +: 8] = frame_weight[0][bin];
