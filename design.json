@@ -81,7 +81,8 @@
       "+test=commit +seed=7",
       "+test=edges +seed=8",
       "+test=registers +seed=9",
-      "+test=power_up +seed=10"
+      "+test=power_up +seed=10",
+      "+test=east_hold +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

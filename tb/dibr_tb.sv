@@ -18,6 +18,7 @@ module dibr_tb;
   localparam int       HANG_CYCLES     = 40000;
   localparam int       MAX_ERRORS      = 8;
   localparam int       SKID_BEATS      = 4;
+  localparam int       TAIL_HOLD       = 4000;
   localparam real      RING_PERIOD_NS  = 50.0;
   localparam real      DRIVE_DELAY_NS  = 1.0;
   localparam real      CHANGE_DELAY_NS = 2.0;
@@ -208,6 +209,7 @@ module dibr_tb;
   bit     presented [MAX_FRAMES][3];
   int     start_state [MAX_FRAMES];
   bit     inject_errors [MAX_FRAMES];
+  bit     hold_tail [MAX_FRAMES];
 
   int     ready_drop_percent = 0;
   int     ready_long_permille = 0;
@@ -802,6 +804,24 @@ module dibr_tb;
     repeat (3) @(posedge ring_clk);
   endtask
 
+  // Both resets for less than one ring_clk period. No ring_clk edge falls in
+  // the pulse, so the ring monitor restarts its edge count here.
+  task automatic both_resets_pulse(real width_ns);
+    @(posedge ring_clk);
+    #(CHANGE_DELAY_NS);
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    ring_edges = 0;
+    tracker.power_up();
+    forget_core_state();
+    quiet_streams_until = cycle + 40 + CLEAR_CYCLES;
+    #(width_ns);
+    core_rst_n  = 1'b1;
+    ring_rst_n  = 1'b1;
+    quiet_until = cycle + CLEAR_CYCLES;
+    repeat (3) @(posedge ring_clk);
+  endtask
+
   // ===========================================================================
   // Stream drivers
   // ===========================================================================
@@ -1120,6 +1140,13 @@ module dibr_tb;
       lines_checked++;
     end
     out_beat++;
+
+    // Hold the east port from the second-to-last line on, so that the last
+    // line waits to swap while the next frame reaches the splat
+    if (hold_tail[out_frame.id] && out_beat == (STRIPES * out_frame.lines - 2) * LINE_BEATS + 1) begin
+      ready_drop_left = TAIL_HOLD;
+      $display("east port held for %0d cycles near the end of frame %0d", TAIL_HOLD, out_frame.id);
+    end
     if (out_beat == frame_beats(UP, out_frame)) begin
       out_active  = 1'b0;
       last_winner = out_candidates[first_live];
@@ -1492,6 +1519,8 @@ module dibr_tb;
     program_view(refused);
     ring_write(ADDR_CTRL, CTRL_COMMIT);
     ring_expect(ADDR_CTRL, CTRL_BUSY | CTRL_COMMIT_ERROR, "CTRL after a refused commit");
+    ring_write(ADDR_CTRL, CTRL_FRAME_ERROR | CTRL_BUSY);
+    ring_expect(ADDR_CTRL, CTRL_BUSY | CTRL_COMMIT_ERROR, "CTRL after a write with bit 2 clear");
     ring_write(ADDR_CTRL, CTRL_COMMIT_ERROR);
     ring_expect(ADDR_CTRL, CTRL_BUSY, "CTRL after COMMIT_ERROR was cleared");
 
@@ -1518,6 +1547,8 @@ module dibr_tb;
     wait_done();
     wait_cycles(200);
     check_counters(1'b1);
+    ring_write(ADDR_CTRL, CTRL_COMMIT_ERROR | CTRL_BUSY);
+    ring_expect(ADDR_CTRL, CTRL_FRAME_ERROR, "CTRL after a write with bit 3 clear");
     ring_write(ADDR_CTRL, CTRL_FRAME_ERROR);
     ring_expect(ADDR_CTRL, 16'h0, "CTRL after FRAME_ERROR was cleared");
   endtask
@@ -1654,6 +1685,17 @@ module dibr_tb;
     wait_done();
     check_counters(1'b0);
 
+    // A short reset of both domains also clears the held bank
+    view = random_view(16);
+    program_view(view);
+    commit_view();
+    both_resets_pulse(RING_PERIOD_NS / 2.0 - 2.0 * CHANGE_DELAY_NS);
+    for (int k = 0; k < 10; k++) begin
+      ring_expect(ADDR_CTRL, 16'h0, "CTRL after a short reset of both domains");
+    end
+    ring_expect(ADDR_FRAME_COUNT, 16'h0, "FRAME_COUNT after a short reset of both domains");
+    check_staging("reset value after a short reset of both domains");
+
     // Power-up again with no commit: the first frame takes the reset values
     first_lines = lines_checked;
     power_up();
@@ -1664,6 +1706,27 @@ module dibr_tb;
       wait_cycles(1);
     end
     $display("first %0d lines of the reset-value frame checked", lines_checked - first_lines);
+    ring_expect(ADDR_FRAME_COUNT, 16'(frames_started), "FRAME_COUNT in the reset-value frame");
+  endtask
+
+  task automatic test_east_hold();
+    params_t   view;
+    dibr_frame frames [$];
+
+    // Back-to-back frames, the east port held at the end of the first two
+    view = random_view(16);
+    program_view(view);
+    commit_view();
+    set_stalls(0, 0, 0, 0);
+    for (int k = 0; k < 3; k++) begin
+      frames.push_back(random_frame(16));
+      send_to_all(frames[k]);
+      if (k < 2) begin
+        hold_tail[frames[k].id] = 1'b1;
+      end
+    end
+    wait_done();
+    check_counters(1'b0);
   endtask
 
   // ===========================================================================
@@ -1696,6 +1759,7 @@ module dibr_tb;
     for (int id = 0; id < MAX_FRAMES; id++) begin
       start_state[id]   = STATE_NONE;
       inject_errors[id] = 1'b0;
+      hold_tail[id]     = 1'b0;
       for (int s = 0; s < 3; s++) begin
         present_cycle[id][s] = 0;
         presented[id][s]     = 1'b0;
@@ -1717,6 +1781,7 @@ module dibr_tb;
       "edges":      test_edges();
       "registers":  test_registers();
       "power_up":   test_power_up();
+      "east_hold":  test_east_hold();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 
