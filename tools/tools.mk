@@ -18,6 +18,12 @@ SYNTH_RUN      = $(SYNTH) $(SYNTH_SCRIPT)
 PNR            = laypnr
 PNR_RUN        = $(PNR) -exit -no_init -no_splash -threads $(NUM_CORES)
 
+# The tree builder trades skew for slack unless its skew is bounded
+export CTS_ARGS = -max_skew $(CTS_MAX_SKEW) -max_sink_slew $(CTS_MAX_SINK_SLEW)
+
+# Hook run after detailed routing
+export POST_DETAIL_ROUTE_TCL = tools/route_repair.tcl
+
 # -----------------------------------------------------------------------------
 # Simulation and equivalence
 # -----------------------------------------------------------------------------
