@@ -1,6 +1,6 @@
 # =============================================================================
 # Makefile
-# Build of the flat block from RTL to placement
+# Build of the flat block from RTL to GDS
 # =============================================================================
 
 SHELL         := /bin/bash
@@ -11,6 +11,7 @@ include tools/tools.mk
 include flow/config.mk
 
 OPENROAD       = openroad -exit -no_init -no_splash -threads $(NUM_CORES)
+KLAYOUT        = klayout
 SIGNOFF        = signoff
 
 RESULTS        = build/dibr
@@ -21,23 +22,32 @@ RTL_FILES     := $(shell python3 -c 'import json; print(" ".join(json.load(open(
 endif
 export RTL_FILES
 
-export SRAM_LIB_FILES = $(foreach macro,$(SRAM_MACROS),$(KIT)/$(macro).lib)
-export SYNTH_DIR      = $(RESULTS)/synth
-export SYNTH_NETLIST  = $(SYNTH_DIR)/$(DESIGN_NAME).v
+export SRAM_LIB_FILES    = $(foreach macro,$(SRAM_MACROS),$(KIT)/$(macro).lib)
+export SYNTH_DIR         = $(RESULTS)/synth
+export SYNTH_NETLIST     = $(SYNTH_DIR)/$(DESIGN_NAME).v
 export RESULTS
 
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan.tcl flow/pdn.tcl
+MODE_SDC          = constraints/func.sdc constraints/shift.sdc
+STAGE_SCRIPTS     = flow/corners.tcl flow/metrics.tcl
+SCAN_SETTINGS     = SCAN_CHAINS SCAN_RING_CHAINS SCAN_STRIP_HEIGHT SCAN_PORT_BUFFER SLEW_MARGIN
 KIT_VIEWS         = $(SLOW_LIB_FILES) $(SRAM_LIB_FILES) $(TECH_LEF) $(SC_LEF) $(SRAM_LEF_FILES)
 LAYOUT_INPUTS     = flow/config.mk flow/libraries.tcl tools/tools.mk $(KIT_VIEWS)
 SYNTH_SETTINGS    = DESIGN_NAME RTL_FILES DONT_USE_CELLS SYNTH_RESET_INPUTS SYNTH_KEEP_MODULES
 
-.PHONY: synth floorplan place report picture model bench early check-floorplan clean FORCE
+.PHONY: synth floorplan place scan cts route final gds report picture model bench early \
+        check-floorplan clean FORCE
 
 synth:     $(SYNTH_NETLIST)
 floorplan: $(RESULTS)/floorplan/$(DESIGN_NAME).odb
 place:     $(RESULTS)/place/$(DESIGN_NAME).odb
+scan:      $(RESULTS)/scan/$(DESIGN_NAME).odb
+cts:       $(RESULTS)/cts/$(DESIGN_NAME).odb
+route:     $(RESULTS)/route/$(DESIGN_NAME).odb
+final:     $(RESULTS)/final/$(DESIGN_NAME).odb
+gds:       $(RESULTS)/final/$(DESIGN_NAME).gds
 report:    $(RESULTS)/place/timing.rpt
-picture:   $(RESULTS)/place/$(DESIGN_NAME).png
+picture:   $(RESULTS)/place/$(DESIGN_NAME).png $(RESULTS)/final/$(DESIGN_NAME).png
 
 # -----------------------------------------------------------------------------
 # Stage inputs by content
@@ -65,6 +75,19 @@ $(RESULTS)/place/inputs.sha256: $(RESULTS)/floorplan/$(DESIGN_NAME).odb flow/pla
 $(RESULTS)/place/report.sha256: $(RESULTS)/place/$(DESIGN_NAME).odb flow/report.tcl $(SYNTH_SDC) $(LAYOUT_INPUTS) FORCE
 	$(inputs_sum)
 
+$(RESULTS)/scan/inputs.sha256: private SETTINGS = $(SCAN_SETTINGS)
+$(RESULTS)/scan/inputs.sha256: $(RESULTS)/place/$(DESIGN_NAME).odb flow/scan_stitch.tcl $(SYNTH_SDC) $(LAYOUT_INPUTS) FORCE
+	$(inputs_sum)
+
+$(RESULTS)/cts/inputs.sha256: $(RESULTS)/scan/$(DESIGN_NAME).odb flow/cts.tcl $(STAGE_SCRIPTS) $(MODE_SDC) $(LAYOUT_INPUTS) $(FAST_LIB_FILES) FORCE
+	$(inputs_sum)
+
+$(RESULTS)/route/inputs.sha256: $(RESULTS)/cts/$(DESIGN_NAME).odb flow/route.tcl $(STAGE_SCRIPTS) $(POST_DETAIL_ROUTE_TCL) $(MODE_SDC) $(LAYOUT_INPUTS) $(FAST_LIB_FILES) FORCE
+	$(inputs_sum)
+
+$(RESULTS)/final/inputs.sha256: $(RESULTS)/route/$(DESIGN_NAME).odb flow/final.tcl $(STAGE_SCRIPTS) $(MODE_SDC) $(LAYOUT_INPUTS) $(FAST_LIB_FILES) FORCE
+	$(inputs_sum)
+
 # -----------------------------------------------------------------------------
 # Kit views
 # -----------------------------------------------------------------------------
@@ -90,11 +113,27 @@ $(RESULTS)/floorplan/$(DESIGN_NAME).odb: $(RESULTS)/floorplan/inputs.sha256
 $(RESULTS)/place/$(DESIGN_NAME).odb: $(RESULTS)/place/inputs.sha256
 	$(PNR_RUN) flow/place.tcl > $(RESULTS)/place/place.log 2>&1
 
+$(RESULTS)/scan/$(DESIGN_NAME).odb: $(RESULTS)/scan/inputs.sha256
+	$(PNR_RUN) flow/scan_stitch.tcl > $(RESULTS)/scan/scan.log 2>&1
+
+$(RESULTS)/cts/$(DESIGN_NAME).odb: $(RESULTS)/cts/inputs.sha256
+	$(PNR_RUN) flow/cts.tcl > $(RESULTS)/cts/cts.log 2>&1
+
+$(RESULTS)/route/$(DESIGN_NAME).odb: $(RESULTS)/route/inputs.sha256
+	$(PNR_RUN) flow/route.tcl > $(RESULTS)/route/route.log 2>&1
+
+$(RESULTS)/final/$(DESIGN_NAME).odb: $(RESULTS)/final/inputs.sha256
+	$(PNR_RUN) flow/final.tcl > $(RESULTS)/final/final.log 2>&1
+
+$(RESULTS)/final/$(DESIGN_NAME).gds: $(RESULTS)/final/$(DESIGN_NAME).odb scripts/merge_gds.py
+	$(KLAYOUT) -zz -r scripts/merge_gds.py -rd def_file=$(RESULTS)/final/$(DESIGN_NAME).def -rd out=$@ \
+	  > $(RESULTS)/final/gds.log 2>&1
+
 $(RESULTS)/place/timing.rpt: $(RESULTS)/place/report.sha256
 	$(PNR_RUN) flow/report.tcl > $(RESULTS)/place/report.log 2>&1
 
-$(RESULTS)/place/$(DESIGN_NAME).png: $(RESULTS)/place/$(DESIGN_NAME).odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(RESULTS)/place/picture.log 2>&1
+$(RESULTS)/%/$(DESIGN_NAME).png: $(RESULTS)/%/$(DESIGN_NAME).odb flow/picture.tcl
+	PICTURE_STAGE=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(RESULTS)/$*/picture.log 2>&1
 
 # -----------------------------------------------------------------------------
 # Checks

@@ -58,10 +58,13 @@ set core_edge [at_mean_arrival core_clk]
 set ring_edge [at_mean_arrival ring_clk]
 set outside [expr {0.40 * $shift_period}]
 
-set ring_inputs  [get_ports {ring_in_valid ring_in_data* ring_rst_n}]
-set ring_outputs [get_ports {ring_out_valid ring_out_data*}]
-set core_inputs  [get_ports {up_* fab_* sv_* core_rst_n scan_in*} -filter "direction == input"]
-set core_outputs [get_ports {up_* fab_* sv_* scan_out*} -filter "direction == output"]
+# Scan chain 0 holds the ring-domain flops, the other chains the core ones.
+set ring_inputs  [get_ports {ring_in_valid ring_in_data* ring_rst_n scan_in[0]}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data* scan_out[0]}]
+set core_inputs  [concat [get_ports {up_* fab_* sv_* core_rst_n} -filter "direction == input"] \
+                         [get_ports -regexp {scan_in\[([1-9]|1[0-5])\]}]]
+set core_outputs [concat [get_ports {up_* fab_* sv_*} -filter "direction == output"] \
+                         [get_ports -regexp {scan_out\[([1-9]|1[0-5])\]}]]
 
 # Core clock domain
 set_input_delay  {*}$core_edge -max $outside $core_inputs

@@ -15,6 +15,9 @@ export NUM_CORES          ?= 6
 export TECH_LEF            = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 export SC_LEF              = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 export SLOW_LIB_FILES      = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+export FAST_LIB_FILES      = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+export RCX_RULES_MAX       = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export RCX_RULES_MIN       = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 
 export SRAM_DIR            = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 export SRAM_MACROS         = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
@@ -86,7 +89,40 @@ export PDN_MET5_OFFSET     = 10
 # -----------------------------------------------------------------------------
 
 export PLACE_DENSITY       = 0.50
+export GPL_ROUTABILITY_DRIVEN = 1
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+
+# Ring-domain chains come first, from scan_in[0] up. The mode SDCs time
+# chain 0 on ring_clk and the others on core_clk.
+export SCAN_CHAINS         = 16
+export SCAN_RING_CHAINS    = 1
+export SCAN_STRIP_HEIGHT   = 25
+export SCAN_PORT_BUFFER    = sky130_fd_sc_hd__buf_2
+
+# -----------------------------------------------------------------------------
+# Clock trees and repair
+# -----------------------------------------------------------------------------
+
+# Cells that the kit update bans stay out of the tree and every repair, so
+# that hold fixes use delay cells that survive it
+export REPAIR_DONT_USE     = sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__dlygate4sd2_1 \
+                             sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkinv_1 \
+                             sky130_fd_sc_hd__xor3_* sky130_fd_sc_hd__xnor3_*
+
+export CTS_ROOT_BUFFER     = sky130_fd_sc_hd__clkbuf_16
+export CTS_BUFFERS         = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export CTS_CLUSTER_SIZE    = 32
+export CTS_CLUSTER_DIAMETER = 100
+export CTS_MAX_SKEW        = 0.30
+export CTS_MAX_SINK_SLEW   = 0.20
+
+export SLEW_MARGIN         = 30
+export SETUP_SLACK_MARGIN  = 0.10
+export HOLD_SLACK_MARGIN   = 0.08
 
 # -----------------------------------------------------------------------------
 # Routing
@@ -94,3 +130,18 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 
 export MIN_ROUTING_LAYER   = met1
 export MAX_ROUTING_LAYER   = met5
+
+# Capacity cut by layer for global routing only
+export GRT_LAYER_ADJUSTMENTS = met1 0.20 met2 0.15 met3 0.05 met4 0.05 met5 0.05
+
+# Gate area in um2 given to every SRAM input, which the kit's LEF lacks
+export SRAM_PIN_GATE_AREA  = 0.06
+export DIODE_CELL          = sky130_fd_sc_hd__diode_2
+export ANTENNA_RATIO_MARGIN = 30
+export DROUTE_END_ITER     = 64
+
+# -----------------------------------------------------------------------------
+# Finishing
+# -----------------------------------------------------------------------------
+
+export FILL_CELLS          = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8

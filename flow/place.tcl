@@ -15,7 +15,13 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # Global placement
 # -----------------------------------------------------------------------------
 
-global_placement -timing_driven -density $::env(PLACE_DENSITY) \
+# Routability-driven placement spreads the splat slices in the central
+# channel, where the crossbar and the set 1 read data meet.
+set placement_options {}
+if {$::env(GPL_ROUTABILITY_DRIVEN)} {
+  lappend placement_options -routability_driven
+}
+global_placement -timing_driven {*}$placement_options -density $::env(PLACE_DENSITY) \
   -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
 
 # -----------------------------------------------------------------------------

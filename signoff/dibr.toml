@@ -9,7 +9,7 @@ patience = 3
 
 [files]
 synth = "build/dibr/synth/dibr.v"
-def   = "build/dibr/route/dibr.def"
+def   = "build/dibr/final/dibr.def"
 gds   = "build/dibr/final/dibr.gds"
 
 [[macro]]
@@ -17,6 +17,12 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "The scan chains are stitched by location after placement. The RTL ties scan_out low and leaves scan_in unread."
 
 [[mode]]
 name = "func"
