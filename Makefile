@@ -36,7 +36,7 @@ LAYOUT_INPUTS     = flow/config.mk flow/libraries.tcl tools/tools.mk $(KIT_VIEWS
 SYNTH_SETTINGS    = DESIGN_NAME RTL_FILES DONT_USE_CELLS SYNTH_RESET_INPUTS SYNTH_KEEP_MODULES
 
 .PHONY: synth floorplan place scan cts route final gds report picture model bench early \
-        check-floorplan clean FORCE
+        check-floorplan kit-update-report signoff ci clean FORCE
 
 synth:     $(SYNTH_NETLIST)
 floorplan: $(RESULTS)/floorplan/$(DESIGN_NAME).odb
@@ -149,8 +149,30 @@ early: $(RESULTS)/place/$(DESIGN_NAME).odb
 bench:
 	$(SIGNOFF) run signoff/dibr.toml --only lock,design,bench
 
+# Banned cells and timing of the final database under the kit update
+KIT_UPDATE_DIR = build/kit_update
+export KIT_UPDATE_DIR
+
+$(KIT_UPDATE_DIR)/banned_cells.txt: scripts/kit_update.tcl
+	tclsh scripts/kit_update.tcl $(KIT_UPDATE_DIR)
+
+kit-update-report: $(RESULTS)/final/$(DESIGN_NAME).odb $(KIT_UPDATE_DIR)/banned_cells.txt flow/kit_update_report.tcl
+	mkdir -p $(RESULTS)/kit_update
+	$(PNR_RUN) flow/kit_update_report.tcl > $(RESULTS)/kit_update/report.log 2>&1
+
+# Whole sign-off of the final layout and the project's own checks
+signoff: gds kit-update-report checks check-floorplan
+	$(SIGNOFF) run signoff/dibr.toml -j $(NUM_CORES)
+
+ci:
+	scripts/ci.sh
+
 model:
 	$(MAKE) -C formal
 
 clean:
 	rm -rf $(RESULTS)
+
+# Checks of the project's own
+include scripts/checks.mk
+include tools/checks.mk

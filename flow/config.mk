@@ -40,8 +40,8 @@ export SYNTH_KEEP_MODULES  = dibr_input dibr_fabric dibr_project dibr_disparity 
 # Floorplan
 # -----------------------------------------------------------------------------
 
-export DIE_AREA            = 0 0 3060 2200
-export CORE_AREA           = 5 5 3055 2195
+export DIE_AREA            = 0 0 3120 2200
+export CORE_AREA           = 5 5 3115 2195
 export PLACE_SITE          = unithd
 export CORE_UTILIZATION    = 56
 

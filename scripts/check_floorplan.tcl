@@ -35,7 +35,7 @@ proc um {value} {
 # Targets
 # -----------------------------------------------------------------------------
 
-set die_size         {3060 2200}
+set die_size         {3120 2200}
 set core_margin      5
 set utilization_max  56.0
 set core_clk_x       1658

@@ -45,3 +45,39 @@ name       = ["*"]
 modes      = ["shift"]
 input_pct  = [0, 40]
 output_pct = [0, 40]
+
+# -----------------------------------------------------------------------------
+# Clock-domain crossings, as the specification lists them
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.u_station.req_q", "u_ring.u_core.ack_q", "u_ring.u_core.need_params_q",
+          "u_ring.u_core.frame_count_gray_q", "u_ring.u_core.error_toggle_q", "u_ring.u_station.error_seen_q"]
+reason = "Transfer request and acknowledge levels, the resend request, the Gray-coded frame count (one bit changes per frame) and the error toggle and its acknowledge, each through a two-stage synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.u_held.q"]
+to     = ["u_ring.u_core.u_captured.q"]
+reason = "The held bank changes only at an accepted commit and is stable while req or the synchronized ack is high; the captured set loads it through its clock gate only when the synchronized req is high and ack is low"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["core_rst_n"]
+to     = ["u_core_reset_sync.stage1_q", "u_core_reset_sync.stage2_q", "u_held_reset_sync.stage1_q", "u_held_reset_sync.stage2_q"]
+reason = "Core reset pin, asserted asynchronously and released through the two-stage reset synchronizers of the core domain and of the held bank"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset_sync.stage1_q", "u_ring_reset_sync.stage2_q", "u_held_reset_sync.stage1_q", "u_held_reset_sync.stage2_q"]
+reason = "Ring reset pin, asserted asynchronously and released through the two-stage reset synchronizers of the ring domain and of the held bank"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_held_reset_sync.stage2_q"]
+to     = ["u_ring.u_core.error_toggle_q"]
+reason = "The held-bank reset clears the core's error toggle; it is asserted only while both reset pins are low, so the core is in reset at the same time and the toggle has no clock edge to race"
