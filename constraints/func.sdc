@@ -93,8 +93,12 @@ set_output_delay {*}$ring_edge -min 0.0                          $ring_outputs
 # The chains are idle in this mode. Their ports get the shift-mode share of
 # the period, so that stitched chains stay timed here too. Chain 0 holds the
 # ring-domain flops, so its ports are timed on ring_clk.
-set core_scan_inputs  [get_ports -regexp {scan_in\[([1-9]|1[0-5])\]}]
-set core_scan_outputs [get_ports -regexp {scan_out\[([1-9]|1[0-5])\]}]
+set core_scan_inputs  {}
+set core_scan_outputs {}
+for {set chain 1} {$chain < 16} {incr chain} {
+  lappend core_scan_inputs  [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
+}
 set_input_delay  {*}$core_edge -max [expr {0.40 * $core_period}] $core_scan_inputs
 set_input_delay  {*}$core_edge -min 0.0                          $core_scan_inputs
 set_output_delay {*}$core_edge -max [expr {0.40 * $core_period}] $core_scan_outputs

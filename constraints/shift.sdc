@@ -61,10 +61,14 @@ set outside [expr {0.40 * $shift_period}]
 # Scan chain 0 holds the ring-domain flops, the other chains the core ones.
 set ring_inputs  [get_ports {ring_in_valid ring_in_data* ring_rst_n scan_in[0]}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data* scan_out[0]}]
-set core_inputs  [concat [get_ports {up_* fab_* sv_* core_rst_n} -filter "direction == input"] \
-                         [get_ports -regexp {scan_in\[([1-9]|1[0-5])\]}]]
-set core_outputs [concat [get_ports {up_* fab_* sv_*} -filter "direction == output"] \
-                         [get_ports -regexp {scan_out\[([1-9]|1[0-5])\]}]]
+set core_scan_inputs  {}
+set core_scan_outputs {}
+for {set chain 1} {$chain < 16} {incr chain} {
+  lappend core_scan_inputs  [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
+}
+set core_inputs  [concat [get_ports {up_* fab_* sv_* core_rst_n} -filter "direction == input"] $core_scan_inputs]
+set core_outputs [concat [get_ports {up_* fab_* sv_*} -filter "direction == output"] $core_scan_outputs]
 
 # Core clock domain
 set_input_delay  {*}$core_edge -max $outside $core_inputs

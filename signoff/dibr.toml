@@ -37,12 +37,20 @@ name   = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/wmask0*"]
 reason = "No kit cell meets the 0.04 ns slew limit of the SRAM address and mask pins. The SDC max transition holds them instead."
 
 # -----------------------------------------------------------------------------
-# Shift-mode port budgets, as the specification sets them
+# Scan port budgets, as the specification sets them
 # -----------------------------------------------------------------------------
 
 [[timing.port]]
 name       = ["*"]
 modes      = ["shift"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+
+# The chains idle in the functional mode, and their ports keep the shift
+# share of their own clock's period there.
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+modes      = ["func"]
 input_pct  = [0, 40]
 output_pct = [0, 40]
 
