@@ -1,0 +1,92 @@
+#!/usr/bin/env bash
+# =============================================================================
+# ci.sh
+# Runs the CI checks and counts the results
+# =============================================================================
+#
+# Each step runs with its log in build/ci/. A step of the project's own whose
+# misses all stand in signoff/pending is counted as a listed miss, not a
+# failure. The sign-off command judges its own pending rows.
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+JOBS="${CI_JOBS:-8}"
+LOGS=build/ci
+PENDING=signoff/pending
+mkdir -p "$LOGS"
+
+passed=0
+failed=0
+listed=0
+
+# Own-check misses, one key each, as "<prefix>_<item>" in the pending list
+listed_misses() {
+  local log=$1 prefix=$2 item
+  grep -q '^MISS' "$log" || return 1
+  while read -r item; do
+    grep -q "^${prefix}_${item}[[:space:]]" "$PENDING" 2>/dev/null || return 1
+  done < <(awk '/^MISS/ {print $2}' "$log")
+  return 0
+}
+
+step() {
+  local name=$1 prefix=$2
+  shift 2
+  local log="$LOGS/$name.log"
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    echo "PASS    $name ($((SECONDS - start)) s)"
+    passed=$((passed + 1))
+  elif [ -n "$prefix" ] && listed_misses "$log" "$prefix"; then
+    echo "LISTED  $name ($((SECONDS - start)) s): $(grep '^MISS' "$log" | tr -s ' ' | paste -sd ';')"
+    listed=$((listed + 1))
+  else
+    echo "FAIL    $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -15 "$log" | sed 's/^/        /'
+    failed=$((failed + 1))
+  fi
+}
+
+# -----------------------------------------------------------------------------
+# Function checks, beside the flow
+# -----------------------------------------------------------------------------
+
+signoff run signoff/dibr.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}" \
+  --out build/signoff/ci_function -j "$JOBS" > "$LOGS/function.log" 2>&1 &
+function_pid=$!
+
+# -----------------------------------------------------------------------------
+# Flow at full size
+# -----------------------------------------------------------------------------
+
+step flow "" make ${CI_FLOW_TARGETS:-synth floorplan place scan cts route} NUM_CORES="$JOBS"
+step check-floorplan floorplan make check-floorplan
+step early "" signoff run signoff/dibr.toml --early build/dibr/place/dibr.def --out build/signoff/ci_early -j "$JOBS"
+step equiv "" make equiv EQUIV_STAGE="${CI_LAST_STAGE:-route}"
+step xcheck "" make xcheck
+step scan-sim "" make scan-sim
+step layout "" signoff run signoff/dibr.toml --only "${CI_LAYOUT_CHECKS:-placement,macros,grid,routing,slack}" \
+  --out build/signoff/ci_layout -j "$JOBS"
+
+wait "$function_pid"
+function_status=$?
+if [ "$function_status" -eq 0 ]; then
+  echo "PASS    function"
+  passed=$((passed + 1))
+else
+  echo "FAIL    function, last lines of $LOGS/function.log:"
+  tail -25 "$LOGS/function.log" | sed 's/^/        /'
+  failed=$((failed + 1))
+fi
+
+# -----------------------------------------------------------------------------
+# Summary
+# -----------------------------------------------------------------------------
+
+for log in "$LOGS"/function.log "$LOGS"/early.log "$LOGS"/layout.log; do
+  [ -f "$log" ] && grep -h '^SIGNOFF' "$log"
+done
+echo "$listed listed misses"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
