@@ -60,10 +60,10 @@ function_pid=$!
 # Flow at full size
 # -----------------------------------------------------------------------------
 
-step flow "" make ${CI_FLOW_TARGETS:-synth floorplan place scan cts route} NUM_CORES="$JOBS"
+step flow "" make ${CI_FLOW_TARGETS:-synth floorplan place scan cts route final} NUM_CORES="$JOBS"
 step check-floorplan floorplan make check-floorplan
 step early "" signoff run signoff/dibr.toml --early build/dibr/place/dibr.def --out build/signoff/ci_early -j "$JOBS"
-step equiv "" make equiv EQUIV_STAGE="${CI_LAST_STAGE:-route}"
+step equiv "" make equiv EQUIV_STAGE="${CI_LAST_STAGE:-final}"
 step xcheck "" make xcheck
 step scan-sim "" make scan-sim
 step layout "" signoff run signoff/dibr.toml --only "${CI_LAYOUT_CHECKS:-placement,macros,grid,routing,slack}" \
