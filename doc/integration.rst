@@ -12,9 +12,8 @@ Lobatse-DIBR Integration Notes
 =======
 
 Lobatse-DIBR is delivered as one flat hard block with its 13 SRAM macros inside.
-The first floorplan is 3,060 x 2,200 um, and the outline is fixed after the
-first placement at 56% utilization, under 7 mm2 and with an aspect of at most
-1.5. The block routes signals on met1 to met5 and carries its power grid on met4
+The outline is 3,120 x 2,200 um (6.864 mm2, aspect 1.42), set after the first
+placements at 56% utilization. The block routes signals on met1 to met5 and carries its power grid on met4
 and met5 over its whole area, and the top routes no signal across it. Its
 function, ports and reset behaviour are given in the Lobatse-DIBR Block
 Specification and the Lobatse-DIBR Interface Specification.
@@ -104,12 +103,12 @@ its sign-off has run.
 6 Scan
 ======
 
-The block has 16 scan chains with mux-D flops. Chains 0 to 14 hold the
-core-domain flops and chain 15 the ring-domain flops, between scan_in[k] and
-scan_out[k]. In the functional mode the top holds scan_en and test_mode at 0. In
+The block has 16 scan chains with mux-D flops. Chain 0 holds the 495
+ring-domain flops and chains 1 to 15 hold the core-domain flops (984 or 985
+each), between scan_in[k] and scan_out[k]. In the functional mode the top holds scan_en and test_mode at 0. In
 shift mode it holds both at 1, runs both clocks at 40 ns and gives each scan
-port 16 ns outside the block. The chain lengths follow from scan insertion and
-are reported with the hand-off views.
+port 16 ns outside the block. The chain lengths are those of run R03 and
+change with each placement, because the chains are stitched by location.
 
 7 Hand-Off Views
 ================

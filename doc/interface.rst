@@ -110,9 +110,9 @@ scan_out        out  16     per chain  16 ns     Scan chain outputs, shift mode 
 ==============  ===  =====  =========  ========  ===================================================
 
 ring_rst_n falls under the ring port budget by its name, and the budget bounds
-only the release path into its synchronizer. core_rst_n has no budget. Chain 15
-(scan_in[15] to scan_out[15]) holds the ring-domain flops and is timed against
-ring_clk, and chains 0 to 14 are timed against core_clk.
+only the release path into its synchronizer. core_rst_n has no budget. Chain 0
+(scan_in[0] to scan_out[0]) holds the ring-domain flops and is timed against
+ring_clk, and chains 1 to 15 are timed against core_clk.
 
 3 Streams
 =========

@@ -618,9 +618,12 @@ stays 0, and the first commit of the host is accepted.
 8.1 Die and Core
 ----------------
 
-The first floorplan uses a die of 3,060 x 2,200 um (6.73 mm2, aspect 1.39), with
-the core 5 um inside the die edge. After the first placement the outline is set
-so that standard cells, taps and macros fill 56% of the core (section 10.3).
+The first floorplan used a die of 3,060 x 2,200 um (6.73 mm2, aspect 1.39), with
+the core 5 um inside the die edge. After the first placement the outline was
+set so that standard cells, taps and macros fill 56% of the core (section
+10.3): the die is 3,120 x 2,200 um (6.864 mm2, aspect 1.42). The macros keep
+the positions of section 8.2, and the east strip beyond x = 2,228 um is 887 um
+wide.
 Signals route on met1 to met5.
 
 8.2 Macro Placement
@@ -731,8 +734,9 @@ the east strip, and its tree stays within that area.
 ======
 
 Scan uses mux-D flops in 16 chains between scan_in[15:0] and scan_out[15:0]. The
-ring-domain flops form a separate chain, on scan_in[15] and scan_out[15], and
-the core-domain flops fill chains 0 to 14, which are balanced in length. No
+ring-domain flops form a separate chain, on scan_in[0] and scan_out[0], and
+the core-domain flops fill chains 1 to 15, which are balanced in length. The
+chains are stitched by location after placement. No
 chain ends on the first stage of a synchronizer. Clock gates are
 sky130_fd_sc_hd__sdlclkp cells behind dibr_clock_gate, with scan_en on the test
 enable, and the gated registers shift. test_mode bypasses the reset
@@ -788,9 +792,12 @@ plus 1.717, or 2.854 mm2. At 56% utilization the core must be (2.854 + A) /
 mm2 with an aspect of at most 1.5. At the aspect of 1.39 a 7 mm2 die has a core
 of about 6.95 mm2, which leaves A at most 0.56 x 6.95 - 2.854 = 1.03 mm2.
 
-The first floorplan assumes A = 0.89 mm2, which asks for a core of 6.69 mm2. The
-die of 3,060 x 2,200 um has a core of 3,050 x 2,190 um, or 6.68 mm2, which is
-56.0% full at that area.
+The first floorplan assumed A = 0.89 mm2, which asks for a core of 6.69 mm2.
+The first placement (run R02) measured A = 1.073 mm2, with 0.11 mm2 from the
+scan flops and 0.065 mm2 from taps, which would need a core of 7.07 mm2. After
+area recovery in the RTL the placement measured A = 0.947 mm2, which asks for
+a core of 6.78 mm2. The die of 3,120 x 2,200 um has a core of 3,110 x 2,190 um,
+or 6.81 mm2, which is 55.9% full (run R03).
 
 10.4 Throughput
 ---------------
