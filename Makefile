@@ -23,6 +23,7 @@ endif
 export RTL_FILES
 
 export SRAM_LIB_FILES    = $(foreach macro,$(SRAM_MACROS),$(KIT)/$(macro).lib)
+export SRAM_LEF_FILES    = $(foreach macro,$(SRAM_MACROS),$(KIT)/$(macro).lef)
 export SYNTH_DIR         = $(RESULTS)/synth
 export SYNTH_NETLIST     = $(SYNTH_DIR)/$(DESIGN_NAME).v
 export RESULTS
@@ -98,6 +99,12 @@ $(RESULTS)/final/inputs.sha256: $(RESULTS)/route/$(DESIGN_NAME).odb flow/final.t
 $(KIT)/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
 	@mkdir -p $(@D)
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+# The SRAM LEFs state no gate area, so antenna checks would take every net
+# into a macro as safe. The copy gives each input pin a nominal one.
+$(KIT)/%.lef: $(SRAM_DIR)/lef/%.lef flow/config.mk
+	@mkdir -p $(@D)
+	sed 's/^\( *\)DIRECTION INPUT ;.*/&\n\1ANTENNAGATEAREA $(SRAM_PIN_GATE_AREA) ;/' $< > $@
 
 # -----------------------------------------------------------------------------
 # Stages

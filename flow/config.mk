@@ -21,7 +21,6 @@ export RCX_RULES_MIN       = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrc
 
 export SRAM_DIR            = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 export SRAM_MACROS         = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
-export SRAM_LEF_FILES      = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 
 # The kit's own list, read from the flow platform at build time
 export DONT_USE_CELLS     := $(strip $(shell sed -n '/^export DONT_USE_CELLS/,/[^\\]$$/p' $(PLATFORM_DIR)/config.mk \
@@ -134,8 +133,10 @@ export MAX_ROUTING_LAYER   = met5
 # Capacity cut by layer for global routing only
 export GRT_LAYER_ADJUSTMENTS = met1 0.20 met2 0.15 met3 0.05 met4 0.05 met5 0.05
 
-# Gate area in um2 given to every SRAM input, which the kit's LEF lacks
+# Gate area in um2 that the run-time SRAM LEFs give every input pin, and
+# the buffer that an SRAM input gets when its driver is across the macro
 export SRAM_PIN_GATE_AREA  = 0.06
+export SRAM_PIN_BUFFER     = sky130_fd_sc_hd__buf_4
 export DIODE_CELL          = sky130_fd_sc_hd__diode_2
 export ANTENNA_RATIO_MARGIN = 30
 export DROUTE_END_ITER     = 64

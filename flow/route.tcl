@@ -15,19 +15,67 @@ set results $::env(RESULTS)/route
 file mkdir $results
 
 # -----------------------------------------------------------------------------
-# SRAM antenna gate area
+# SRAM pin buffers
 # -----------------------------------------------------------------------------
 
-# The SRAM LEFs give their inputs no gate area, so antenna repair would see
-# every net into a macro as safe. Each input pin gets a nominal gate area.
-foreach macro $::env(SRAM_MACROS) {
-  set master [[ord::get_db] findMaster $macro]
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK} && ![$mterm hasDefaultAntennaModel]} {
-      [$mterm createDefaultAntennaModel] addGateAreaEntry $::env(SRAM_PIN_GATE_AREA)
+# An SRAM input whose driver sits beyond the far edge of the macro is routed
+# across it on met5. The via4 down to the pin then breaks the cut ratio
+# against the pin's small gate area, and antenna repair finds no room for a
+# diode beside the macro. Such a pin gets a buffer of its own just outside
+# the halo, and repair must leave the buffer and its short net alone.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+set reach_x [expr {round(($halo_x + 2) * $dbu)}]
+set reach_y [expr {round(($halo_y + 2) * $dbu)}]
+
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set macro [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    set net   [$iterm getNet]
+    if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL" || $net eq "NULL"} {
+      continue
     }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    lassign [$driver getAvgXY] found driver_x driver_y
+
+    # Pin edge by the nearest side of the macro
+    set sides [list \
+      [expr {$pin_x - [$macro xMin]}] left \
+      [expr {[$macro xMax] - $pin_x}] right \
+      [expr {$pin_y - [$macro yMin]}] bottom \
+      [expr {[$macro yMax] - $pin_y}] top]
+    set edge [lindex [lsort -integer -stride 2 -index 0 $sides] 1]
+    switch $edge {
+      left   { set far [expr {$driver_x > [$macro xMax]}]; set x [expr {[$macro xMin] - $reach_x}]; set y $pin_y }
+      right  { set far [expr {$driver_x < [$macro xMin]}]; set x [expr {[$macro xMax] + $reach_x}]; set y $pin_y }
+      bottom { set far [expr {$driver_y > [$macro yMax]}]; set x $pin_x; set y [expr {[$macro yMin] - $reach_y}] }
+      top    { set far [expr {$driver_y < [$macro yMin]}]; set x $pin_x; set y [expr {[$macro yMax] + $reach_y}] }
+    }
+    if {!$far} {
+      continue
+    }
+
+    set pin_name [$inst getName]/[$mterm getName]
+    set buffer [insert_buffer -buffer_cell $::env(SRAM_PIN_BUFFER) -load_pins [get_pins $pin_name] \
+                  -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                  -buffer_name sram_pin_buffer -net_name sram_pin]
+    set_dont_touch $buffer
+    set_dont_touch [get_nets [[$iterm getNet] getName]]
+    puts [format "SRAM pin buffer on %s (%s edge, driver at %.1f %.1f um)" $pin_name $edge \
+            [expr {double($driver_x) / $dbu}] [expr {double($driver_y) / $dbu}]]
   }
 }
+detailed_placement
+check_placement -verbose
 
 # -----------------------------------------------------------------------------
 # Global route

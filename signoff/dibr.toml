@@ -14,9 +14,11 @@ gds   = "build/dibr/final/dibr.gds"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef  = "build/dibr/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef  = "build/dibr/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[inserted]]
 hold   = { scan_en = 0 }
