@@ -18,7 +18,8 @@ and power plans, and the hazards of the design. Only faults that could be shown
 with a failing case were reported, and the plan was then fixed. DR-1 to DR-14
 are the findings of the first review. A second review of the corrected plan
 found DR-15 to DR-17. DR-18 and DR-19 record later changes of the architecture,
-which went through the same review.
+which have not yet had a review of their own. DR-20 and DR-21 are faults
+found by the implementation runs.
 
 Severity is high where the design would fail or miss a target, medium where
 rework was likely, and low where the plan was unclear. Section references point
@@ -189,6 +190,21 @@ covers it.
 |       |                               |        | checked against the edge    |                     |
 |       |                               |        | lengths and layer pitch and |                     |
 |       |                               |        | fit easily.                 |                     |
++-------+-------------------------------+--------+-----------------------------+---------------------+
+| DR-20 | First placement (run R02):    | Medium | Area recovery in the RTL    | Runs R02, R03 and   |
+|       | cells, scan flops and taps    |        | without a change of         | the floorplan check |
+|       | took 1.073 mm2, so 56%        |        | function (13% of cell       |                     |
+|       | utilization needed a core of  |        | area), then the outline set |                     |
+|       | 7.07 mm2 and a die over the   |        | from the measured area:     |                     |
+|       | 7 mm2 goal.                   |        | 3,120 x 2,200 um, 55.9%     |                     |
++-------+-------------------------------+--------+-----------------------------+---------------------+
+| DR-21 | Four SRAM address nets whose  | Medium | A buffer just outside the   | Run R05, sign-off   |
+|       | pin flop was placed across    |        | halo on each such pin, and  | antenna check with  |
+|       | the macro were routed over it |        | run-time SRAM LEFs with a   | the run-time LEFs   |
+|       | on met5 and broke the via4    |        | nominal gate area that      |                     |
+|       | cut ratio (10.7 against 6),   |        | every antenna check reads   |                     |
+|       | unseen by a check that reads  |        | (section 8.2)               |                     |
+|       | the kit's LEF.                |        |                             |                     |
 +-------+-------------------------------+--------+-----------------------------+---------------------+
 
 3 Notes
