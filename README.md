@@ -51,7 +51,7 @@ Closed:
 - Complete RTL at full size (`rtl/`), reference model (`model/`) and the
   self-checking top-level testbench (`tb/dibr_tb.sv`, eleven runs): bench,
   coverage (99.7% of lines, 98.7% of branches), mutants (26 of 30 and 19 of
-  20, five survivors argued in `doc/verification.rst`) and gate-level
+  20, five survivors argued in the Verification Record) and gate-level
   simulation pass in the sign-off command.
 - Constraints by mode (`constraints/`) and the flow from synthesis through
   scan stitching (16 chains), clock trees, routing and the merged GDS
