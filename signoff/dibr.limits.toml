@@ -109,7 +109,7 @@ min    = 2.8
 
 [[goal]]
 figure = "die_area_um2"
-max    = 7000000
+max    = 6900000        # outline at 56% utilization: 3,120 x 2,200 um at RTL freeze, plus 0.5%
 
 [[goal]]
 figure = "die_aspect"
