@@ -7,18 +7,21 @@ include = "signoff/dibr.limits.toml"
 design  = "design.json"
 patience = 3
 
+[vars]
+results = "build/dibr"
+
 [files]
-synth = "build/dibr/synth/dibr.v"
-def   = "build/dibr/final/dibr.def"
-gds   = "build/dibr/final/dibr.gds"
+synth = "$results/synth/dibr.v"
+def   = "$results/final/dibr.def"
+gds   = "$results/final/dibr.gds"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef  = "build/dibr/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef  = "$results/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef  = "build/dibr/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef  = "$results/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[inserted]]
 hold   = { scan_en = 0 }
