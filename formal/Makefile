@@ -25,10 +25,12 @@ $(BUILD)/splat_pipe.m: splat_pipe.m Makefile | $(BUILD)
 	cp $< $@
 
 # The pipeline model also runs at the planned queue depth of four. Three beats
-# cannot fill the beat buffer there, so that cover is dropped, because the
-# verifier fails on a cover that is never reached.
+# can neither fill the beat buffer there nor bring a join to a full queue, so
+# those covers are dropped, because the verifier fails on a cover that is
+# never reached.
 $(BUILD)/splat_pipe_q4.m: splat_pipe.m Makefile | $(BUILD)
-	sed -e 's/QUEUE_SIZE : 2;/QUEUE_SIZE : 4;/' -e '/^cover "the skid buffer is full/,+1d' $< > $@
+	sed -e 's/QUEUE_SIZE : 2;/QUEUE_SIZE : 4;/' -e '/^cover "the skid buffer is full/,+1d' \
+	  -e '/^cover "lane 0 joins a full queue/,+1d' $< > $@
 	grep -q 'QUEUE_SIZE : 4;' $@
 
 $(BUILD)/line_handoff.m: line_handoff.m Makefile | $(BUILD)

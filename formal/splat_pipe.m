@@ -37,6 +37,13 @@ type
 
   beat_r : array [lane_t] of lane_r;
 
+  -- A buffered beat after the fold, with the join of lane 0 to the last run
+  slot_r : record
+    lane : beat_r;
+    join : boolean;
+    win  : boolean;
+  end;
+
   zword_r : record
     depth : depth_t;
     color : color_t;
@@ -78,7 +85,15 @@ var
 
   ready_q    : boolean;
   skid_count : 0..SKID_SIZE;
-  skid       : array [skid_t] of beat_r;
+  skid       : array [skid_t] of slot_r;
+
+  run_valid  : boolean;
+  run_column : column_t;
+  run_depth  : depth_t;
+
+  merge_event : enum { NO_MERGE, MERGE_TAIL, MERGE_HEAD, MERGE_LOST };
+  merge_full  : boolean;
+  fold_event  : boolean;
 
   queue      : array [bank_t] of queue_r;
   issue_q    : array [bank_t] of request_r;
@@ -134,6 +149,16 @@ begin
   stage.valid := false;
 end;
 
+procedure idle_slot(var slot : slot_r);
+begin
+  undefine slot;
+  for l : lane_t do
+    slot.lane[l].valid := false;
+  end;
+  slot.join := false;
+  slot.win  := false;
+end;
+
 procedure idle_compare(var stage : compare_r);
 begin
   undefine stage;
@@ -162,7 +187,7 @@ begin
   for k : skid_t do
     if k < skid_count then
       for l : lane_t do
-        if skid[k][l].valid then
+        if skid[k].lane[l].valid then
           held := held + 1;
         end;
       end;
@@ -206,7 +231,7 @@ begin
     if k < skid_count then
       total := total + 1;
       for l : lane_t do
-        if skid[k][l].valid then
+        if skid[k].lane[l].valid then
           total := total + 11;
         end;
       end;
@@ -255,6 +280,8 @@ var
   count      : 0..QUEUE_SIZE;
   taken      : array [lane_t] of boolean;
   remaining  : boolean;
+  same       : boolean;
+  run_max    : depth_t;
 begin
 
   -- Compare stage: newest matching write, else the captured read
@@ -318,6 +345,38 @@ begin
     end;
   end;
 
+  -- Lane 0 of the head beat joins the queue tail. The tail is the last
+  -- request of its bank, and when it is also the head it issues merged.
+  merge_event := NO_MERGE;
+  merge_full  := false;
+  fold_event  := false;
+  if skid_count != 0 & skid[0].lane[0].valid & skid[0].join then
+    alias b : bank_of(skid[0].lane[0].column) do
+      count := queue[b].count;
+      if count != 0 then
+        alias tail : queue[b].entry[count - 1] do
+          assert tail.valid & tail.word = word_of(skid[0].lane[0].column)
+            "lane 0 joins a tail of another word";
+          if skid[0].win then
+            tail.depth := skid[0].lane[0].depth;
+            tail.color := skid[0].lane[0].color;
+            if count = 1 then
+              merge_event := MERGE_HEAD;
+            else
+              merge_event := MERGE_TAIL;
+            end;
+            merge_full := count = QUEUE_SIZE;
+          else
+            merge_event := MERGE_LOST;
+          end;
+        end;
+        outstanding := outstanding - 1;
+        undefine skid[0].lane[0];
+        skid[0].lane[0].valid := false;
+      end;
+    end;
+  end;
+
   -- Queue head issue
   for b : bank_t do
     pop[b] := queue[b].count != 0;
@@ -366,16 +425,16 @@ begin
   if skid_count != 0 then
     for l : lane_t do
       taken[l] := false;
-      if skid[0][l].valid then
+      if skid[0].lane[l].valid then
         rank := 0;
         for m : lane_t do
-          if m < l & skid[0][m].valid then
-            if bank_of(skid[0][m].column) = bank_of(skid[0][l].column) then
+          if m < l & skid[0].lane[m].valid then
+            if bank_of(skid[0].lane[m].column) = bank_of(skid[0].lane[l].column) then
               rank := rank + 1;
             end;
           end;
         end;
-        alias b : bank_of(skid[0][l].column) do
+        alias b : bank_of(skid[0].lane[l].column) do
           free := QUEUE_SIZE - queue[b].count;
           if rank < free then
             taken[l] := true;
@@ -386,24 +445,24 @@ begin
 
     for l : lane_t do
       if taken[l] then
-        alias b : bank_of(skid[0][l].column) do
+        alias b : bank_of(skid[0].lane[l].column) do
           count := queue[b].count;
           assert count < QUEUE_SIZE "queue overflow";
           queue[b].entry[count].valid := true;
-          queue[b].entry[count].word  := word_of(skid[0][l].column);
-          queue[b].entry[count].depth := skid[0][l].depth;
-          queue[b].entry[count].color := skid[0][l].color;
+          queue[b].entry[count].word  := word_of(skid[0].lane[l].column);
+          queue[b].entry[count].depth := skid[0].lane[l].depth;
+          queue[b].entry[count].color := skid[0].lane[l].color;
           undefine queue[b].entry[count].expect_write;
           queue[b].count := count + 1;
         end;
-        undefine skid[0][l];
-        skid[0][l].valid := false;
+        undefine skid[0].lane[l];
+        skid[0].lane[l].valid := false;
       end;
     end;
 
     remaining := false;
     for l : lane_t do
-      if skid[0][l].valid then
+      if skid[0].lane[l].valid then
         remaining := true;
       end;
     end;
@@ -413,7 +472,7 @@ begin
           skid[k] := skid[k + 1];
         end;
       end;
-      undefine skid[SKID_SIZE - 1];
+      idle_slot(skid[SKID_SIZE - 1]);
       skid_count := skid_count - 1;
       beats_retired := beats_retired + 1;
     end;
@@ -422,17 +481,67 @@ begin
   -- Source beat and sequential reference
   if offer_valid & ready_q then
     assert skid_count < SKID_SIZE "skid buffer overflow";
-    skid[skid_count] := offer;
-    skid_count := skid_count + 1;
     for l : lane_t do
       if offer[l].valid then
-        outstanding := outstanding + 1;
         if offer[l].depth > reference[offer[l].column].depth then
           reference[offer[l].column].depth := offer[l].depth;
           reference[offer[l].column].color := offer[l].color;
         end;
       end;
     end;
+
+    -- Fold of equal columns into lane 0, the earlier pixel kept on a tie
+    alias slot : skid[skid_count] do
+      slot.lane := offer;
+      same := offer[0].valid & offer[1].valid & offer[0].column = offer[1].column;
+      if same then
+        fold_event := true;
+        if offer[1].depth > offer[0].depth then
+          slot.lane[0].depth := offer[1].depth;
+          slot.lane[0].color := offer[1].color;
+        end;
+        undefine slot.lane[1];
+        slot.lane[1].valid := false;
+      end;
+
+      -- Join of lane 0 to the run that ended the last beat
+      slot.join := run_valid & offer[0].valid & offer[0].column = run_column;
+      if slot.join then
+        slot.win := slot.lane[0].depth > run_depth;
+        run_max  := run_depth;
+      else
+        slot.win := false;
+        run_max  := 0;
+      end;
+
+      for l : lane_t do
+        if slot.lane[l].valid then
+          outstanding := outstanding + 1;
+        end;
+      end;
+
+      -- The last lane starts or extends the run
+      if !offer[LANES - 1].valid then
+        run_valid := false;
+        undefine run_column;
+        undefine run_depth;
+      else
+        if !same then
+          run_max := 0;
+        end;
+        for l : lane_t do
+          if l = LANES - 1 | same then
+            if offer[l].depth > run_max then
+              run_max := offer[l].depth;
+            end;
+          end;
+        end;
+        run_valid  := true;
+        run_column := offer[LANES - 1].column;
+        run_depth  := run_max;
+      end;
+    end;
+    skid_count := skid_count + 1;
     undefine offer;
     offer_valid := false;
   end;
@@ -455,8 +564,14 @@ begin
   ready_q       := true;
   skid_count    := 0;
   for k : skid_t do
-    undefine skid[k];
+    idle_slot(skid[k]);
   end;
+  run_valid := false;
+  undefine run_column;
+  undefine run_depth;
+  merge_event := NO_MERGE;
+  merge_full  := false;
+  fold_event  := false;
   for b : bank_t do
     queue[b].count := 0;
     for s : slot_t do
@@ -542,7 +657,22 @@ cover "the skid buffer is full and ready is low"
   skid_count = SKID_SIZE & !ready_q;
 
 cover "a beat waits with one lane queued"
-  skid_count != 0 & !skid[0][0].valid & skid[0][1].valid;
+  skid_count != 0 & !skid[0].lane[0].valid & skid[0].lane[1].valid;
+
+cover "lane 0 joins the queue tail"
+  merge_event = MERGE_TAIL;
+
+cover "lane 0 joins the tail as it issues"
+  merge_event = MERGE_HEAD;
+
+cover "lane 0 joins a full queue"
+  merge_full;
+
+cover "lane 0 loses its join and is dropped"
+  merge_event = MERGE_LOST;
+
+cover "two lanes of a beat fold"
+  fold_event;
 
 cover "forwarding from the write decision"
   exists b : bank_t do compare_q[b].request.valid & compare_q[b].match[1] & decision_q[b].valid end;

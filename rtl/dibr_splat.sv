@@ -55,6 +55,67 @@ module dibr_splat #(
   end
 
   // ===========================================================================
+  // Fold of equal columns
+  // ===========================================================================
+
+  // Adjacent lanes on one column fold into the first of them, which keeps the
+  // nearer pixel, or the earlier one on a tie, exactly as the sequential loop
+  // would leave the word. Lane 0 may also continue the run of equal columns
+  // that ended the previous beat. It then joins the last queue entry of its
+  // bank, and replaces it only if it is nearer than every pixel of the run.
+  logic [LANES-1:0]    same_column;
+  logic [LANES-1:0]    fold_valid;
+  logic [8*LANES-1:0]  fold_depth;
+  logic [24*LANES-1:0] fold_color;
+  logic [8*LANES-1:0]  run_max;
+  logic                fold_join;
+  logic                fold_win;
+
+  logic                run_valid_q;
+  logic [9:0]          run_column_q;
+  logic [7:0]          run_depth_q;
+
+  always_comb begin
+    same_column[0] = 1'b0;
+    for (int l = 1; l < LANES; l++) begin
+      same_column[l] = spl_lane_valid[l] && spl_lane_valid[l-1]
+                       && (spl_column[10*l +: 10] == spl_column[10*(l-1) +: 10]);
+    end
+
+    fold_depth[8*(LANES-1) +: 8]   = spl_depth[8*(LANES-1) +: 8];
+    fold_color[24*(LANES-1) +: 24] = spl_color[24*(LANES-1) +: 24];
+    for (int l = LANES - 2; l >= 0; l--) begin
+      if (same_column[l+1] && (fold_depth[8*(l+1) +: 8] > spl_depth[8*l +: 8])) begin
+        fold_depth[8*l +: 8]   = fold_depth[8*(l+1) +: 8];
+        fold_color[24*l +: 24] = fold_color[24*(l+1) +: 24];
+      end else begin
+        fold_depth[8*l +: 8]   = spl_depth[8*l +: 8];
+        fold_color[24*l +: 24] = spl_color[24*l +: 24];
+      end
+    end
+
+    for (int l = 0; l < LANES; l++) begin
+      fold_valid[l] = spl_lane_valid[l] && !same_column[l];
+    end
+
+    fold_join = run_valid_q && spl_lane_valid[0] && (spl_column[9:0] == run_column_q);
+    fold_win  = fold_depth[7:0] > run_depth_q;
+
+    if (fold_join && (run_depth_q > spl_depth[7:0])) begin
+      run_max[7:0] = run_depth_q;
+    end else begin
+      run_max[7:0] = spl_depth[7:0];
+    end
+    for (int l = 1; l < LANES; l++) begin
+      if (same_column[l] && (run_max[8*(l-1) +: 8] > spl_depth[8*l +: 8])) begin
+        run_max[8*l +: 8] = run_max[8*(l-1) +: 8];
+      end else begin
+        run_max[8*l +: 8] = spl_depth[8*l +: 8];
+      end
+    end
+  end
+
+  // ===========================================================================
   // Beat buffer
   // ===========================================================================
 
@@ -67,6 +128,8 @@ module dibr_splat #(
   logic                beat_sof_q    [2];
   logic                beat_eol_q    [2];
   logic [1:0]          beat_frame_q  [2];
+  logic                beat_join_q   [2];
+  logic                beat_win_q    [2];
   logic [1:0]          beat_count_q;
 
   logic                push;
@@ -101,14 +164,18 @@ module dibr_splat #(
       beat_sof_q[0]    <= beat_sof_q[1];
       beat_eol_q[0]    <= beat_eol_q[1];
       beat_frame_q[0]  <= beat_frame_q[1];
+      beat_join_q[0]   <= beat_join_q[1];
+      beat_win_q[0]    <= beat_win_q[1];
     end else if (load_head_from_input) begin
-      beat_lanes_q[0]  <= spl_lane_valid;
+      beat_lanes_q[0]  <= fold_valid;
       beat_column_q[0] <= spl_column;
-      beat_depth_q[0]  <= spl_depth;
-      beat_color_q[0]  <= spl_color;
+      beat_depth_q[0]  <= fold_depth;
+      beat_color_q[0]  <= fold_color;
       beat_sof_q[0]    <= spl_sof;
       beat_eol_q[0]    <= spl_eol;
       beat_frame_q[0]  <= spl_frame;
+      beat_join_q[0]   <= fold_join;
+      beat_win_q[0]    <= fold_win;
     end else if (dispatch_enable) begin
       beat_lanes_q[0]  <= pending_next;
     end
@@ -116,13 +183,15 @@ module dibr_splat #(
 
   always_ff @(posedge clk) begin
     if (load_next_from_input) begin
-      beat_lanes_q[1]  <= spl_lane_valid;
+      beat_lanes_q[1]  <= fold_valid;
       beat_column_q[1] <= spl_column;
-      beat_depth_q[1]  <= spl_depth;
-      beat_color_q[1]  <= spl_color;
+      beat_depth_q[1]  <= fold_depth;
+      beat_color_q[1]  <= fold_color;
       beat_sof_q[1]    <= spl_sof;
       beat_eol_q[1]    <= spl_eol;
       beat_frame_q[1]  <= spl_frame;
+      beat_join_q[1]   <= fold_join;
+      beat_win_q[1]    <= fold_win;
     end
   end
 
@@ -133,6 +202,22 @@ module dibr_splat #(
     end else begin
       beat_count_q <= beat_count_next;
       spl_ready    <= !clear_busy_next && (beat_count_next != 2'd2);
+    end
+  end
+
+  // The run ends at a line end, because the next line has its own z-buffer.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_valid_q <= 1'b0;
+    end else if (push) begin
+      run_valid_q <= spl_lane_valid[LANES-1] && !spl_eol;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      run_column_q <= spl_column[10*(LANES-1) +: 10];
+      run_depth_q  <= run_max[8*(LANES-1) +: 8];
     end
   end
 
@@ -181,6 +266,8 @@ module dibr_splat #(
       .lane_word    (lane_word),
       .lane_depth   (beat_depth_q[0]),
       .lane_color   (beat_color_q[0]),
+      .lane_join    (beat_join_q[0]),
+      .lane_win     (beat_win_q[0]),
       .lane_accept  (lane_accept[k]),
       .idle         (bank_idle[k]),
       .rd_en        (bank_rd_en[k]),

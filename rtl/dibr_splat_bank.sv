@@ -13,6 +13,8 @@ module dibr_splat_bank #(
   input  logic [8*LANES-1:0]  lane_word,
   input  logic [8*LANES-1:0]  lane_depth,
   input  logic [24*LANES-1:0] lane_color,
+  input  logic                lane_join,
+  input  logic                lane_win,
   output logic [LANES-1:0]    lane_accept,
   output logic                idle,
 
@@ -36,39 +38,62 @@ module dibr_splat_bank #(
   logic [1:0]  head_q;
   logic [2:0]  count_q;
 
-  logic        pop;
-  logic [2:0]  free;
-  logic [1:0]  tail;
-  logic [2:0]  rank [LANES];
-  logic [1:0]  slot [LANES];
-  logic [2:0]  push_count;
+  logic             pop;
+  logic             merge;
+  logic             merge_write;
+  logic             merge_head;
+  logic [2:0]       free;
+  logic [1:0]       tail;
+  logic [1:0]       last;
+  logic [LANES-1:0] slot_request;
+  logic [LANES-1:0] slot_accept;
+  logic [2:0]       rank [LANES];
+  logic [1:0]       slot [LANES];
+  logic [2:0]       push_count;
 
-  assign pop  = count_q != 3'd0;
-  assign free = 3'd4 - count_q + {2'b00, pop};
-  assign tail = head_q + count_q[1:0];
+  // Lane 0 may join the last entry, which holds the last request of the
+  // bank. It then takes no slot, and its write to that entry is a separate
+  // port, so the join stays out of the rank sums and the slot adders.
+  assign pop         = count_q != 3'd0;
+  assign merge       = lane_request[0] && lane_join && pop;
+  assign merge_write = merge && lane_win;
+  assign merge_head  = merge_write && (count_q == 3'd1);
+  assign free        = 3'd4 - count_q + {2'b00, pop};
+  assign tail        = head_q + count_q[1:0];
+  assign last        = tail - 2'd1;
 
   // Lanes enter in lane order, so a lane is taken only if every earlier
   // request of this beat for the bank is taken too.
   always_comb begin
-    push_count = 3'd0;
+    slot_request    = lane_request;
+    slot_request[0] = lane_request[0] && !(lane_join && pop);
+    push_count      = 3'd0;
     for (int l = 0; l < LANES; l++) begin
       rank[l] = 3'd0;
       for (int m = 0; m < l; m++) begin
-        rank[l] = rank[l] + {2'b00, lane_request[m]};
+        rank[l] = rank[l] + {2'b00, slot_request[m]};
       end
-      lane_accept[l] = lane_request[l] & (rank[l] < free);
+      slot_accept[l] = slot_request[l] & (rank[l] < free);
       slot[l]        = tail + rank[l][1:0];
-      push_count     = push_count + {2'b00, lane_accept[l]};
+      push_count     = push_count + {2'b00, slot_accept[l]};
     end
+    lane_accept    = slot_accept;
+    lane_accept[0] = slot_accept[0] || merge;
   end
 
+  // A join never meets a push on the last entry, because it leaves at
+  // most LANES - 1 lanes to push.
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      if (lane_accept[l]) begin
+      if (slot_accept[l]) begin
         entry_word[slot[l]]  <= lane_word[8*l +: 8];
         entry_depth[slot[l]] <= lane_depth[8*l +: 8];
         entry_color[slot[l]] <= lane_color[24*l +: 24];
       end
+    end
+    if (merge_write) begin
+      entry_depth[last] <= lane_depth[7:0];
+      entry_color[last] <= lane_color[23:0];
     end
   end
 
@@ -138,8 +163,15 @@ module dibr_splat_bank #(
   // those writes instead of the read data.
   always_ff @(posedge clk) begin
     request_word_q  <= entry_word[head_q];
-    request_depth_q <= entry_depth[head_q];
-    request_color_q <= entry_color[head_q];
+
+    // A winning join to the entry that issues now bypasses that entry
+    if (merge_head) begin
+      request_depth_q <= lane_depth[7:0];
+      request_color_q <= lane_color[23:0];
+    end else begin
+      request_depth_q <= entry_depth[head_q];
+      request_color_q <= entry_color[head_q];
+    end
 
     latch_word_q    <= request_word_q;
     latch_depth_q   <= request_depth_q;

@@ -90,7 +90,8 @@ module dibr_splat_tb #(
   int ready_low_pct;
   int long_stall_pct;
 
-  // Directed line plan: 0 random, 1..8 the model cases
+  // Line plan: 0 random, 1 to 8 the model cases, 9 to 13 folds and joins,
+  // -1 a sloped surface
   int line_kind [$];
 
   task automatic fail(input string message);
@@ -113,6 +114,9 @@ module dibr_splat_tb #(
   int               plan_gap;
 
   task automatic set_lane(input int beat, input int lane, input int column, input int depth);
+    if (lane < 0 || lane >= LANES) begin
+      return;
+    end
     plan_valid[beat][lane]  = 1'b1;
     plan_column[beat][lane] = column;
     plan_depth[beat][lane]  = depth;
@@ -176,6 +180,36 @@ module dibr_splat_tb #(
       end
     end
     plan_gap = source_gap_pct;
+  endtask
+
+  // Receding or approaching surface: disparity changes by slope_num /
+  // slope_den pixel per pixel, rounded to the nearest column, and starts
+  // again every slope_period pixels when that is set. Even lines have depth
+  // falling by one per pixel, odd lines depths of 100 to 102 so that ties
+  // and nearer later pixels meet on the doubled columns.
+  int slope_num;
+  int slope_den;
+  int slope_offset;
+  int slope_period;
+
+  task automatic plan_slope(input bit falling);
+    int x;
+    int shift;
+    int magnitude;
+    plan_empty();
+    plan_gap  = 0;
+    magnitude = (slope_num < 0) ? -slope_num : slope_num;
+    for (int b = 0; b < BEATS_PER_LINE; b++) begin
+      for (int l = 0; l < LANES; l++) begin
+        int column;
+        x     = b * LANES + l;
+        shift = (2 * magnitude * ((slope_period > 0) ? x % slope_period : x) + slope_den) / (2 * slope_den);
+        column = (slope_num < 0) ? x + shift - slope_offset : x - shift + slope_offset;
+        if (column >= 0 && column <= 1023) begin
+          set_lane(b, l, column, falling ? 255 - (x % 200) : 100 + $urandom_range(2));
+        end
+      end
+    end
   endtask
 
   // Cases found by the pipeline and handoff models
@@ -251,6 +285,85 @@ module dibr_splat_tb #(
           set_lane(b, 0, 4 * b + 1, 1 + (b % 255));
         end
       end
+      // Folds within a beat: a tie, a nearer later pixel, a whole beat on
+      // one column, and a run broken by an invalid lane
+      9: begin
+        set_lane(10, 0, c, 80);
+        set_lane(10, 1, c, 80);
+        set_lane(10, 2, c + 1, 70);
+        set_lane(10, 3, c + 1, 75);
+        for (int l = 0; l < LANES; l++) begin
+          set_lane(12, l, c + 2, (l == 0) ? 50 : (l == 3) ? 55 : 60);
+        end
+        set_lane(14, 0, c + 3, 90);
+        set_lane(14, 1, c + 3, 80);
+        set_lane(14, 2, c + 3, 90);
+        set_lane(14, 3, c + 5, 1);
+        set_lane(16, 0, c + 6, 20);
+        set_lane(16, 1, c + 6, 21);
+        set_lane(16, 3, c + 6, 22);
+      end
+      // Joins of lane 0 to the queue tail: to the entry that issues in the
+      // same cycle (tie, then nearer), along runs over three beats, and to a
+      // tail behind two older entries
+      10: begin
+        set_lane(10, LANES - 1, c, 40);
+        set_lane(11, 0, c, 40);
+        set_lane(11, LANES - 1, c + 4, 30);
+        set_lane(12, 0, c + 4, 35);
+        for (int l = 0; l < LANES; l++) begin
+          set_lane(13, l, c + 4, 36 + ((l * 5) % 3));
+          set_lane(14, l, c + 4, 37 + ((l * 7) % 4));
+          set_lane(15, l, c + 4, 39 - l);
+        end
+        set_lane(20, 0, c + 1, 10);
+        set_lane(20, LANES - 3, c + 6, 10);
+        set_lane(20, LANES - 2, c + 10, 10);
+        set_lane(20, LANES - 1, c + 14, 10);
+        set_lane(21, 0, c + 14, 12);
+        set_lane(23, LANES - 1, c + 18, 60);
+        set_lane(24, 0, c + 18, 59);
+        set_lane(24, 1, c + 18, 61);
+      end
+      // Joins across the queue-full boundary: every lane of a beat on one
+      // bank, and lane 0 of every second beat continuing the last column of
+      // the beat before, so that two lanes fill the queue too
+      11: begin
+        for (int b = 10; b < 40; b++) begin
+          for (int l = 0; l < LANES; l++) begin
+            if (l == 0 && b % 2 == 1) begin
+              set_lane(b, l, plan_column[b-1][LANES-1], 30 + ((b * 5) % 7));
+            end else begin
+              set_lane(b, l, 4 * ((b * LANES + l) % 256) + (c & 3), 30 + ((b + 3 * l) % 7));
+            end
+          end
+        end
+      end
+      // A run over three beats behind a backlog: the third beat is nearer
+      // than the second but not the first, so it must not replace the first.
+      // The line ends on column 517, where the next line starts lower.
+      12: begin
+        for (int b = 10; b < 15; b++) begin
+          for (int l = 0; l < LANES; l++) begin
+            set_lane(b, l, 4 * (10 + b * LANES + l) + (c & 3), 20);
+          end
+        end
+        for (int l = 0; l < LANES; l++) begin
+          set_lane(15, l, c, 50);
+          set_lane(16, l, c, 30);
+          set_lane(17, l, c, 40);
+          set_lane(18, l, c, 45);
+          set_lane(BEATS_PER_LINE - 1, l, 517, 200);
+        end
+      end
+      // Line start on the column that ended the line before, with nearer
+      // pixels later
+      13: begin
+        for (int l = 0; l < LANES; l++) begin
+          set_lane(0, l, 517, 100);
+          set_lane(1, l, 517, 150);
+        end
+      end
       default: begin
       end
     endcase
@@ -270,6 +383,9 @@ module dibr_splat_tb #(
   int          frame_line;
   logic [1:0]  frame_number;
   logic        source_active;
+  longint      line_start;
+  longint      measured_cycles;
+  longint      measured_pixels;
 
   task automatic drive_beat();
     int b;
@@ -290,6 +406,8 @@ module dibr_splat_tb #(
     kind = (lines_sent < line_kind.size()) ? line_kind[lines_sent] : 0;
     if (kind == 0) begin
       plan_random();
+    end else if (kind < 0) begin
+      plan_slope(lines_sent % 2 == 0);
     end else begin
       plan_directed(kind);
     end
@@ -302,6 +420,13 @@ module dibr_splat_tb #(
   always @(posedge clk) begin
     if (rst_n && source_active) begin
       if (spl_valid && spl_ready) begin
+        if (beat_index == 0) begin
+          line_start = cycle;
+        end
+        if (spl_eol) begin
+          measured_cycles = measured_cycles + cycle - line_start + 1;
+          measured_pixels = measured_pixels + LANES * BEATS_PER_LINE;
+        end
         for (int l = 0; l < LANES; l++) begin
           if (spl_lane_valid[l] && (spl_depth[8*l +: 8] > model_z[spl_column[10*l +: 10]][31:24])) begin
             model_z[spl_column[10*l +: 10]] = {spl_depth[8*l +: 8], spl_color[24*l +: 24]};
@@ -497,6 +622,51 @@ module dibr_splat_tb #(
   end
 
   // ===========================================================================
+  // Fold and join events
+  // ===========================================================================
+
+  int folds;
+  int joins_head;
+  int joins_tail;
+  int joins_full;
+  int joins_lost;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (dut.push && (dut.same_column != '0)) begin
+        folds <= folds + 1;
+      end
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_events
+    always @(posedge clk) begin
+      if (rst_n && dut.g_bank[k].u_bank.merge) begin
+        if (!dut.g_bank[k].u_bank.lane_win) begin
+          joins_lost <= joins_lost + 1;
+        end else if (dut.g_bank[k].u_bank.count_q == 3'd1) begin
+          joins_head <= joins_head + 1;
+        end else if (dut.g_bank[k].u_bank.count_q == 3'd4) begin
+          joins_full <= joins_full + 1;
+        end else begin
+          joins_tail <= joins_tail + 1;
+        end
+      end
+    end
+  end
+
+  // The directed cases must reach every kind of fold and join.
+  task automatic check_merges();
+    $display("FIGURE folds %0d joins head %0d tail %0d full %0d lost %0d",
+             folds, joins_head, joins_tail, joins_full, joins_lost);
+    if (test_name == "directed") begin
+      if (folds == 0 || joins_head == 0 || joins_tail == 0 || joins_full == 0 || joins_lost == 0) begin
+        fail("a kind of fold or join was never reached");
+      end
+    end
+  endtask
+
+  // ===========================================================================
   // Reset, initial clear and test sequence
   // ===========================================================================
 
@@ -522,12 +692,19 @@ module dibr_splat_tb #(
 
     cycle           = 0;
     errors          = 0;
+    measured_cycles = 0;
+    measured_pixels = 0;
     lines_sent      = 0;
     lines_read      = 0;
     frame_line      = 0;
     frame_number    = 2'd1;
     source_active   = 1'b0;
     clear_cycles    = 0;
+    folds           = 0;
+    joins_head      = 0;
+    joins_tail      = 0;
+    joins_full      = 0;
+    joins_lost      = 0;
     source_gap_pct  = 10;
     read_gap_pct    = 10;
     clear_delay_max = 2;
@@ -538,7 +715,7 @@ module dibr_splat_tb #(
 
     case (test_name)
       "directed": begin
-        line_kind = '{1, 2, 3, 4, 5, 6, 6, 7, 8, 1, 4, 0, 0};
+        line_kind = '{1, 2, 3, 4, 5, 6, 6, 7, 8, 1, 4, 9, 10, 11, 12, 13, 9, 10, 11, 12, 13, 0, 0};
         line_count      = line_kind.size();
         read_gap_pct    = 0;
         clear_delay_max = 0;
@@ -555,6 +732,28 @@ module dibr_splat_tb #(
         long_stall_pct  = 4;
         source_gap_pct  = 30;
       end
+      // A sloped surface on every line, with the readout never in the way
+      "slope": begin
+        line_count = 8;
+        line_kind  = '{-1, -1, -1, -1, -1, -1, -1, -1};
+        if (!$value$plusargs("slope_num=%d", slope_num)) begin
+          slope_num = 1;
+        end
+        if (!$value$plusargs("slope_den=%d", slope_den)) begin
+          slope_den = 5;
+        end
+        if (!$value$plusargs("slope_period=%d", slope_period)) begin
+          slope_period = 0;
+        end
+        if (!$value$plusargs("slope_offset=%d", slope_offset)) begin
+          slope_offset = (slope_num < 0) ? 0 : 40;
+        end
+        read_gap_pct    = 0;
+        clear_delay_max = 0;
+        done_delay_max  = 0;
+        ready_low_pct   = 0;
+        long_stall_pct  = 0;
+      end
       "fast": begin
         source_gap_pct  = 0;
         read_gap_pct    = 0;
@@ -568,7 +767,7 @@ module dibr_splat_tb #(
     endcase
 
     // Directed case 8 pairs a slow readout with a quick splat
-    if (test_name == "directed") begin
+    if (test_name == "directed" && line_kind.size() > 7) begin
       fork
         begin
           wait (lines_read == 7);
@@ -590,7 +789,9 @@ module dibr_splat_tb #(
     if (clear_cycles != 256) begin
       fail($sformatf("initial clear took %0d cycles", clear_cycles));
     end
+    check_merges();
     $display("FIGURE cycles %0d", cycle);
+    $display("FIGURE pixels_per_clock %0.3f", real'(measured_pixels) / real'(measured_cycles));
     $display("lines %0d read %0d errors %0d", lines_sent, lines_read, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
