@@ -74,7 +74,8 @@ module dibr #(
   );
 
   // The held bank is reset only while both resets are asserted, so that a
-  // reset of either domain alone keeps the programmed view.
+  // reset of either domain alone keeps the programmed view. The two pins meet
+  // ahead of the first stage, and the bank sees only a ring_clk flop.
   assign held_rst_n_raw = core_rst_n | ring_rst_n;
 
   dibr_reset_sync u_held_reset_sync (
@@ -82,6 +83,14 @@ module dibr #(
     .rst_n_in  (held_rst_n_raw),
     .test_mode (test_mode),
     .rst_n_out (held_rst_n_sync)
+  );
+
+  // Held-bank reset only with both resets
+  // Both chains sample the pins at the same ring_clk edges, so the held-bank
+  // reset is asserted two edges after both pins were seen low.
+  held_reset_needs_both : assert property (
+    @(posedge ring_clk) disable iff (test_mode !== 1'b0)
+    !held_rst_n_sync |-> !ring_rst_n_sync && !$past(core_rst_n, 2)
   );
 
   // ---------------------------------------------------------------------------

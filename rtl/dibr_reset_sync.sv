@@ -1,6 +1,6 @@
 // =============================================================================
 // dibr_reset_sync.sv
-// Reset release synchroniser with test bypass
+// Reset synchroniser with test bypass
 // =============================================================================
 
 module dibr_reset_sync (
@@ -13,15 +13,12 @@ module dibr_reset_sync (
   logic stage1_q;
   logic stage2_q;
 
-  // Assert at once, release two edges later
-  always_ff @(posedge clk or negedge rst_n_in) begin
-    if (!rst_n_in) begin
-      stage1_q <= 1'b0;
-      stage2_q <= 1'b0;
-    end else begin
-      stage1_q <= 1'b1;
-      stage2_q <= stage1_q;
-    end
+  // Assert and release two edges later
+  // The pin reaches only the first stage's D, so the domain enters and leaves
+  // reset at its own clock edges. The clock must run while the pin is low.
+  always_ff @(posedge clk) begin
+    stage1_q <= rst_n_in;
+    stage2_q <= stage1_q;
   end
 
   // Scan drives the raw pin straight through, so shift sees no synchroniser.

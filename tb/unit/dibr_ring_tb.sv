@@ -748,8 +748,12 @@ module dibr_ring_tb;
     logic [BANK_WIDTH-1:0] previous;
     int                    rises;
     string                 outcome;
+    int                    late_offset;
+    // The ring reset takes effect at the second ring_clk edge after the pin
+    // falls, and req then needs two core edges to cross.
+    late_offset = 3 + int'($ceil(2.0 * ring_half_period / core_half_period));
     $display("test: ring reset alone at frame_go");
-    for (int offset = -3; offset <= 5; offset++) begin
+    for (int offset = -3; offset <= late_offset + 1; offset++) begin
       wait_clear_done();
       ring_align();
       wait_not_busy();
@@ -786,7 +790,7 @@ module dibr_ring_tb;
       if (offset < 0) begin
         check(param_bank === held_model, $sformatf("offset %0d: transfer lost", offset));
       end
-      if (offset > 2) begin
+      if (offset > late_offset) begin
         check(param_bank === previous, $sformatf("offset %0d: captured after req fell", offset));
       end
       ring_align();
@@ -823,6 +827,7 @@ module dibr_ring_tb;
       frame_go       = 1'b0;
       captured_model = held_model;
       ring_rst_raw_n = 1'b0;
+      repeat (2) @(posedge ring_clk);
       @(negedge ring_clk);
       ring_rst_raw_n = 1'b1;
       reset_stage_model();
@@ -982,6 +987,7 @@ module dibr_ring_tb;
     core_rst_raw_n = 1'b0;
     #(0.4 * ring_half_period);
     ring_rst_raw_n = 1'b0;
+    repeat (2) @(posedge ring_clk);
     @(negedge ring_clk);
     check(ring_out_valid === 1'b0, "ring_out_valid in reset");
     ring_idle(3);
