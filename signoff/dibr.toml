@@ -76,21 +76,21 @@ to     = ["u_ring.u_core.u_captured.q"]
 reason = "The held bank changes only at an accepted commit and is stable while req or the synchronized ack is high; the captured set loads it through its clock gate only when the synchronized req is high and ack is low"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 modes  = ["func"]
 from   = ["core_rst_n"]
-to     = ["u_core_reset_sync.stage1_q", "u_core_reset_sync.stage2_q", "u_held_reset_sync.stage1_q", "u_held_reset_sync.stage2_q"]
-reason = "Core reset pin, asserted asynchronously and released through the two-stage reset synchronizers of the core domain and of the held bank"
+to     = ["u_core_reset_sync.stage1_q", "u_held_reset_sync.stage1_q"]
+reason = "Core reset pin into the first stage of the core reset synchronizer, and with the ring reset pin into the first stage of the held-bank reset synchronizer, so each reset asserts and releases at ring_clk or core_clk edges"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 modes  = ["func"]
 from   = ["ring_rst_n"]
-to     = ["u_ring_reset_sync.stage1_q", "u_ring_reset_sync.stage2_q", "u_held_reset_sync.stage1_q", "u_held_reset_sync.stage2_q"]
-reason = "Ring reset pin, asserted asynchronously and released through the two-stage reset synchronizers of the ring domain and of the held bank"
+to     = ["u_ring_reset_sync.stage1_q", "u_held_reset_sync.stage1_q"]
+reason = "Ring reset pin into the first stage of the ring reset synchronizer, and with the core reset pin into the first stage of the held-bank reset synchronizer, so each reset asserts and releases at ring_clk edges"
 
 [[crossing]]
 scheme = "other"
 from   = ["u_held_reset_sync.stage2_q"]
 to     = ["u_ring.u_core.error_toggle_q"]
-reason = "The held-bank reset clears the core's error toggle; it is asserted only while both reset pins are low, so the core is in reset at the same time and the toggle has no clock edge to race"
+reason = "The held-bank reset clears the core's error toggle. It asserts at least one ring_clk period after core_rst_n falls, when the core reset has already asserted, and ends within 100 ns of the first pin rising, inside the core reset or its initial clear, so the toggle has no clock edge to race"
