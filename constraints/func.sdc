@@ -112,9 +112,10 @@ set_output_delay {*}$ring_edge -min 0.0                          [get_ports {sca
 # Asynchronous inputs
 # -----------------------------------------------------------------------------
 
-# Both resets assert asynchronously and are released through a two-stage
-# synchronizer in their own domain. One core period bounds the wire to the
-# synchronizers, and hold is meaningless on an asynchronous pin.
+# Both reset pins are asynchronous to their clocks and enter only the first
+# stage of a two-stage synchronizer in their own domain. One core period
+# bounds the wire to the synchronizers, and hold is meaningless on an
+# asynchronous pin.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
