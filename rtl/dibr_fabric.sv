@@ -294,4 +294,21 @@ module dibr_fabric #(
   assign vec_wr_addr = {vec_block_row_q[0], vec_column_q};
   assign vec_wr_data = vec_beat;
 
+  // ---------------------------------------------------------------------------
+  // Epoch checks
+  // ---------------------------------------------------------------------------
+
+  // The projection turns its epoch only after the last row of a stripe was
+  // written, so both writers are already on the next stripe while the epochs
+  // differ, and their stripe match alone keeps them from writing then.
+  depth_writer_ahead_of_epoch : assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+    !epoch_match |-> depth_stripe_q != epoch_q
+  );
+
+  vec_writer_ahead_of_epoch : assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+    !epoch_match |-> vec_stripe_q != epoch_q
+  );
+
 endmodule

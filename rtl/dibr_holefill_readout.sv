@@ -81,6 +81,15 @@ module dibr_holefill_readout (
     end
   end
 
+  // First line after reset starts a frame
+  // issued_q is low at a start only for the first line since reset. That
+  // line must begin a frame, so that the parameter copies are loaded from
+  // the captured set before any beat reads them.
+  first_line_starts_frame : assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+    start && !issued_q |-> rdo_line_sof
+  );
+
   always_ff @(posedge clk) begin
     if (start) begin
       line_sof_q   <= rdo_line_sof;

@@ -241,6 +241,20 @@ module dibr_input #(
     end
   end
 
+  // Stripe turns exactly at a stripe end
+  // stripe_q is read only at the first beat of line 0 and at the last beat
+  // of the last line, so a wrong value between those beats would not show at
+  // the ports. These two hold it right at every beat.
+  stripe_turns_at_stripe_end : assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+    $past(transfer && last_half && last_beat_of_line && last_line) |-> stripe_q != $past(stripe_q)
+  );
+
+  stripe_holds_within_stripe : assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+    stripe_q != $past(stripe_q) |-> $past(transfer && last_half && last_beat_of_line && last_line)
+  );
+
   always_ff @(posedge clk) begin
     if ((state_q == HOLD) && frame_go) begin
       frame_q <= head_frame;

@@ -254,6 +254,17 @@ module dibr_project #(
   assign beat_last  = issue_busy_q && issue_last_q && (issue_beat_q == 2'(BLOCK_BEATS - 1));
   assign beat_first = block_commit && !issue_stripe_q && (issue_line_q == 11'd0) && (issue_column_q == 7'd0);
 
+  // Parameter set steady through stripe 0
+  // The disparity unit copies the set at the first beat of a frame and
+  // trails this issue point by less than a line. The set holds from the
+  // first block of a frame to the end of stripe 0, so the time at which
+  // that unit copies it within stripe 0 does not matter.
+  params_hold_in_stripe_0 : assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+    !issue_stripe_q && ((issue_line_q != 11'd0) || (issue_column_q != 7'd0))
+    |-> $stable({param_phase, param_conf_scale, param_lines})
+  );
+
   // Valid, beat index, stripe end and frame start, stages 1 to 19
   logic [19:1] valid_q;
   logic [1:0]  index_q [1:11];
