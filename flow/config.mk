@@ -106,21 +106,21 @@ export SCAN_PORT_BUFFER    = sky130_fd_sc_hd__buf_2
 # Clock trees and repair
 # -----------------------------------------------------------------------------
 
-# Cells that the kit update bans stay out of the tree and every repair, so
-# that hold fixes use delay cells that survive it
-export REPAIR_DONT_USE     = sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__dlygate4sd2_1 \
-                             sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkinv_1 \
-                             sky130_fd_sc_hd__xor3_* sky130_fd_sc_hd__xnor3_*
-
 export CTS_ROOT_BUFFER     = sky130_fd_sc_hd__clkbuf_16
 export CTS_BUFFERS         = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CTS_CLUSTER_SIZE    = 32
 export CTS_CLUSTER_DIAMETER = 100
-export CTS_MAX_SKEW        = 0.30
-export CTS_MAX_SINK_SLEW   = 0.20
 
+# A skew limit of 0 builds a balanced tree with no skew on purpose, which
+# later setup repair leaves as it is. Port budgets count from the mean
+# arrival, so every port register must stay close to it.
+export CTS_MAX_SKEW        = 0
+export CTS_MAX_SINK_SLEW   = 0.15
+
+# The setup margin holds back the slack that the kit update's raised
+# capacitance and cell swaps will take from the frozen database.
 export SLEW_MARGIN         = 30
-export SETUP_SLACK_MARGIN  = 0.10
+export SETUP_SLACK_MARGIN  = 0.20
 export HOLD_SLACK_MARGIN   = 0.08
 
 # -----------------------------------------------------------------------------
@@ -146,3 +146,16 @@ export DROUTE_END_ITER     = 64
 # -----------------------------------------------------------------------------
 
 export FILL_CELLS          = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
+
+# -----------------------------------------------------------------------------
+# Kit-update ECO
+# -----------------------------------------------------------------------------
+
+# Slack that the ECO's repairs aim for under the raised capacitance. Hold
+# keeps more in hand because sign-off read fast-corner hold 22 ps below the
+# flow's own figure on the frozen layout.
+export ECO_SETUP_SLACK_MARGIN = 0.03
+export ECO_HOLD_SLACK_MARGIN  = 0.05
+
+# Share of the frozen standard cells that the ECO may change, in percent
+export ECO_CHANGE_LIMIT       = 8

@@ -7,7 +7,6 @@ read_db $::env(RESULTS)/scan/$::env(DESIGN_NAME).odb
 source flow/corners.tcl
 source flow/metrics.tcl
 set_dont_use $::env(DONT_USE_CELLS)
-set_dont_use $::env(REPAIR_DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
 

@@ -8,7 +8,6 @@ set ::clock_tree_built 1
 source flow/corners.tcl
 source flow/metrics.tcl
 set_dont_use $::env(DONT_USE_CELLS)
-set_dont_use $::env(REPAIR_DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 set results $::env(RESULTS)/route

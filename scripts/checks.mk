@@ -56,3 +56,53 @@ SCAN_SIM_DIR     = $(CHECKS_DIR)/scan_sim
 SCAN_HOLDS       = core_rst_n=1 ring_rst_n=1 scan_en=1 test_mode=1
 
 $(RESULTS)/scan/scan_chains.txt: $(RESULTS)/scan/$(DESIGN_NAME).odb ;
+
+# -----------------------------------------------------------------------------
+# Reset pin paths
+# -----------------------------------------------------------------------------
+
+# The router's timer does not follow asynchronous clear arcs, so the open
+# timer reads the final DEF. The layout is no prerequisite, so that a layout
+# from another folder is judged as it stands and never rebuilt.
+RESET_PATHS_DEF ?= $(RESULTS)/final/$(DESIGN_NAME).def
+RESET_PATHS_LOG ?= $(CHECKS_DIR)/reset_paths.log
+
+.PHONY: reset-paths
+
+reset-paths: $(KIT_VIEWS)
+	@mkdir -p $(dir $(RESET_PATHS_LOG))
+	RESET_PATHS_DEF=$(RESET_PATHS_DEF) $(OPENROAD) scripts/reset_paths.tcl > $(RESET_PATHS_LOG) 2>&1 \
+	  || { grep -E '^(FAIL|RESET PATHS|Error|\[ERROR)' $(RESET_PATHS_LOG); exit 1; }
+	grep -E '^(held bank|core_rst_n|ring_rst_n|RESET PATHS)' $(RESET_PATHS_LOG)
+
+# -----------------------------------------------------------------------------
+# Clock report and run summary
+# -----------------------------------------------------------------------------
+
+# The clock report reads one stage at one corner. The run summary reads the
+# final database at the slow corner for setup and at the fast corner for
+# hold, each corner in a session of its own. Neither rebuilds the layout.
+CLOCK_STAGE      ?= final
+CLOCK_CORNER     ?= slow
+CLOCK_REPORT_FILE = $(RESULTS)/$(CLOCK_STAGE)/clock_report_$(CLOCK_CORNER).txt
+RUN_SUMMARY_FILE  = $(RESULTS)/final/run_summary.txt
+
+.PHONY: clock-report run-summary
+
+clock-report: $(KIT_VIEWS)
+	@mkdir -p $(RESULTS)/$(CLOCK_STAGE)
+	rm -f $(CLOCK_REPORT_FILE)
+	CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_CORNER=$(CLOCK_CORNER) CLOCK_REPORT=$(CLOCK_REPORT_FILE) \
+	  $(PNR_RUN) scripts/clock_report.tcl > $(CLOCK_REPORT_FILE:.txt=.log) 2>&1 \
+	  || { grep -E '^(clock_report|Error)' $(CLOCK_REPORT_FILE:.txt=.log); rm -f $(CLOCK_REPORT_FILE); exit 1; }
+	cat $(CLOCK_REPORT_FILE)
+
+run-summary: $(KIT_VIEWS)
+	@mkdir -p $(RESULTS)/final
+	rm -f $(RUN_SUMMARY_FILE)
+	for corner in slow fast; do \
+	  CLOCK_CORNER=$$corner CLOCK_REPORT=$(RUN_SUMMARY_FILE) \
+	    $(PNR_RUN) scripts/run_summary.tcl > $(RESULTS)/final/run_summary_$$corner.log 2>&1 \
+	    || { grep -E '^(clock_report|Error)' $(RESULTS)/final/run_summary_$$corner.log; rm -f $(RUN_SUMMARY_FILE); exit 1; }; \
+	done
+	cat $(RUN_SUMMARY_FILE)
