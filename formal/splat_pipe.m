@@ -14,6 +14,7 @@ const
   MAX_DEPTH  : 2;
   COLORS     : 4;
   CHOICES    : 6;
+  BEAT_CODES : 49;
   MAX_POTENTIAL : 200;
 
 type
@@ -94,6 +95,7 @@ var
   merge_event : enum { NO_MERGE, MERGE_TAIL, MERGE_HEAD, MERGE_LOST };
   merge_full  : boolean;
   fold_event  : boolean;
+  fold_apart  : boolean;
 
   queue      : array [bank_t] of queue_r;
   issue_q    : array [bank_t] of request_r;
@@ -122,10 +124,19 @@ begin
 end;
 
 -- The color is the source position, so a tie won by the later pixel shows.
-procedure make_lane(var lane : lane_r; choice : choice_t; index : lane_t);
+procedure make_lane(var lane : lane_r; beat_code : 0..BEAT_CODES-1; index : lane_t);
 var
-  code : 0..CHOICES-1;
+  choice : choice_t;
+  code   : 0..CHOICES-1;
+  rest   : 0..BEAT_CODES-1;
 begin
+  rest := beat_code;
+  for l : lane_t do
+    if l < index then
+      rest := rest / (CHOICES + 1);
+    end;
+  end;
+  choice := rest % (CHOICES + 1);
   undefine lane;
   lane.valid := false;
   if choice != 0 then
@@ -280,7 +291,9 @@ var
   count      : 0..QUEUE_SIZE;
   taken      : array [lane_t] of boolean;
   remaining  : boolean;
-  same       : boolean;
+  target     : array [lane_t] of lane_t;
+  first      : lane_t;
+  blocked    : boolean;
   run_max    : depth_t;
 begin
 
@@ -350,6 +363,7 @@ begin
   merge_event := NO_MERGE;
   merge_full  := false;
   fold_event  := false;
+  fold_apart  := false;
   if skid_count != 0 & skid[0].lane[0].valid & skid[0].join then
     alias b : bank_of(skid[0].lane[0].column) do
       count := queue[b].count;
@@ -490,28 +504,38 @@ begin
       end;
     end;
 
-    -- Fold of equal columns into lane 0, the earlier pixel kept on a tie
+    -- Fold of equal columns into the first lane of the column, which keeps
+    -- the earlier pixel on a tie. Lanes between them are on other words.
     alias slot : skid[skid_count] do
       slot.lane := offer;
-      same := offer[0].valid & offer[1].valid & offer[0].column = offer[1].column;
-      if same then
-        fold_event := true;
-        if offer[1].depth > offer[0].depth then
-          slot.lane[0].depth := offer[1].depth;
-          slot.lane[0].color := offer[1].color;
+      for l : lane_t do
+        target[l] := l;
+        for m : lane_t do
+          if m < l & target[l] = l & offer[m].valid & offer[l].valid
+             & offer[m].column = offer[l].column then
+            target[l] := m;
+          end;
         end;
-        undefine slot.lane[1];
-        slot.lane[1].valid := false;
+        if target[l] != l then
+          fold_event := true;
+          if !(offer[l - 1].valid & offer[l - 1].column = offer[l].column) then
+            fold_apart := true;
+          end;
+          if offer[l].depth > slot.lane[target[l]].depth then
+            slot.lane[target[l]].depth := offer[l].depth;
+            slot.lane[target[l]].color := offer[l].color;
+          end;
+          undefine slot.lane[l];
+          slot.lane[l].valid := false;
+        end;
       end;
 
       -- Join of lane 0 to the run that ended the last beat
       slot.join := run_valid & offer[0].valid & offer[0].column = run_column;
       if slot.join then
         slot.win := slot.lane[0].depth > run_depth;
-        run_max  := run_depth;
       else
         slot.win := false;
-        run_max  := 0;
       end;
 
       for l : lane_t do
@@ -520,21 +544,26 @@ begin
         end;
       end;
 
-      -- The last lane starts or extends the run
-      if !offer[LANES - 1].valid then
+      -- The last lane's column starts or extends the run, unless a later
+      -- request of another word in its bank follows its queue entry.
+      blocked := !offer[LANES - 1].valid;
+      if !blocked then
+        first := target[LANES - 1];
+        for m : lane_t do
+          if first < m & slot.lane[m].valid
+             & bank_of(offer[m].column) = bank_of(offer[LANES - 1].column) then
+            blocked := true;
+          end;
+        end;
+      end;
+      if blocked then
         run_valid := false;
         undefine run_column;
         undefine run_depth;
       else
-        if !same then
-          run_max := 0;
-        end;
-        for l : lane_t do
-          if l = LANES - 1 | same then
-            if offer[l].depth > run_max then
-              run_max := offer[l].depth;
-            end;
-          end;
+        run_max := slot.lane[first].depth;
+        if first = 0 & slot.join & run_depth > run_max then
+          run_max := run_depth;
         end;
         run_valid  := true;
         run_column := offer[LANES - 1].column;
@@ -572,6 +601,7 @@ begin
   merge_event := NO_MERGE;
   merge_full  := false;
   fold_event  := false;
+  fold_apart  := false;
   for b : bank_t do
     queue[b].count := 0;
     for s : slot_t do
@@ -601,13 +631,14 @@ end;
 -- -----------------------------------------------------------------------------
 
 -- The source holds an offered beat until it is accepted.
-ruleset choice0 : choice_t; choice1 : choice_t do
+ruleset beat_code : 0..BEAT_CODES-1 do
   rule "source offers a beat"
     !offer_valid & beats_offered < BEATS
   ==>
   begin
-    make_lane(offer[0], choice0, 0);
-    make_lane(offer[1], choice1, 1);
+    for l : lane_t do
+      make_lane(offer[l], beat_code, l);
+    end;
     offer_valid   := true;
     beats_offered := beats_offered + 1;
     clock();
@@ -673,6 +704,9 @@ cover "lane 0 loses its join and is dropped"
 
 cover "two lanes of a beat fold"
   fold_event;
+
+cover "two lanes apart fold"
+  fold_apart;
 
 cover "forwarding from the write decision"
   exists b : bank_t do compare_q[b].request.valid & compare_q[b].match[1] & decision_q[b].valid end;

@@ -58,60 +58,111 @@ module dibr_splat #(
   // Fold of equal columns
   // ===========================================================================
 
-  // Adjacent lanes on one column fold into the first of them, which keeps the
-  // nearer pixel, or the earlier one on a tie, exactly as the sequential loop
-  // would leave the word. Lane 0 may also continue the run of equal columns
-  // that ended the previous beat. It then joins the last queue entry of its
-  // bank, and replaces it only if it is nearer than every pixel of the run.
-  logic [LANES-1:0]    same_column;
+  // Every lane folds into the first lane of the beat on its column, which
+  // keeps the nearest of them, or the earliest on a tie, exactly as the
+  // sequential loop would leave the word. Lanes in between are on other words.
+  // Each pick is a one-hot vote over parallel depth compares, so the fold adds
+  // one compare and a mux ahead of the beat buffer rather than a chain of them.
+  // Lane 0 may also continue the column that ended the previous beat. It then
+  // joins the last queue entry of its bank, and replaces it only if it is
+  // nearer than every pixel of that run.
+  logic [LANES-1:0]    same_column [LANES];
+  logic [LANES-1:0]    deeper      [LANES];
+  logic [LANES-1:0]    group       [LANES];
+  logic [LANES-1:0]    pick        [LANES];
+  logic [LANES-1:0]    last_pick;
+  logic [LANES-1:0]    folded;
   logic [LANES-1:0]    fold_valid;
   logic [8*LANES-1:0]  fold_depth;
   logic [24*LANES-1:0] fold_color;
-  logic [8*LANES-1:0]  run_max;
+  logic [7:0]          last_depth;
+  logic                last_blocked;
   logic                fold_join;
   logic                fold_win;
+  logic                run_valid_next;
+  logic [7:0]          run_depth_next;
 
   logic                run_valid_q;
   logic [9:0]          run_column_q;
   logic [7:0]          run_depth_q;
 
   always_comb begin
-    same_column[0] = 1'b0;
-    for (int l = 1; l < LANES; l++) begin
-      same_column[l] = spl_lane_valid[l] && spl_lane_valid[l-1]
-                       && (spl_column[10*l +: 10] == spl_column[10*(l-1) +: 10]);
-    end
-
-    fold_depth[8*(LANES-1) +: 8]   = spl_depth[8*(LANES-1) +: 8];
-    fold_color[24*(LANES-1) +: 24] = spl_color[24*(LANES-1) +: 24];
-    for (int l = LANES - 2; l >= 0; l--) begin
-      if (same_column[l+1] && (fold_depth[8*(l+1) +: 8] > spl_depth[8*l +: 8])) begin
-        fold_depth[8*l +: 8]   = fold_depth[8*(l+1) +: 8];
-        fold_color[24*l +: 24] = fold_color[24*(l+1) +: 24];
-      end else begin
-        fold_depth[8*l +: 8]   = spl_depth[8*l +: 8];
-        fold_color[24*l +: 24] = spl_color[24*l +: 24];
+    for (int l = 0; l < LANES; l++) begin
+      for (int m = 0; m < LANES; m++) begin
+        same_column[l][m] = (l != m) && spl_lane_valid[l] && spl_lane_valid[m]
+                            && (spl_column[10*l +: 10] == spl_column[10*m +: 10]);
+        deeper[l][m]      = spl_depth[8*l +: 8] > spl_depth[8*m +: 8];
       end
     end
 
+    // Group of each lane from itself on
     for (int l = 0; l < LANES; l++) begin
-      fold_valid[l] = spl_lane_valid[l] && !same_column[l];
+      for (int m = 0; m < LANES; m++) begin
+        group[l][m] = (m == l) || ((m > l) && same_column[l][m]);
+      end
+      folded[l]     = 1'b0;
+      for (int m = 0; m < l; m++) begin
+        folded[l] = folded[l] || same_column[l][m];
+      end
+      fold_valid[l] = spl_lane_valid[l] && !folded[l];
+    end
+
+    // Nearest pixel of each group, the earlier one on a tie
+    for (int l = 0; l < LANES; l++) begin
+      for (int m = 0; m < LANES; m++) begin
+        pick[l][m] = group[l][m];
+        for (int n = 0; n < LANES; n++) begin
+          if (n < m && group[l][n] && !deeper[m][n]) begin
+            pick[l][m] = 1'b0;
+          end
+          if (n > m && group[l][n] && deeper[n][m]) begin
+            pick[l][m] = 1'b0;
+          end
+        end
+      end
+      fold_depth[8*l +: 8]   = '0;
+      fold_color[24*l +: 24] = '0;
+      for (int m = 0; m < LANES; m++) begin
+        fold_depth[8*l +: 8]   = fold_depth[8*l +: 8] | ({8{pick[l][m]}} & spl_depth[8*m +: 8]);
+        fold_color[24*l +: 24] = fold_color[24*l +: 24] | ({24{pick[l][m]}} & spl_color[24*m +: 24]);
+      end
     end
 
     fold_join = run_valid_q && spl_lane_valid[0] && (spl_column[9:0] == run_column_q);
     fold_win  = fold_depth[7:0] > run_depth_q;
 
-    if (fold_join && (run_depth_q > spl_depth[7:0])) begin
-      run_max[7:0] = run_depth_q;
-    end else begin
-      run_max[7:0] = spl_depth[7:0];
-    end
-    for (int l = 1; l < LANES; l++) begin
-      if (same_column[l] && (run_max[8*(l-1) +: 8] > spl_depth[8*l +: 8])) begin
-        run_max[8*l +: 8] = run_max[8*(l-1) +: 8];
-      end else begin
-        run_max[8*l +: 8] = spl_depth[8*l +: 8];
+    // Run left by the last lane's column
+    for (int m = 0; m < LANES; m++) begin
+      last_pick[m] = (m == LANES - 1) || same_column[LANES-1][m];
+      for (int n = 0; n < LANES; n++) begin
+        if (n != m && ((n == LANES - 1) || same_column[LANES-1][n])
+            && (n < m ? !deeper[m][n] : deeper[n][m])) begin
+          last_pick[m] = 1'b0;
+        end
       end
+    end
+    last_depth = '0;
+    for (int m = 0; m < LANES; m++) begin
+      last_depth = last_depth | ({8{last_pick[m]}} & spl_depth[8*m +: 8]);
+    end
+
+    // A request of another word in the bank behind the run's entry would
+    // become the last queue entry, so the run closes there.
+    last_blocked = 1'b0;
+    for (int m = 1; m < LANES - 1; m++) begin
+      for (int n = 0; n < m; n++) begin
+        if (same_column[LANES-1][n] && fold_valid[m] && !same_column[LANES-1][m]
+            && (spl_column[10*m +: 2] == spl_column[10*(LANES-1) +: 2])) begin
+          last_blocked = 1'b1;
+        end
+      end
+    end
+
+    run_valid_next = spl_lane_valid[LANES-1] && !spl_eol && !last_blocked;
+    if (fold_join && (LANES == 1 || same_column[LANES-1][0]) && !fold_win) begin
+      run_depth_next = run_depth_q;
+    end else begin
+      run_depth_next = last_depth;
     end
   end
 
@@ -210,14 +261,14 @@ module dibr_splat #(
     if (!rst_n) begin
       run_valid_q <= 1'b0;
     end else if (push) begin
-      run_valid_q <= spl_lane_valid[LANES-1] && !spl_eol;
+      run_valid_q <= run_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
     if (push) begin
       run_column_q <= spl_column[10*(LANES-1) +: 10];
-      run_depth_q  <= run_max[8*(LANES-1) +: 8];
+      run_depth_q  <= run_depth_next;
     end
   end
 

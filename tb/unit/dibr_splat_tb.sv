@@ -184,13 +184,17 @@ module dibr_splat_tb #(
 
   // Receding or approaching surface: disparity changes by slope_num /
   // slope_den pixel per pixel, rounded to the nearest column, and starts
-  // again every slope_period pixels when that is set. Even lines have depth
-  // falling by one per pixel, odd lines depths of 100 to 102 so that ties
-  // and nearer later pixels meet on the doubled columns.
-  int slope_num;
-  int slope_den;
-  int slope_offset;
-  int slope_period;
+  // again every slope_period pixels when that is set. With slope_step above
+  // one the disparity moves in steps of that many columns, rounded down, as
+  // at a gain of 2.0. Even lines have depth falling by one per pixel, odd
+  // lines depths of 100 to 102 so that ties and nearer later pixels meet on
+  // the doubled columns.
+  int  slope_num;
+  int  slope_den;
+  int  slope_offset;
+  int  slope_period;
+  int  slope_step;
+  real slope_min;
 
   task automatic plan_slope(input bit falling);
     int x;
@@ -203,7 +207,13 @@ module dibr_splat_tb #(
       for (int l = 0; l < LANES; l++) begin
         int column;
         x     = b * LANES + l;
-        shift = (2 * magnitude * ((slope_period > 0) ? x % slope_period : x) + slope_den) / (2 * slope_den);
+        if (slope_step > 1) begin
+          shift = slope_step * ((magnitude * ((slope_period > 0) ? x % slope_period : x))
+                                / (slope_den * slope_step));
+        end else begin
+          shift = (2 * magnitude * ((slope_period > 0) ? x % slope_period : x) + slope_den)
+                  / (2 * slope_den);
+        end
         column = (slope_num < 0) ? x + shift - slope_offset : x - shift + slope_offset;
         if (column >= 0 && column <= 1023) begin
           set_lane(b, l, column, falling ? 255 - (x % 200) : 100 + $urandom_range(2));
@@ -286,7 +296,8 @@ module dibr_splat_tb #(
         end
       end
       // Folds within a beat: a tie, a nearer later pixel, a whole beat on
-      // one column, and a run broken by an invalid lane
+      // one column, lanes apart around an invalid lane and around lanes of
+      // another column, and a run closed by a later word of its bank
       9: begin
         set_lane(10, 0, c, 80);
         set_lane(10, 1, c, 80);
@@ -302,6 +313,20 @@ module dibr_splat_tb #(
         set_lane(16, 0, c + 6, 20);
         set_lane(16, 1, c + 6, 21);
         set_lane(16, 3, c + 6, 22);
+        set_lane(18, 0, c + 8, 30);
+        set_lane(18, 1, c + 9, 40);
+        set_lane(18, 2, c + 8, 35);
+        set_lane(18, 3, c + 9, 40);
+        set_lane(19, 0, c + 8, 36);
+        set_lane(19, 1, c + 9, 39);
+        set_lane(19, 2, c + 8, 36);
+        set_lane(19, 3, c + 9, 41);
+        set_lane(21, 0, c + 12, 50);
+        set_lane(21, 1, c + 16, 50);
+        set_lane(21, 2, c + 13, 50);
+        set_lane(21, 3, c + 12, 51);
+        set_lane(22, 0, c + 12, 60);
+        set_lane(22, 1, c + 20, 60);
       end
       // Joins of lane 0 to the queue tail: to the entry that issues in the
       // same cycle (tie, then nearer), along runs over three beats, and to a
@@ -626,6 +651,7 @@ module dibr_splat_tb #(
   // ===========================================================================
 
   int folds;
+  int folds_apart;
   int joins_head;
   int joins_tail;
   int joins_full;
@@ -633,8 +659,13 @@ module dibr_splat_tb #(
 
   always @(posedge clk) begin
     if (rst_n) begin
-      if (dut.push && (dut.same_column != '0)) begin
+      if (dut.push && (dut.folded != '0)) begin
         folds <= folds + 1;
+      end
+      for (int l = 1; l < LANES; l++) begin
+        if (dut.push && dut.folded[l] && !dut.same_column[l][l-1]) begin
+          folds_apart <= folds_apart + 1;
+        end
       end
     end
   end
@@ -655,13 +686,17 @@ module dibr_splat_tb #(
     end
   end
 
-  // The directed cases must reach every kind of fold and join.
+  // The directed cases must reach every kind of fold and join. Two lanes
+  // are always neighbours, so a fold of lanes apart needs three or more.
   task automatic check_merges();
-    $display("FIGURE folds %0d joins head %0d tail %0d full %0d lost %0d",
-             folds, joins_head, joins_tail, joins_full, joins_lost);
+    $display("FIGURE folds %0d apart %0d joins head %0d tail %0d full %0d lost %0d",
+             folds, folds_apart, joins_head, joins_tail, joins_full, joins_lost);
     if (test_name == "directed") begin
       if (folds == 0 || joins_head == 0 || joins_tail == 0 || joins_full == 0 || joins_lost == 0) begin
         fail("a kind of fold or join was never reached");
+      end
+      if (LANES > 2 && folds_apart == 0) begin
+        fail("no fold of lanes apart was reached");
       end
     end
   endtask
@@ -701,6 +736,7 @@ module dibr_splat_tb #(
     source_active   = 1'b0;
     clear_cycles    = 0;
     folds           = 0;
+    folds_apart     = 0;
     joins_head      = 0;
     joins_tail      = 0;
     joins_full      = 0;
@@ -744,6 +780,12 @@ module dibr_splat_tb #(
         end
         if (!$value$plusargs("slope_period=%d", slope_period)) begin
           slope_period = 0;
+        end
+        if (!$value$plusargs("slope_step=%d", slope_step)) begin
+          slope_step = 1;
+        end
+        if (!$value$plusargs("slope_min=%f", slope_min)) begin
+          slope_min = 0.0;
         end
         if (!$value$plusargs("slope_offset=%d", slope_offset)) begin
           slope_offset = (slope_num < 0) ? 0 : 40;
@@ -792,6 +834,9 @@ module dibr_splat_tb #(
     check_merges();
     $display("FIGURE cycles %0d", cycle);
     $display("FIGURE pixels_per_clock %0.3f", real'(measured_pixels) / real'(measured_cycles));
+    if (test_name == "slope" && real'(measured_pixels) < slope_min * real'(measured_cycles)) begin
+      fail($sformatf("slope rate below %0.2f pixels per clock", slope_min));
+    end
     $display("lines %0d read %0d errors %0d", lines_sent, lines_read, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
