@@ -120,7 +120,7 @@ export CTS_MAX_SINK_SLEW   = 0.15
 # The setup margin holds back the slack that the kit update's raised
 # capacitance and cell swaps will take from the frozen database.
 export SLEW_MARGIN         = 30
-export SETUP_SLACK_MARGIN  = 0.20
+export SETUP_SLACK_MARGIN  = 0.40
 export HOLD_SLACK_MARGIN   = 0.08
 
 # -----------------------------------------------------------------------------
