@@ -73,8 +73,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=stalls +seed=2",
-      "+test=stalls +seed=3",
+      "+test=stalls +seed=2 +rounds=2",
       "+test=banks +seed=4",
       "+test=core_reset +seed=5",
       "+test=ring_reset +seed=6",
@@ -82,7 +81,9 @@
       "+test=edges +seed=8",
       "+test=registers +seed=9",
       "+test=power_up +seed=10",
-      "+test=east_hold +seed=11"
+      "+test=east_hold +seed=11",
+      "+test=reset_async +seed=12",
+      "+test=receding +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

@@ -20,7 +20,8 @@ unknown value never passes. A watchdog fails a run that stops moving for
 40,000 cycles.
 
 The following table gives the runs. Frames are 16 to 32 lines per stripe so
-that the eleven runs take 15.6 s together.
+that the twelve runs take 15.5 s of simulation together (sign-off command,
+bench check, pre-freeze run on commit 7a9028f).
 
 ==============  =====  =====================================================================
 Run             Seed   Covers
@@ -29,7 +30,8 @@ workload        1      Slanted surfaces up to 0.2 pixel per pixel, depth edges, 
                        vectors, no stalls; prints FIGURE pixels_per_clock and gives the
                        activity for power
 stalls          2, 3   Valid gaps on every input stream, sv_ready drops of 1 to 3 cycles
-                       and long ones (DR-1, DR-2)
+                       and long ones (DR-1, DR-2), in two rounds of one run, the second
+                       reseeded with 3
 banks           4      Every lane on one pixel, every lane on one bank (DR-3)
 core_reset      5      Core reset alone in mid-traffic, at frame starts with the sof beat
                        taken on some streams only, and while a stream discards a frame
@@ -38,56 +40,288 @@ ring_reset      6      Ring reset alone in mid-traffic and at a frame start duri
                        transfer, ring words at the first three edges after release
                        (DR-4, DR-13)
 commit          7      Commit while busy, sticky error flags and their clearing, phase
-                       change between frames, framing errors (DR-9)
+                       change between frames, framing errors (DR-9), a commit 0 to 6
+                       ring cycles after a core reset ends (DR-25)
 edges           8      Holes at both line edges and across the seam, the 20-pixel hole
                        between depths 40 and 200, disparity at its clamp, depth 0 and
                        255, confidence 0 and 255, vectors leaving the window (DR-10)
 registers       9      Reset values, every register written and read back, unused
                        addresses, other stations and ops
-power_up        10     First frame with and without a commit, a short pulse of both
-                       resets
+power_up        10     First frame with and without a commit, both resets for their
+                       minimum low time
 east_hold       11     The last line of a frame held at the east port while the next
                        frame enters the splat engine
+reset_async     12     Each reset alone, its pin changing between clock edges in
+                       mid-traffic, and a ring reset around the edge of a commit (DR-22)
+receding        13     Lines of receding ramps at four disparity gradients, no stalls;
+                       prints FIGURE pixels_per_clock for the slowest (DR-23)
 ==============  =====  =====================================================================
 
-The workload run measures 3.86 pixels per clock from line 8 to the end of
+The workload run measures 3.91 pixels per clock from line 8 to the end of
 each stripe (sign-off command, bench check). Over whole frames of 32 lines it
-gives 3.44, because the window fill at each stripe start weighs far more in
+gives 3.48, because the window fill at each stripe start weighs far more in
 a short frame than in a frame of 1,080 lines.
+
+1.1 Resets Between Clock Edges
+------------------------------
+
+The reset_async run takes each reset pin low and high again between the edges
+of its own clock while traffic flows. The stream sources and the output
+formatter keep running, with gaps and sv_ready drops, and a ring host offers a
+word at every ring_clk edge. Its words are reads of the station and words for
+other stations, so no register changes under it. The following table gives the
+times of the pin changes after the last rising edge of the pin's own clock.
+
+=====  ==========================  ==========================
+Pulse  core_rst_n fall, rise (ns)  ring_rst_n fall, rise (ns)
+=====  ==========================  ==========================
+1      0.01, 9.605                 0.01, 49.99
+2      9.605, 0.01                 49.99, 0.01
+3      Random, random              Random, random
+4      4.82, random                25.01, random
+=====  ==========================  ==========================
+
+A value-change monitor takes the time of every change of an output and
+compares it with the last rising edge of the output's own clock, core_clk for
+the west, north and east ports and ring_clk for ring_out_valid and
+ring_out_data. The RTL has no delays, so any change later than the edge itself
+fails. The readies, sv_valid and ring_out_valid are checked against the reset
+tables of the Interface Specification, section 8. Transfers at edges 1 and 2
+after the pin falls count as taken, nothing may be taken after edge 2 until
+the reset ends, and the beat or word offered at R3, the first cycle after the
+reset ends, must be handled as the tables say. The east beats are compared
+with the model throughout.
+
+The run then commits a new view and takes ring_rst_n low at ten offsets from
+the ring_clk edge that handles the commit word, so that the commit falls at
+edge 1, edge 2 or a later edge of the reset. After the ring reset a core reset
+makes the ring send the held bank again, and the first frame after it must
+match the model under the old or the new view exactly. The following table
+gives the view that the held bank kept.
+
+==============  =================  ===========================
+Offset (ns)     RTL of run R05     Pin at the first stage's D
+==============  =================  ===========================
+-100.01         Old                Old
+-100.00         Old                Old
+-99.99          Old                New
+-50.01          Old                New
+-50.00          Old                New
+-49.99          Old                New
+-0.01           Old                New
+0.00            New                New
++0.01           New                New
++5.00           New                New
+==============  =================  ===========================
+
+Both outcomes occur, and the frame matched one of the two views whole in
+every case. A mix of the two views could only come from a flop that misses
+its setup window, which an RTL simulation without delays cannot show, so the
+run covers the order of events and not the metastable case. A copy of the RTL,
+not kept, whose held bank took its low 104 bits only while the ring_rst_n pin
+was high, failed at -99.99 ns, where the frame matched neither view.
+
+On the RTL of run R05 Verilator stops at the first failure, ``a ready (up 0
+depth 0 vec 0) changed at 45430.802 ns, 0.010 ns after its clock edge``. The
+four-state simulator runs on to the end and gives the counts in the following
+table, which compares the two RTL versions. The figures of the current RTL come
+from the sign-off command's bench check.
+
+================================  ======  ==================================================
+RTL                               Result  Changes off an edge
+================================  ======  ==================================================
+Run R05, resets assert at once    Fails   28 of 133,545 at the core ports and 6 of 15,063
+                                          at the ring output, and the word at edge 1 of
+                                          each ring reset dropped
+Pin at the first stage's D of     Passes  0 of 130,734 at the core ports and 0 of 15,048
+each synchronizer                         at the ring output
+================================  ======  ==================================================
+
+The output monitor runs in every run from the end of the first reset on, and
+every run models the reset timing of the Interface Specification, section 8.
+On the RTL of run R05 the core_reset and power_up runs therefore also fail on
+the monitor, and ring_reset fails on a frame that starts as the ring reset pin
+falls during a transfer, which that RTL loses at once.
+
+1.2 Receding Surfaces
+---------------------
+
+The receding run sends one frame of 24 lines per stripe at each of four
+disparity gradients, with sv_ready high and every stream always valid. Both
+depth maps hold the same sawtooth of ramps that fall from depth 254 by a fixed
+step per sample, and the vectors are zero. The gradient is the depth step per
+sample over 4, times GAIN over 256. The following table gives the settings.
+
+========  ===============  ====  ========  ==========
+Nominal   Step per sample  GAIN  Gradient  Ramp
+========  ===============  ====  ========  ==========
+0.20      4                51    0.199     256 pixels
+0.19      4                49    0.191     256 pixels
+0.21      4                54    0.211     256 pixels
+1/9       6                19    0.111     172 pixels
+========  ===============  ====  ========  ==========
+
+A line at 0.20 is the four panels of 256 pixels of DR-23. The rate of a
+gradient is the number of pixels taken at the west port from the first beat
+of line 8 to the last beat of line 23 of each stripe, divided by the core_clk
+cycles between those two beats, summed over both stripes. Line 8 is the first
+line after the window fill at the stripe start, as in the workload run. The
+run prints a line such as ``receding 0.20 pixels_per_clock 2.48`` for each
+gradient and ``FIGURE pixels_per_clock`` with the slowest, and it fails when
+any gradient is below the 2.8 pixels per clock of the Block Specification,
+section 10.4. The following table gives the figures.
+
+========  ==============  ==============
+Gradient  RTL of run R05  Splat with merge
+========  ==============  ==============
+0.20      2.48            3.91
+0.19      3.66            3.91
+0.21      3.73            3.91
+1/9       2.99            3.91
+========  ==============  ==============
+
+On the RTL of run R05 the run fails at 0.20. GAIN steps by 1/256, so no
+setting gives exactly 0.2 or 1/9. The doubled column moves on to the next bank
+once every 256 pixels at 0.199 and every 510 pixels at 0.111, so within a ramp
+one bank still takes every doubled column, as at the exact gradients. The
+splat engine's unit testbench covers the exact gradients.
+
+1.3 Commit Against the Resend
+-----------------------------
+
+The commit run ends with seven core resets. Before each one a new view is
+written to staging, and the commit word is handled at the second to eighth
+ring_clk edge after core_rst_n rises (0 to 6 ring cycles after the first), while the ring station may already be
+sending the held bank again. COMMIT_ERROR then tells whether the commit was
+accepted, and the first frame after the reset must match the model under the
+view that this implies, the new one when it was accepted and the previous one
+when it was refused. A frame under the other view, or under a mix, fails the
+run. The following table gives the outcome on commit 7a9028f.
+
+=================================  =====================================
+ring_clk edge after the pin rises  Outcome
+=================================  =====================================
+2, 3                               Accepted, its transfer is the resend
+4 to 8                             Refused, COMMIT_ERROR set, the resend
+                                   carries the previous view
+=================================  =====================================
+
+The boundary between the two depends on the phase of the two clocks and on
+the synchronizers, so the run checks only that the outcome is one of the two
+and agrees with COMMIT_ERROR. It does not check at which cycle it changes.
 
 2 Coverage
 ==========
 
-The sign-off command's coverage check reached 99.7% of the RTL's lines and
-98.7% of its branches with the runs above, against a bar of 90% for each.
-That run was made before the area recovery of the hole fill and has not been
-repeated on the current RTL.
+The sign-off command's coverage check reached 99.7% of the RTL's lines (1,220
+of 1,224) and 98.7% of its branches (456 of 462) with the runs above, against
+a bar of 90% for each. These figures come from a pre-freeze run on commit
+7a9028f with the testbench of section 1. The lines not reached are the default
+items of the stream state machines in dibr_input and dibr_fabric_stream, which
+no input reaches.
 
 3 Mutants
 =========
 
 The sign-off command draws 30 mutants over all modules and 20 more in
-control logic. With the current testbench it caught 26 of 30 (bar 26) and
-19 of 20 (bar 14). The survivors were examined one by one. No input
-sequence within the interface's rules makes any of them visible at the
-ports, for the reasons below. None of them was proved equivalent by a tool,
-and the design was not changed for any of them.
+control logic. In the pre-freeze run on commit 7a9028f the testbench caught
+27 of 30 (bar 26) and 18 of 20 (bar 14), with one control mutant set aside by
+rule. Four of the five survivors are those of the table below (the BACKGROUND
+copy, the projection line start, the input stripe flag and the depth write
+epoch match). The fifth is new with the merge of splat requests. It holds
+the merge of lane 0 with the tail of bank 0's queue at 0, which costs cycles
+but changes no pixel, and no run yet measures the rate finely enough to see
+it. No input sequence within the interface's rules makes a
+survivor visible at the ports. The invariant that keeps each one hidden is
+written into the RTL as an assertion, so that every testbench run and the
+four-state reset check test it on the real design. The sign-off command
+builds its mutants without assertions, so the assertions leave the counts
+above unchanged. No survivor was proved equivalent by a tool, and the design
+was not changed for any of them. The following table gives the invariant
+of each survivor and the assertion that checks it.
 
 ===============================================  =================================================
-Mutant                                           Reason no test reaches it
+Mutant                                           Invariant and its check
 ===============================================  =================================================
-``stripe_q`` of the input stage toggled on       It is flipped at each line start and correct
-every beat that is not a line end                again at the line's last beat, which are its
-                                                 only uses
-Projection ``beat_first`` at every line of       It restarts a column counter that wraps at each
-stripe 0                                         line end anyway, and reloads a parameter copy
-                                                 from a set that cannot change within a frame
-Hole-fill BACKGROUND copy without reset          It is loaded on the first beat of every frame,
-                                                 before any beat that uses it
-Second stage of the held-bank reset              The first stage still clears at once, so the
-synchronizer without reset                       held reset drops at the next ring_clk edge,
-                                                 while the ring and the core are still in reset
-Fabric depth write without the stripe epoch      The epochs differ only in the cycle after the
-match                                            last line of a stripe, when the depth writer has
-                                                 already moved on
+``stripe_q`` of the input stage toggled on       ``stripe_q`` changes exactly with the transfer
+every beat that is not a line end                of a stripe's last beat, so it is right at the
+                                                 two beats that read it (the first beat of line
+                                                 0 and the last beat of the last line).
+                                                 Assertions ``stripe_turns_at_stripe_end`` and
+                                                 ``stripe_holds_within_stripe`` in
+                                                 ``rtl/dibr_input.sv``. They also fail on this
+                                                 mutant itself
+Projection ``beat_first`` at every line of       The parameter set holds from the first block of
+stripe 0                                         a frame to the end of stripe 0, so a copy taken
+                                                 again at a line start of stripe 0 gets the same
+                                                 values. Assertion ``params_hold_in_stripe_0``
+                                                 in ``rtl/dibr_project.sv``. The disparity
+                                                 column count restarts at a line start with the
+                                                 value it already holds, because a line is 128
+                                                 blocks of 8 pixels, the full range of its
+                                                 10-bit counter. That part follows from the
+                                                 widths and has no assertion
+Hole-fill BACKGROUND copy without reset          The first line that the hole fill takes after
+                                                 reset begins a frame, so the copy is loaded as
+                                                 that line's first beat is taken, before any
+                                                 beat reads it. Assertion
+                                                 ``first_line_starts_frame`` in
+                                                 ``rtl/dibr_holefill_readout.sv``
+Second stage of the held-bank reset              No longer drawn, because the synchronizer
+synchronizer without reset                       stages now have no reset. The assertion
+                                                 held_reset_needs_both in the top level holds the
+                                                 held-bank reset to the time when the ring reset
+                                                 is asserted and core_rst_n was low
+Fabric depth write without the stripe epoch      While the epochs differ, the depth writer is
+match                                            already on the next stripe, so its stripe match
+                                                 alone blocks every write. Assertion
+                                                 ``depth_writer_ahead_of_epoch`` in
+                                                 ``rtl/dibr_fabric.sv``, with
+                                                 ``vec_writer_ahead_of_epoch`` for the vector
+                                                 writer
 ===============================================  =================================================
+
+The assertions hold in every run of the testbench, both in the sign-off
+command's bench check and in four-state simulation, and in the four-state
+reset check. Synthesis of the RTL with and without them gave the same
+netlist, byte for byte.
+
+Each assertion was seen to fail once. The RTL was copied outside the
+repository, the invariant was broken in the copy as the following table
+gives, and the testbench built from the copy was run as workload (seed 1),
+core_reset (seed 5) and commit (seed 7). Every one of these runs failed on
+the assertion, and the table gives the time of the first failure in the
+workload run.
+
+=============================  ==============================================  ==========
+Assertion                      Change in the copy                              Failure
+=============================  ==============================================  ==========
+stripe_turns_at_stripe_end     ``stripe_q`` kept at a stripe end               94,761 ns
+stripe_holds_within_stripe     ``stripe_q`` toggled on every beat that is not  2,717 ns
+                               a line end (the survivor)
+params_hold_in_stripe_0        Confidence scale at the projection passed       15,592 ns
+                               through an XOR with sv_valid
+first_line_starts_frame        Every line handed over by the splat engine      15,381 ns
+                               without its frame-start flag
+depth_writer_ahead_of_epoch    Projection epoch turned back one cycle after    94,578 ns
+                               each stripe drain
+vec_writer_ahead_of_epoch      The same change                                 94,578 ns
+=============================  ==============================================  ==========
+
+The other three survivors were planted in the same way. Their runs pass and
+their assertions stay quiet, because each of them keeps the invariant that
+hides it.
+
+The checks have the following limits.
+
+* ``params_hold_in_stripe_0`` sees only the fields that reach the
+  projection (phase, confidence scale and line count). The gain, zero
+  parallax and disparity limit that the disparity unit copies are loaded
+  with them in one load of one register, but a load that leaves the
+  projection's fields unchanged would pass unseen.
+* The column count of the second survivor has no run-time check. It rests
+  on the widths alone.
+* The testbench's stripes of 16 to 32 lines fit the 16-row depth window, so
+  the depth writer always finishes a stripe before the projection starts
+  it. A stripe taller than the window, where the row limit holds the writer
+  back until the stripe's last rows, is not run.

@@ -22,6 +22,14 @@ module dibr_tb;
   localparam real      RING_PERIOD_NS  = 50.0;
   localparam real      DRIVE_DELAY_NS  = 1.0;
   localparam real      CHANGE_DELAY_NS = 2.0;
+  localparam real      OUTPUT_DELAY_NS = 0.0;
+  localparam real      RECEDING_GOAL   = 2.8;
+
+  // Rising edges of its own clock at which a domain still acts after its
+  // reset pin falls, 0 where the reset asserts at once
+  localparam int       CORE_ASSERT_EDGES  = 1;
+  localparam int       RING_ASSERT_EDGES  = 1;
+  localparam real      BOTH_RESETS_MIN_NS = 2.0 * RING_PERIOD_NS;
 
   localparam int UP    = 0;
   localparam int DEPTH = 1;
@@ -33,6 +41,7 @@ module dibr_tb;
 
   string  test_name = "workload";
   int     seed = 1;
+  int     rounds = 1;
   real    core_period_ns = 9.615;
   longint cycle_limit = 400000;
   bit     settings_ready = 1'b0;
@@ -160,6 +169,66 @@ module dibr_tb;
       $finish;
     end
   endfunction
+
+  // ===========================================================================
+  // Output timing
+  // ===========================================================================
+
+  // Every output may change only at a rising edge of its own clock, plus the
+  // clock-to-output time of a flop, which is zero in this simulation.
+  bit      edge_checking = 1'b0;
+  realtime core_edge_ns = 0.0;
+  realtime ring_edge_ns = 0.0;
+  int      core_off_edge = 0;
+  int      ring_off_edge = 0;
+  int      core_changes = 0;
+  int      ring_changes = 0;
+
+  always @(posedge core_clk) begin
+    core_edge_ns = $realtime;
+  end
+
+  always @(posedge ring_clk) begin
+    ring_edge_ns = $realtime;
+  end
+
+  function automatic void off_edge(ref int count, input string port, input realtime edge_ns);
+    count++;
+    if (count <= 3) begin
+      fail($sformatf("%s changed at %0.3f ns, %0.3f ns after its clock edge (core_rst_n %b ring_rst_n %b)", port,
+                     $realtime, $realtime - edge_ns, core_rst_n, ring_rst_n));
+    end else begin
+      errors++;
+    end
+  endfunction
+
+  always @(up_ready or fab_depth_ready or fab_vec_ready) begin
+    if (edge_checking) begin
+      core_changes++;
+      if ($realtime - core_edge_ns > OUTPUT_DELAY_NS) begin
+        off_edge(core_off_edge, $sformatf("a ready (up %b depth %b vec %b)", up_ready, fab_depth_ready,
+                                          fab_vec_ready), core_edge_ns);
+      end
+    end
+  end
+
+  always @(sv_valid or sv_data or sv_sof or sv_eol or sv_frame) begin
+    if (edge_checking) begin
+      core_changes++;
+      if ($realtime - core_edge_ns > OUTPUT_DELAY_NS) begin
+        off_edge(core_off_edge, $sformatf("the east port (sv_valid %b)", sv_valid), core_edge_ns);
+      end
+    end
+  end
+
+  always @(ring_out_valid or ring_out_data) begin
+    if (edge_checking) begin
+      ring_changes++;
+      if ($realtime - ring_edge_ns > OUTPUT_DELAY_NS) begin
+        off_edge(ring_off_edge, $sformatf("the ring output (ring_out_valid %b)", ring_out_valid), ring_edge_ns);
+      end
+    end
+  end
 
   // ===========================================================================
   // Frames and their schedules
@@ -548,22 +617,38 @@ module dibr_tb;
   // Register ring
   // ===========================================================================
 
-  int        ring_edges = 0;
   bit        ring_checking = 1'b0;
   bit        ring_expect_valid = 1'b0;
+  realtime   ring_skip_ns = -100.0;
   bit [31:0] ring_expect_word = '0;
   bit [31:0] ring_seen [$];
   longint    ring_edge_cycle = 0;
+  bit        ring_stage1 = 1'b0;
+  bit        ring_stage2 = 1'b0;
 
-  // Words sampled at the first two edges after a ring reset are dropped
-  always @(posedge ring_clk) begin
-    if (ring_rst_n !== 1'b1) begin
-      ring_edges = 0;
-    end else if (ring_edges < 3) begin
-      ring_edges = ring_edges + 1;
+  // Reset synchronizer of the ring domain as the interface specifies it. The
+  // words at the first two edges after release are dropped, and so are those
+  // from the edge at which a falling pin takes effect.
+  always @(negedge ring_rst_n) begin
+    if (RING_ASSERT_EDGES == 0) begin
+      ring_stage1 = 1'b0;
+      ring_stage2 = 1'b0;
     end
-    ring_expect_valid = (ring_rst_n === 1'b1) && (ring_edges >= 3) && (ring_in_valid === 1'b1);
+  end
+
+  function automatic bit ring_acts();
+    case (RING_ASSERT_EDGES)
+      0:       return ring_stage2 && (ring_rst_n === 1'b1);
+      1:       return ring_stage2 && ring_stage1;
+      default: return ring_stage2;
+    endcase
+  endfunction
+
+  always @(posedge ring_clk) begin
+    ring_expect_valid = ring_acts() && (ring_in_valid === 1'b1);
     ring_expect_word  = ring_in_data;
+    ring_stage2 = ring_stage1;
+    ring_stage1 = (ring_rst_n === 1'b1);
   end
 
   always @(negedge ring_clk) begin
@@ -574,7 +659,10 @@ module dibr_tb;
 
   function automatic void check_ring_output();
     bit expect_valid;
-    expect_valid = ring_expect_valid && (ring_rst_n === 1'b1);
+    if ($realtime > ring_skip_ns - 1.0 && $realtime < ring_skip_ns + 1.0) begin
+      return;
+    end
+    expect_valid = ring_expect_valid && (RING_ASSERT_EDGES > 0 || ring_rst_n === 1'b1);
     if (ring_out_valid !== expect_valid) begin
       fail($sformatf("ring_out_valid is %b, expected %b", ring_out_valid, expect_valid));
       return;
@@ -683,6 +771,50 @@ module dibr_tb;
     wait_cycles(int'(SYNC_MARGIN));
   endtask
 
+  // Background words that change no register: reads of this station, words
+  // for other stations, idle words and responses
+  bit ring_host_on = 1'b0;
+  bit ring_host_driving = 1'b0;
+
+  function automatic bit [31:0] host_word();
+    bit [5:0] other;
+    other = 6'($urandom);
+    if (other == STATION) begin
+      other = STATION + 6'd1;
+    end
+    case ($urandom_range(3))
+      0:       return ring_word(OP_READ, STATION, 8'($urandom_range(9)), 16'($urandom));
+      1:       return ring_word(OP_READ, STATION, ADDR_WEIGHT + 8'($urandom_range(15)), 16'($urandom));
+      2:       return ring_word(2'($urandom), other, 8'($urandom), 16'($urandom));
+      default: return ring_word(($urandom_range(1) == 0) ? OP_IDLE : OP_RESPONSE, STATION, 8'($urandom), 16'($urandom));
+    endcase
+  endfunction
+
+  initial begin
+    wait (settings_ready);
+    forever begin
+      @(posedge ring_clk);
+      #(DRIVE_DELAY_NS);
+      if (ring_host_on) begin
+        ring_host_driving = 1'b1;
+        ring_in_valid     = 1'b1;
+        ring_in_data      = host_word();
+      end else if (ring_host_driving) begin
+        ring_host_driving = 1'b0;
+        ring_in_valid     = 1'b0;
+        ring_in_data      = $urandom;
+      end
+    end
+  end
+
+  // Returns once the last word of the host has been checked
+  task automatic ring_host_stop();
+    ring_host_on = 1'b0;
+    @(posedge ring_clk);
+    @(negedge ring_clk);
+    #(DRIVE_DELAY_NS);
+  endtask
+
   // Keeps a ring reset off the edges at which the monitor samples
   task automatic ring_safe_point();
     real phase;
@@ -702,8 +834,7 @@ module dibr_tb;
     bit [15:0] third_data;
 
     ring_safe_point();
-    ring_rst_n = 1'b0;
-    tracker.ring_reset(cycle);
+    ring_reset_assert();
     repeat (hold_cycles) @(negedge ring_clk);
     #(CHANGE_DELAY_NS);
 
@@ -752,8 +883,37 @@ module dibr_tb;
   // ===========================================================================
 
   bit     core_checking = 1'b0;
+  bit     core_in_reset = 1'b0;
   longint quiet_until = 0;
   int     frames_started = 0;
+
+  // Pin low, then on to the edge at which the domain stops acting. Transfers
+  // up to that edge still count.
+  task automatic core_reset_assert();
+    core_rst_n = 1'b0;
+    if (CORE_ASSERT_EDGES > 0) begin
+      repeat (CORE_ASSERT_EDGES + 1) @(posedge core_clk);
+    end
+    core_in_reset = 1'b1;
+    tracker.core_reset();
+    forget_core_state();
+  endtask
+
+  // The tracker takes the pin's fall, and its margin covers the edges until
+  // the ring logic acts on it.
+  task automatic ring_reset_assert();
+    ring_rst_n = 1'b0;
+    tracker.ring_reset(cycle);
+    if (RING_ASSERT_EDGES > 0) begin
+      repeat (RING_ASSERT_EDGES + 1) @(posedge ring_clk);
+    end
+  endtask
+
+  task automatic core_reset_release();
+    core_rst_n    = 1'b1;
+    core_in_reset = 1'b0;
+    quiet_until   = cycle + CLEAR_CYCLES;
+  endtask
 
   function automatic void forget_core_state();
     for (int s = 0; s < 3; s++) begin
@@ -770,17 +930,14 @@ module dibr_tb;
     run_aligner();
   endfunction
 
-  task automatic core_reset_pulse(int hold_cycles);
+  task automatic core_reset_pulse(int hold_cycles, real fall_ns = CHANGE_DELAY_NS, real rise_ns = CHANGE_DELAY_NS);
     @(posedge core_clk);
-    #(CHANGE_DELAY_NS);
-    core_rst_n = 1'b0;
-    tracker.core_reset();
-    forget_core_state();
+    #(fall_ns);
+    core_reset_assert();
     quiet_streams_until = cycle + hold_cycles + CLEAR_CYCLES + 16;
     repeat (hold_cycles) @(posedge core_clk);
-    #(CHANGE_DELAY_NS);
-    core_rst_n  = 1'b1;
-    quiet_until = cycle + CLEAR_CYCLES;
+    #(rise_ns);
+    core_reset_release();
   endtask
 
   // Both resets together, as at power-up, which also clears the held bank
@@ -789,7 +946,14 @@ module dibr_tb;
     #(CHANGE_DELAY_NS);
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
+    if (CORE_ASSERT_EDGES > 0) begin
+      repeat (CORE_ASSERT_EDGES + 1) @(posedge core_clk);
+    end
+    core_in_reset = 1'b1;
     core_checking = 1'b1;
+    if (RING_ASSERT_EDGES > 0) begin
+      repeat (RING_ASSERT_EDGES + 1) @(posedge ring_clk);
+    end
     ring_checking = 1'b1;
     tracker.power_up();
     forget_core_state();
@@ -799,26 +963,27 @@ module dibr_tb;
     ring_rst_n = 1'b1;
     @(posedge core_clk);
     #(CHANGE_DELAY_NS);
-    core_rst_n  = 1'b1;
-    quiet_until = cycle + CLEAR_CYCLES;
+    core_reset_release();
     repeat (3) @(posedge ring_clk);
   endtask
 
-  // Both resets for less than one ring_clk period. No ring_clk edge falls in
-  // the pulse, so the ring monitor restarts its edge count here.
+  // Both resets together for width_ns
   task automatic both_resets_pulse(real width_ns);
     @(posedge ring_clk);
     #(CHANGE_DELAY_NS);
-    core_rst_n = 1'b0;
-    ring_rst_n = 1'b0;
-    ring_edges = 0;
     tracker.power_up();
-    forget_core_state();
     quiet_streams_until = cycle + 40 + CLEAR_CYCLES;
-    #(width_ns);
-    core_rst_n  = 1'b1;
-    ring_rst_n  = 1'b1;
-    quiet_until = cycle + CLEAR_CYCLES;
+    fork
+      begin
+        core_reset_assert();
+      end
+      begin
+        ring_rst_n = 1'b0;
+        #(width_ns);
+      end
+    join
+    ring_rst_n = 1'b1;
+    core_reset_release();
     repeat (3) @(posedge ring_clk);
   endtask
 
@@ -975,6 +1140,12 @@ module dibr_tb;
   longint frame_first = 0;
   longint whole_cycles = 0;
   longint whole_pixels = 0;
+  longint frame_steady_cycles [MAX_FRAMES];
+  longint frame_steady_pixels [MAX_FRAMES];
+
+  // Views that the next frame to start may take, where a race leaves the
+  // held bank open between two commits
+  params_t either_views [$];
 
   function automatic void note_up_beat(dibr_frame frame, int n);
     expected_frame entry;
@@ -999,6 +1170,14 @@ module dibr_tb;
       foreach (candidates[c]) begin
         entry.candidates.push_back(candidates[c]);
       end
+      if (either_views.size() > 0) begin
+        entry.inherit = 1'b0;
+        entry.candidates.delete();
+        foreach (either_views[c]) begin
+          entry.candidates.push_back(either_views[c]);
+        end
+        either_views.delete();
+      end
       expected_frames.push_back(entry);
       if (entry.candidates.size() > 1) begin
         $display("frame %0d starts close to a parameter event and may take either view", frame.id);
@@ -1016,6 +1195,8 @@ module dibr_tb;
     if (line == frame.lines - 1 && beat == LINE_BEATS - 1) begin
       steady_cycles += cycle - steady_start + 1;
       steady_pixels += (frame.lines - 8) * STRIPE_WIDTH;
+      frame_steady_cycles[frame.id] += cycle - steady_start + 1;
+      frame_steady_pixels[frame.id] += (frame.lines - 8) * STRIPE_WIDTH;
     end
     if (n == 0) begin
       frame_first = cycle;
@@ -1182,7 +1363,7 @@ module dibr_tb;
     bit quiet;
     bit fire [3];
 
-    quiet = (core_rst_n !== 1'b1) || (cycle < quiet_until);
+    quiet = core_in_reset || (cycle < quiet_until);
     if (quiet) begin
       if (up_ready !== 1'b0 || fab_depth_ready !== 1'b0 || fab_vec_ready !== 1'b0 || sv_valid !== 1'b0) begin
         fail($sformatf("port active during reset or clear: up_ready %b fab_depth_ready %b fab_vec_ready %b sv_valid %b",
@@ -1551,6 +1732,60 @@ module dibr_tb;
     ring_expect(ADDR_CTRL, CTRL_FRAME_ERROR, "CTRL after a write with bit 3 clear");
     ring_write(ADDR_CTRL, CTRL_FRAME_ERROR);
     ring_expect(ADDR_CTRL, 16'h0, "CTRL after FRAME_ERROR was cleared");
+
+    // Commit 0 to 6 ring cycles after a core reset ends
+    for (int delay = 0; delay <= 6; delay++) begin
+      commit_after_core_reset(delay);
+    end
+    check_counters(1'b0);
+  endtask
+
+  // A commit that meets the resend after a core reset is either accepted, and
+  // its transfer serves as the resend, or refused with COMMIT_ERROR while the
+  // resend carries the old set. The first frame after the reset must take the
+  // set that CTRL reports, whole.
+  task automatic commit_after_core_reset(int delay);
+    params_t   old_view;
+    params_t   new_view;
+    params_t   expected;
+    bit [15:0] value;
+    dibr_frame frame;
+
+    wait_done();
+    wait_not_busy();
+    old_view = tracker.held;
+    new_view = random_view(16);
+    while (new_view == old_view) begin
+      new_view = random_view(16);
+    end
+    program_view(new_view);
+
+    core_reset_pulse(3);
+    repeat (delay) @(posedge ring_clk);
+    ring_write(ADDR_CTRL, CTRL_COMMIT);
+    ring_read(ADDR_CTRL, value);
+    if (value[2] === 1'b1) begin
+      expected = old_view;
+      $display("commit %0d ring cycles after the core reset: refused, the resend carries the old set", delay);
+    end else if (value[2] === 1'b0) begin
+      expected = new_view;
+      $display("commit %0d ring cycles after the core reset: accepted and captured as the resend", delay);
+    end else begin
+      fail($sformatf("CTRL reads %04h after a commit that met the resend", value));
+      return;
+    end
+
+    wait_not_busy();
+    if (value[2] === 1'b1) begin
+      ring_write(ADDR_CTRL, CTRL_COMMIT_ERROR);
+    end
+    ring_expect(ADDR_CTRL, 16'h0, "CTRL after the resend");
+    tracker.held     = expected;
+    tracker.captured = expected;
+    tracker.pending  = 1'b0;
+    frame = random_frame(16);
+    send_to_all(frame);
+    wait_done();
   endtask
 
   task automatic test_edges();
@@ -1685,16 +1920,16 @@ module dibr_tb;
     wait_done();
     check_counters(1'b0);
 
-    // A short reset of both domains also clears the held bank
+    // The shortest reset of both domains also clears the held bank
     view = random_view(16);
     program_view(view);
     commit_view();
-    both_resets_pulse(RING_PERIOD_NS / 2.0 - 2.0 * CHANGE_DELAY_NS);
+    both_resets_pulse(BOTH_RESETS_MIN_NS);
     for (int k = 0; k < 10; k++) begin
-      ring_expect(ADDR_CTRL, 16'h0, "CTRL after a short reset of both domains");
+      ring_expect(ADDR_CTRL, 16'h0, "CTRL after the shortest reset of both domains");
     end
-    ring_expect(ADDR_FRAME_COUNT, 16'h0, "FRAME_COUNT after a short reset of both domains");
-    check_staging("reset value after a short reset of both domains");
+    ring_expect(ADDR_FRAME_COUNT, 16'h0, "FRAME_COUNT after the shortest reset of both domains");
+    check_staging("reset value after the shortest reset of both domains");
 
     // Power-up again with no commit: the first frame takes the reset values
     first_lines = lines_checked;
@@ -1729,6 +1964,210 @@ module dibr_tb;
     check_counters(1'b0);
   endtask
 
+  // A time within a clock period, at neither edge
+  function automatic real off_edge_time(real period_ns);
+    real offset;
+    offset = 0.01 + real'($urandom_range(int'(period_ns * 100.0) - 2)) / 100.0;
+    if (offset > period_ns / 2.0 - 0.005 && offset < period_ns / 2.0 + 0.005) begin
+      offset += 0.02;
+    end
+    return offset;
+  endfunction
+
+  task automatic ring_reset_off_edge(int hold_cycles, real fall_ns, real rise_ns);
+    @(posedge ring_clk);
+    #(fall_ns);
+    ring_reset_assert();
+    repeat (hold_cycles) @(posedge ring_clk);
+    #(rise_ns);
+    ring_rst_n = 1'b1;
+    repeat (4) @(posedge ring_clk);
+  endtask
+
+  // Ring reset at offset_ns from the edge that handles a commit, which is
+  // edge 1, edge 2 or a later edge of the reset. The held bank must then hold
+  // the old or the new commit whole, which the first frame after a core reset
+  // shows.
+  task automatic commit_edge_reset(real offset_ns);
+    params_t   old_view;
+    params_t   new_view;
+    dibr_frame frame;
+    realtime   commit_ns;
+
+    wait_done();
+    wait_not_busy();
+    old_view = tracker.captured;
+    new_view = random_view(16);
+    program_view(new_view);
+
+    // Where the pin falls exactly at a ring_clk edge, the first stage may or
+    // may not take it there, so the commit word may or may not be forwarded.
+    @(posedge ring_clk);
+    commit_ns = $realtime + 3.0 * RING_PERIOD_NS;
+    if (offset_ns != 0.0 && offset_ns == RING_PERIOD_NS * $floor(offset_ns / RING_PERIOD_NS)) begin
+      ring_skip_ns = commit_ns + RING_PERIOD_NS / 2.0;
+    end
+    fork
+      begin
+        #(2.0 * RING_PERIOD_NS + DRIVE_DELAY_NS);
+        ring_in_valid = 1'b1;
+        ring_in_data  = ring_word(OP_WRITE, STATION, ADDR_CTRL, CTRL_COMMIT);
+        #(RING_PERIOD_NS);
+        ring_in_valid = 1'b0;
+        ring_in_data  = $urandom;
+      end
+      begin
+        #(3.0 * RING_PERIOD_NS + offset_ns);
+        ring_reset_assert();
+      end
+    join
+    repeat (3) @(negedge ring_clk);
+    #(off_edge_time(RING_PERIOD_NS / 2.0));
+    ring_rst_n = 1'b1;
+    repeat (4) @(posedge ring_clk);
+
+    tracker.held = old_view;
+    core_reset_pulse(3, off_edge_time(core_period_ns), off_edge_time(core_period_ns));
+    either_views.push_back(old_view);
+    either_views.push_back(new_view);
+    frame = random_frame(16);
+    send_to_all(frame);
+    wait_done();
+    if (last_winner == new_view) begin
+      $display("ring reset %0.2f ns from the commit edge: the held bank has the new commit", offset_ns);
+    end else if (last_winner == old_view) begin
+      $display("ring reset %0.2f ns from the commit edge: the held bank has the old commit", offset_ns);
+    end
+    tracker.held     = last_winner;
+    tracker.captured = last_winner;
+  endtask
+
+  task automatic test_reset_async();
+    params_t   view;
+    dibr_frame frames [$];
+    real       core_falls [4];
+    real       core_rises [4];
+    real       ring_falls [4];
+    real       ring_rises [4];
+    real       offsets [10];
+
+    // Pin edges just after a clock edge, just before the next, at random and
+    // just after the falling edge
+    core_falls[0] = 0.01;
+    core_rises[0] = core_period_ns - 0.01;
+    core_falls[1] = core_period_ns - 0.01;
+    core_rises[1] = 0.01;
+    core_falls[2] = off_edge_time(core_period_ns);
+    core_rises[2] = off_edge_time(core_period_ns);
+    core_falls[3] = core_period_ns / 2.0 + 0.01;
+    core_rises[3] = off_edge_time(core_period_ns);
+    ring_falls[0] = 0.01;
+    ring_rises[0] = RING_PERIOD_NS - 0.01;
+    ring_falls[1] = RING_PERIOD_NS - 0.01;
+    ring_rises[1] = 0.01;
+    ring_falls[2] = off_edge_time(RING_PERIOD_NS);
+    ring_rises[2] = off_edge_time(RING_PERIOD_NS);
+    ring_falls[3] = RING_PERIOD_NS / 2.0 + 0.01;
+    ring_rises[3] = off_edge_time(RING_PERIOD_NS);
+    offsets = '{-100.01, -100.0, -99.99, -50.01, -50.0, -49.99, -0.01, 0.0, 0.01, 5.0};
+
+    view = random_view(16);
+    program_view(view);
+    commit_view();
+    set_stalls(10, 0, 10, 0);
+    ring_host_on = 1'b1;
+
+    // Core reset alone, with the ring host running
+    for (int k = 0; k < 4; k++) begin
+      frames.push_back(random_frame(16));
+      send_to_all(frames[$]);
+      wait_beats(UP, frames[$], 200 + int'($urandom_range(3000)));
+      $display("core reset falls %0.2f ns and rises %0.2f ns after a core_clk edge", core_falls[k], core_rises[k]);
+      core_reset_pulse(2 + int'($urandom_range(4)), core_falls[k], core_rises[k]);
+    end
+    frames.push_back(random_frame(16));
+    send_to_all(frames[$]);
+    wait_done();
+
+    // Ring reset alone, with frames in flight
+    for (int k = 0; k < 2; k++) begin
+      frames.push_back(random_frame(16));
+      send_to_all(frames[$]);
+    end
+    wait_started(frames[$ - 1]);
+    for (int k = 0; k < 4; k++) begin
+      wait_cycles(200 + int'($urandom_range(1000)));
+      $display("ring reset falls %0.2f ns and rises %0.2f ns after a ring_clk edge", ring_falls[k], ring_rises[k]);
+      ring_reset_off_edge(2 + int'($urandom_range(2)), ring_falls[k], ring_rises[k]);
+    end
+    wait_done();
+    ring_host_stop();
+    check_staging("staging after ring resets");
+    check_counters(1'b0);
+
+    // Ring reset at the edge of a commit
+    set_stalls(0, 0, 0, 0);
+    foreach (offsets[i]) begin
+      commit_edge_reset(offsets[i]);
+    end
+    check_counters(1'b0);
+    $display("%0d of %0d changes of the core ports and %0d of %0d of the ring output were off their clock edge",
+             core_off_edge, core_changes, ring_off_edge, ring_changes);
+    if (core_changes == 0 || ring_changes == 0) begin
+      fail("the output monitor saw no change");
+    end
+  endtask
+
+  task automatic test_receding();
+    params_t   view;
+    dibr_frame frames [4];
+    int        gains [4];
+    int        steps [4];
+    string     labels [4];
+    real       rates [4];
+    real       worst;
+
+    // Gradient = depth step per sample / 4 x gain / 256, here 0.199, 0.191,
+    // 0.211 and 0.111. Each ramp restarts at depth 254 before it reaches 1.
+    gains  = '{51, 49, 54, 19};
+    steps  = '{4, 4, 4, 6};
+    labels = '{"0.20", "0.19", "0.21", "1/9"};
+    set_stalls(0, 0, 0, 0);
+    for (int k = 0; k < 4; k++) begin
+      view = random_view(24);
+      view.gain          = 16'(gains[k]);
+      view.zero_parallax = 8'h80;
+      view.disp_limit    = 6'd61;
+      program_view(view);
+      commit_view();
+      frames[k] = new_frame(24);
+      fill_ramps(frames[k], 254, -steps[k], 252 / steps[k] + 1);
+      send_to_all(frames[k]);
+      wait_started(frames[k]);
+    end
+    wait_done();
+
+    worst = 4.0;
+    for (int k = 0; k < 4; k++) begin
+      if (frame_steady_cycles[frames[k].id] == 0) begin
+        fail($sformatf("receding %s measured no steady-state cycles", labels[k]));
+        return;
+      end
+      rates[k] = real'(frame_steady_pixels[frames[k].id]) / real'(frame_steady_cycles[frames[k].id]);
+      $display("receding %s pixels_per_clock %0.2f", labels[k], rates[k]);
+      if (rates[k] < worst) begin
+        worst = rates[k];
+      end
+    end
+    $display("FIGURE pixels_per_clock %0.2f", worst);
+    for (int k = 0; k < 4; k++) begin
+      if (rates[k] < RECEDING_GOAL) begin
+        fail($sformatf("receding %s runs at %0.2f pixels per clock, below %0.1f", labels[k], rates[k], RECEDING_GOAL));
+      end
+    end
+    check_counters(1'b0);
+  endtask
+
   // ===========================================================================
   // Run
   // ===========================================================================
@@ -1742,6 +2181,9 @@ module dibr_tb;
     end
     if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
       core_period_ns = 9.615;
+    end
+    if (!$value$plusargs("rounds=%d", rounds)) begin
+      rounds = 1;
     end
     void'($urandom(seed));
 
@@ -1757,9 +2199,11 @@ module dibr_tb;
       long_gap_permille[s] = 0;
     end
     for (int id = 0; id < MAX_FRAMES; id++) begin
-      start_state[id]   = STATE_NONE;
-      inject_errors[id] = 1'b0;
-      hold_tail[id]     = 1'b0;
+      start_state[id]         = STATE_NONE;
+      inject_errors[id]       = 1'b0;
+      hold_tail[id]           = 1'b0;
+      frame_steady_cycles[id] = 0;
+      frame_steady_pixels[id] = 0;
       for (int s = 0; s < 3; s++) begin
         present_cycle[id][s] = 0;
         presented[id][s]     = 1'b0;
@@ -1771,19 +2215,30 @@ module dibr_tb;
 
     #(CHANGE_DELAY_NS);
     power_up();
-    case (test_name)
-      "workload":   test_workload();
-      "stalls":     test_stalls();
-      "banks":      test_banks();
-      "core_reset": test_core_reset();
-      "ring_reset": test_ring_reset();
-      "commit":     test_commit();
-      "edges":      test_edges();
-      "registers":  test_registers();
-      "power_up":   test_power_up();
-      "east_hold":  test_east_hold();
-      default:      fail($sformatf("unknown test %s", test_name));
-    endcase
+    edge_checking = 1'b1;
+
+    // Later rounds repeat the test from the next seed, without a new power-up
+    for (int round = 0; round < rounds; round++) begin
+      if (round > 0) begin
+        void'($urandom(seed + round));
+        $display("round %0d, seed %0d", round + 1, seed + round);
+      end
+      case (test_name)
+        "workload":    test_workload();
+        "stalls":      test_stalls();
+        "banks":       test_banks();
+        "core_reset":  test_core_reset();
+        "ring_reset":  test_ring_reset();
+        "commit":      test_commit();
+        "edges":       test_edges();
+        "registers":   test_registers();
+        "power_up":    test_power_up();
+        "east_hold":   test_east_hold();
+        "reset_async": test_reset_async();
+        "receding":    test_receding();
+        default:       fail($sformatf("unknown test %s", test_name));
+      endcase
+    end
 
     $display("%s: %0d frames, %0d lines and %0d east beats checked", test_name, frames_checked, lines_checked,
              beats_checked);
