@@ -19,7 +19,10 @@ with a failing case were reported, and the plan was then fixed. DR-1 to DR-14
 are the findings of the first review. A second review of the corrected plan
 found DR-15 to DR-17. DR-18 and DR-19 record later changes of the architecture,
 which have not yet had a review of their own. DR-20 and DR-21 are faults
-found by the implementation runs.
+found by the implementation runs. DR-22 was found by a later review of the
+reset design. DR-23 was found by a later review of the splat engine's
+throughput. DR-24 to DR-30 were found by a fresh review of DR-18, DR-19 and
+the fixes of DR-22 and DR-23.
 
 Severity is high where the design would fail or miss a target, medium where
 rework was likely, and low where the plan was unclear. Section references point
@@ -205,6 +208,73 @@ covers it.
 |       | cut ratio (10.7 against 6),   |        | every antenna check reads   |                     |
 |       | unseen by a check that reads  |        | (section 8.2)               |                     |
 |       | the kit's LEF.                |        |                             |                     |
++-------+-------------------------------+--------+-----------------------------+---------------------+
+| DR-22 | A core reset asserted at once | High   | Fixed. Each pin enters the  | reset_async run     |
+|       | in mid-traffic drops          |        | first stage of a two-stage  |                     |
+|       | up_ready, both fabric readies |        | synchronizer of its own     |                     |
+|       | and sv_valid between the      |        | domain, so every reset      |                     |
+|       | clock edges of neighbours     |        | asserts and releases at     |                     |
+|       | that are not in reset. A ring |        | clock edges. The held-bank  |                     |
+|       | reset that falls at the edge  |        | reset comes from a ring_clk |                     |
+|       | of a commit changes the held  |        | synchronizer of both pins   |                     |
+|       | bank's enable as it is        |        | (section 6.2, and Interface |                     |
+|       | clocked, so the bank keeps a  |        | Specification, section 8)   |                     |
+|       | mix of old and new bits.      |        |                             |                     |
++-------+-------------------------------+--------+-----------------------------+---------------------+
+| DR-23 | Depth falls by one per pixel  | High   | Fixed. Adjacent lanes on    | Splat engine unit   |
+|       | at gain 0.2, so disparity     |        | one column fold into one    | testbench (directed |
+|       | falls 0.2 per pixel. Sources  |        | request, and lane 0 joins   | cases 9 to 13,      |
+|       | 0 to 9 go to columns 0, 1, 2, |        | the last queue entry of the | slope test),        |
+|       | 2, 3, 4, 5, 6, 6, 7, and      |        | run that ended the beat     | receding run, splat |
+|       | every doubled column is in    |        | before. Both keep the       | pipeline model      |
+|       | bank 2, which takes two of    |        | nearer pixel, the earlier   | (section 12)        |
+|       | every five requests. The      |        | one on a tie (sections 4.4, |                     |
+|       | splat then runs at 2.5 pixels |        | 10.4). Lines made mostly of |                     |
+|       | per clock (2.48 measured)     |        | approaching ramps at g =    |                     |
+|       | against 2.8.                  |        | -0.6 or steeper stay below  |                     |
+|       |                               |        | 2.8.                        |                     |
++-------+-------------------------------+--------+-----------------------------+---------------------+
+| DR-24 | At a gain of 2.0 a receding   | Medium | Fixed. Every lane folds     | Splat engine unit   |
+|       | ramp steps disparity by two   |        | into the first lane of the  | testbench (directed |
+|       | columns, so equal columns of  |        | beat on its column, keeping | case 9, slope test  |
+|       | a beat are not neighbours     |        | the nearest pixel, the      | with slope_step 2), |
+|       | (lanes 0 and 2 around a lane  |        | earlier one on a tie        | splat pipeline      |
+|       | of another word). Only        |        | (section 4.4). The splat    | model (section 12)  |
+|       | neighbours folded, and such   |        | pipeline model was updated  |                     |
+|       | lines ran at about 2.0 pixels |        | first and has a three-lane  |                     |
+|       | per clock.                    |        | variant.                    |                     |
++-------+-------------------------------+--------+-----------------------------+---------------------+
+| DR-25 | A commit issued in the same   | Medium | Open. The outcome is to be  | Open: a bench check |
+|       | ring cycle as the resend      |        | stated in section 6.4 and   | of a commit 0 to 6  |
+|       | request that follows a core   |        | checked.                    | ring cycles after   |
+|       | reset has no stated outcome.  |        |                             | core reset release  |
+|       |                               |        |                             | is not yet written  |
++-------+-------------------------------+--------+-----------------------------+---------------------+
+| DR-26 | The worst-step list of        | Low    | Open. Section 10.4 is to    | Splat engine unit   |
+|       | section 10.4 leaves out steep |        | state the content for which | testbench, slope    |
+|       | approaching ramps (g = -2.2   |        | 2.8 holds as a bound on     | test                |
+|       | gives 2.5, -5 gives 2.0, -7   |        | ramps outside 0 < g < 2.    |                     |
+|       | gives 1.0 pixels per clock).  |        |                             |                     |
++-------+-------------------------------+--------+-----------------------------+---------------------+
+| DR-27 | The text says ring_rst_n      | Low    | Open. Text change.          | None needed         |
+|       | rises last where it rises     |        |                             |                     |
+|       | first.                        |        |                             |                     |
++-------+-------------------------------+--------+-----------------------------+---------------------+
+| DR-28 | Overlapping resets are worded | Low    | Open. Text change.          | reset_async and     |
+|       | differently in section 6 and  |        |                             | ring_reset runs     |
+|       | in Interface Specification,   |        |                             |                     |
+|       | section 8.1 (commit since     |        |                             |                     |
+|       | power-up against since the    |        |                             |                     |
+|       | held bank last reset).        |        |                             |                     |
++-------+-------------------------------+--------+-----------------------------+---------------------+
+| DR-29 | Section 5.3 does not state    | Low    | Open. Text change.          | None yet            |
+|       | the vector-buffer rule at the |        |                             |                     |
+|       | stripe seam for an odd B (EL  |        |                             |                     |
+|       | = 1080).                      |        |                             |                     |
++-------+-------------------------------+--------+-----------------------------+---------------------+
+| DR-30 | Edge numbering in section 6.2 | Low    | Open. Text change.          | reset_async run     |
+|       | can be off by one edge for an |        |                             |                     |
+|       | asynchronous core_rst_n.      |        |                             |                     |
 +-------+-------------------------------+--------+-----------------------------+---------------------+
 
 3 Notes

@@ -13,45 +13,231 @@ Lobatse-DIBR Integration Notes
 
 Lobatse-DIBR is delivered as one flat hard block with its 13 SRAM macros inside.
 The outline is 3,120 x 2,200 um (6.864 mm2, aspect 1.42), set after the first
-placements at 56% utilization. The block routes signals on met1 to met5 and carries its power grid on met4
-and met5 over its whole area, and the top routes no signal across it. Its
-function, ports and reset behaviour are given in the Lobatse-DIBR Block
-Specification and the Lobatse-DIBR Interface Specification.
+placements at 56% utilization. The block routes signals on met1 to met5 and
+carries its power grid on met4 and met5 over its whole area. Its function,
+ports and reset behaviour are given in the Lobatse-DIBR Block Specification and
+the Lobatse-DIBR Interface Specification.
 
-2 Pins
+The block comes from two databases. The frozen database is the layout of the
+first sign-off (run R05) on the kit as installed. The ECO database is the same
+layout after the kit-update ECO (section 10). Both have the same outline, pins
+and macros, so the top places the block once and takes the views of the
+database that matches its own kit (section 11).
+
+2 Views
+=======
+
+``make handoff`` writes the views of each database into a folder of its own,
+``build/dibr/handoff`` for the frozen database and ``build/dibr_eco/handoff``
+for the ECO database. The make variables FROZEN_RESULTS and ECO_RESULTS name
+other database folders. The following table lists the views and what the top
+takes from each.
+
+=======  ========================  ===================================================  ========================
+View     Files                     Content                                              Use at the top
+=======  ========================  ===================================================  ========================
+GDS      dibr.gds                  Routed layout with cell and SRAM layouts merged,     Chip assembly, DRC, LVS
+                                   pin shapes also drawn in metal
+LEF      dibr.lef                  Outline, signal pins, VPWR and VGND straps, antenna  Placement and routing
+                                   figures of each pin, every layer blocked
+Liberty  dibr_CORNER.lib           Timing model of the functional mode at one corner    Chip timing
+Netlist  dibr.v, dibr.pg.v         Flat Verilog with scan chains and macros as          Chip netlist,
+                                   instances, without and with supply pins              equivalence, LVS
+SPEF     dibr_CORNER.spef          Parasitics of every net at one corner                Flat timing of the chip
+SDC      dibr_func.sdc,            Constraints of each mode as the timer writes them    Budgets, flat timing
+         dibr_shift.sdc
+Pins     dibr_pins.txt             Edge, layer and centre of every signal pin           Pin order of neighbours
+=======  ========================  ===================================================  ========================
+
+CORNER is one of the three sign-off corners, each timed with its own
+extraction rules, as the following table shows.
+
+============  =======================  ==============
+CORNER        Cells                    RC
+============  =======================  ==============
+ss_100C_1v60  Slow, 1.60 V, 100 C      Maximum
+tt_025C_1v80  Typical, 1.80 V, 25 C    Nominal
+ff_n40C_1v95  Fast, 1.95 V, -40 C      Minimum
+============  =======================  ==============
+
+The views are made as follows, and the top must allow for it:
+
+* The router covers some pin shapes only in part, and the flow's GDS holds
+  the rest of each shape as pin type alone, where a top wire that ends at the
+  die edge would stop short of metal. The hand-off GDS draws every pin shape
+  in metal too. It differs from the signed-off GDS by those shapes only, and
+  the sign-off DRC and LVS did not run on it.
+
+* Each timing model is written in a session that holds only its own corner's
+  cells, because with several corners loaded every model takes the slow
+  clock-to-output. The SDC of the models is the functional one without its
+  set_driving_cell line, which would otherwise be counted into every arc from
+  the clock port.
+
+* The setup and hold checks of the models contain the block's 5% derate. The
+  clock-to-output arcs contain no derate, and no arc contains the clock
+  uncertainty. The top applies its own 5% cell derate and uncertainty, as the
+  block's SDC does, and times with propagated clocks, because the arcs start
+  from the block's own clock tree. Timed so, the models agree with the block
+  (section 7.2).
+
+* The models cover the functional mode. Shift mode is timed flat from the
+  netlist, the SPEF and the shift SDC. Bounds between core_clk and ring_clk end
+  inside the block and are left out of the models, which affects no port arc.
+
+* The written SDC counts each port budget from one register clock pin of the
+  block (``-reference_pin``), which stands for the mean clock arrival at the
+  registers. It needs no other script.
+
+3 Placement and Keep-Outs
+=========================
+
+The LEF blocks the wells, li1 and met1 to met5 over the whole outline. The top
+routes no signal or supply across the block and reaches it only at its pins
+and strap ends. The top places no cell within 10 um of the outline, the halo
+that the block keeps around its own macros, so that pin wires can leave the
+edge on their own layer. The ECO moves no macro or pin, so the LEFs of both
+databases have the same outline, pins and blockages. They can differ in the
+antenna figures of pins whose nets the ECO routed again.
+
+4 Pins
 ======
 
-Each signal pin lies on the edge that faces its neighbour, as the following
-table shows.
+The project writes the pin order for its neighbours as flow/pin_order.cfg,
+which lists the ports of each edge in order, and the block places its pins
+from that file. Pins run from the south end of the west and east edges and
+from the west end of the north and south edges, with bus bits upward. The
+pin table of each database (dibr_pins.txt) gives every pin as placed. The
+following table summarizes it.
 
-=====  ====  =====  ==============================  ================================
-Edge   Pins  Layer  Neighbour                       Ports
-=====  ====  =====  ==============================  ================================
-West   102   met3   Upconverter                     ``up_*``
-North  106   met2   Memory fabric                   ``fab_depth_*``, ``fab_vec_*``
-East   102   met3   Output formatter                ``sv_*``
-South  104   met2   Clock and reset sources, ring,  core_clk, core_rst_n, ring_clk,
-                    test                            ring_rst_n, ``ring_*``, scan_en,
-                                                    test_mode, ``scan_*``
-=====  ====  =====  ==============================  ================================
+=====  ====  =====  ===============================  =======  ======================================
+Edge   Pins  Layer  Centres along the edge (um)      Pitch    Neighbour and ports
+=====  ====  =====  ===============================  =======  ======================================
+West   102   met3   y = 964.58 to 1,376.66           4.08 um  Upconverter, ``up_*``
+North  106   met2   x = 1,173.23 to 1,607.93         4.14 um  Memory fabric, ``fab_depth_*``,
+                                                              ``fab_vec_*``
+East   102   met3   y = 1,001.30 to 1,413.38         4.08 um  Output formatter, ``sv_*``
+South  104   met2   x = 1,658.07 (core_clk), then    4.14 um  Clock and reset sources, ring, test:
+                    2,179.25 to 2,601.53                      core_clk, core_rst_n, scan_en,
+                                                              test_mode, ``scan_*``, ring_clk,
+                                                              ring_rst_n, ``ring_*``
+=====  ====  =====  ===============================  =======  ======================================
 
-The project writes the pin order for its neighbours as flow/pin_order.cfg, which
-lists the pins of each edge in order, and the block places its pins from that
-file. The west pins spread over the middle band, between the z-buffer and the
-depth windows, the north pins along the channel above the depth windows, and the
-east pins along the east strip below the windows. The core_clk pin lies on the
-south edge at x = 1,658, and the other south pins lie at the south end of the
-east strip. The ECO moves no pin, so one pin order serves both databases.
+A met3 pin is 0.8 um deep and 0.3 um wide, and a met2 pin about 0.49 um deep and
+0.14 um wide, each flush with the die edge. The west pins lie beside the input
+stage in the middle band, the north pins over the channel above the depth
+windows and the east pins along the east strip below the windows. core_clk
+enters the south edge between z-buffer banks 2 and 3. The ECO moves no pin,
+so one pin order serves both databases.
 
-3 Clocks and Budgets
-====================
+5 Power
+=======
 
-core_clk runs at 104 MHz and ring_clk at 20 MHz, and the two are asynchronous.
-In shift mode both run at 25 MHz. Inputs meet a flop and outputs leave one
-inside the block. The block is closed to the port budgets of the
-Lobatse-DIBR Interface Specification, section 2, counted from the mean clock
-arrival at its port registers, and the neighbours keep to their share of the
-period:
+5.1 Supply Straps
+-----------------
+
+The supplies are VPWR and VGND, and the vccd1 and vssd1 pins of the macros are
+joined to them inside. The block supply pins are its met5 straps, which are
+3.0 um wide and run across the whole block, 22 for each net at a pitch of
+100 um. The following table gives their centre lines.
+
+=====  =========================  ================================
+Net    Centre lines (um)          Pin shapes in the LEF
+=====  =========================  ================================
+VGND   y = 15.44 + 100 k, k 0-21  Each strap, and each of its ends
+VPWR   y = 65.44 + 100 k, k 0-21  Each strap, and each of its ends
+=====  =========================  ================================
+
+The kit has no metal above met5, so the top joins the straps at their ends on
+the west and east edges. It connects every strap at both ends, because the
+block's IR analysis and the drop budget below assume a feed from both sides.
+
+5.2 IR Drop
+-----------
+
+Static IR drop is limited to 3% of 1.80 V (54 mV) on each rail, and the drops
+of the top and the block add. The following table gives the block's own drop
+from the sign-off command's ir check of run R05, at the workload power of
+247.3 mW at the typical corner, and what the limit leaves to the top.
+
+=====  =====  ==========================================  ===============
+Rail   Limit  Block drop (R05), worst point               Left to the top
+=====  =====  ==========================================  ===============
+VPWR   54 mV  2.19 mV (0.122%), u_project/u_dw_a_odd      51.8 mV
+VGND   54 mV  2.06 mV (0.115%), u_project/u_dw_a_odd      51.9 mV
+=====  =====  ==========================================  ===============
+
+The check takes every pin shape as an ideal source, and the pin shapes span
+the straps from edge to edge, so the block's figure leaves out the drop along
+its met5 straps. That drop falls in the top's share. At the measured power
+each rail carries about 137 mA, or 6.2 mA per strap, and a strap of about
+30 ohm fed from both ends and loaded evenly drops I R / 8, about 23 mV (the
+method of the Lobatse-DIBR Block Specification, section 10.5). The top's own
+grid up to the strap ends therefore has about 29 mV on each rail. The plan
+had given each level half of the limit (27 mV), and the block needs far less
+than its half. These figures are estimates, because the macro power is the
+fixed figure of the limits and not a characterized value.
+
+6 Clocks
+========
+
+6.1 Clocks and Modes
+--------------------
+
+core_clk and ring_clk are asynchronous in the functional mode, and both run at
+25 MHz in shift mode. The following table gives the clocks that the top
+creates at the block's pins.
+
+========  ==================  ==============  ===================
+Clock     func                shift           Uncertainty
+========  ==================  ==============  ===================
+core_clk  9.615 ns (104 MHz)  40 ns (25 MHz)  0.29 ns setup, 0.05 ns hold
+ring_clk  50 ns (20 MHz)      40 ns (25 MHz)  0.29 ns setup, 0.05 ns hold
+========  ==================  ==============  ===================
+
+The core_clk tree is rooted near the die centre, and the ring_clk tree stays
+at the south end of the east strip. Every input of the block, the clock pins
+included, is timed with a sky130_fd_sc_hd__buf_2 driving it, so the top drives
+each pin with at least that strength.
+
+6.2 Clock Insertion Delay
+-------------------------
+
+The top balances its own clock to the block with the insertion delay from each
+clock pin to the registers and SRAM clock pins inside. The following table
+gives the late arrival, with the 5% late derate of the block's constraints, at
+the slow corner (ss, 1.60 V, 100 C) and the fast corner (ff, 1.95 V, -40 C) in
+the functional mode. The figures come from the final database of run R06 with
+its extracted parasitics (make clock-report, CLOCK_CORNER=slow and fast).
+
+========  ============  ======  ========  ========  ========
+Clock     Sinks         Corner  Min       Mean      Max
+========  ============  ======  ========  ========  ========
+core_clk  Registers     ss      3.897 ns  4.053 ns  4.292 ns
+core_clk  SRAM pins     ss      3.945 ns  4.079 ns  4.208 ns
+core_clk  Registers     ff      1.438 ns  1.497 ns  1.573 ns
+core_clk  SRAM pins     ff      1.465 ns  1.511 ns  1.550 ns
+ring_clk  Registers     ss      3.335 ns  3.388 ns  3.566 ns
+ring_clk  Registers     ff      1.215 ns  1.244 ns  1.335 ns
+========  ============  ======  ========  ========  ========
+
+The core_clk registers number 14,770, the SRAM clock pins 26 and the ring_clk
+registers 495. The SRAM figures are estimates, because the macros have a
+typical Liberty only, which sets the load of their clock pins at every corner.
+Sign-off's own extraction puts the mean core_clk arrival at the registers at
+3.972 ns at ss and 1.489 ns at ff, and the port budgets of section 7 count
+from the mean arrival at the port registers.
+
+7 Port Timing
+=============
+
+7.1 Budgets
+-----------
+
+Inputs meet a flop and outputs leave one inside the block. The block is closed
+to the port budgets of the Lobatse-DIBR Interface Specification, section 2,
+counted from the mean clock arrival at its port registers, and the neighbours
+keep to their share of the period:
 
 * The upconverter drives the west port unregistered and takes up_ready into its
   stall logic, within 6.25 ns of the core_clk edge.
@@ -63,10 +249,55 @@ period:
 
 * The register ring has 20 ns of the ring_clk period.
 
-The block's timing model gives the arcs of all ports at each corner, and the
-top is timed against it.
+7.2 Timing Model Against the Block
+----------------------------------
 
-4 Resets and Order
+``make handoff`` compares the timing model with the routed block at the slow
+and the fast corner (flow/handoff_compare.tcl). Both sides read the functional
+SDC of the models, and each compared port is given an outside delay of 0
+against the ideal edge of its clock at the block's clock pin. One side times
+the routed block with its SPEF, the other a top that holds only the model,
+with propagated clocks. The script stops with an error when a port has no arc
+on either side or an input cannot be read. It was seen to stop on a model
+whose up_data[0] arcs had been removed, on a block figure that did not parse
+and on a missing model.
+
+The following table gives the result for the frozen database, with setup at
+the slow corner and hold at the fast corner. The difference is the model's
+slack less the block's.
+
+=========  ==================  ===  ===============  ==========  ==============  ==========
+Interface  Port                Dir  Setup slack, ss  Model - ss  Hold slack, ff  Model - ff
+=========  ==================  ===  ===============  ==========  ==============  ==========
+West       up_data[0]          in   11.580 ns        0 ps        -1.143 ns       0 ps
+West       up_data[95]         in   11.415 ns        0 ps        -1.078 ns       0 ps
+West       up_valid            in   11.404 ns        0 ps        -1.075 ns       0 ps
+West       up_ready            out  3.065 ns         -9 ps       1.937 ns        0 ps
+North      fab_depth_data[0]   in   10.832 ns        0 ps        -0.987 ns       0 ps
+North      fab_depth_valid     in   11.259 ns        0 ps        -1.063 ns       0 ps
+North      fab_depth_ready     out  3.551 ns         -6 ps       1.801 ns        0 ps
+North      fab_vec_data[31]    in   11.184 ns        0 ps        -1.105 ns       0 ps
+North      fab_vec_ready       out  2.379 ns         -6 ps       2.151 ns        0 ps
+East       sv_data[0]          out  3.459 ns         -6 ps       1.750 ns        0 ps
+East       sv_data[95]         out  3.682 ns         -9 ps       1.735 ns        0 ps
+East       sv_valid            out  3.765 ns         -6 ps       1.726 ns        0 ps
+East       sv_ready            in   9.498 ns         0 ps        -1.036 ns       0 ps
+South      ring_in_data[0]     in   47.725 ns        0 ps        -0.560 ns       0 ps
+South      ring_in_valid       in   45.777 ns        0 ps        -0.532 ns       0 ps
+South      ring_out_data[31]   out  45.668 ns        -1 ps       1.173 ns        -1 ps
+South      ring_out_valid      out  45.906 ns        -1 ps       1.142 ns        -1 ps
+=========  ==================  ===  ===============  ==========  ==============  ==========
+
+The input checks of the model equal the block's within 1 ps. Its clock-to-output
+arcs give up to 9 ps less setup slack at the slow corner, so the model is
+slightly pessimistic there, and within 1 ps at the fast corner. The negative
+hold slack of the inputs is the block's clock insertion delay: with no delay
+outside, an input must be held that long after the edge at the clock pin, and
+the budgets of section 7.1, which count from the mean arrival at the
+registers, already allow for it. The figures of the ECO database are to be
+filled from the ECO run.
+
+8 Resets and Order
 ==================
 
 core_rst_n and ring_rst_n are active low. Each asserts at once and is released
@@ -82,58 +313,78 @@ overlaps the other returns the parameters to their reset values, and the host
 then programs the view again. In shift mode test_mode bypasses the
 synchronizers, and both reset pins are held high.
 
-5 Power
-=======
-
-The supplies are VPWR and VGND. The block supply pins are the ends of its met5
-straps, 3.0 um wide at a pitch of 100 um, on the west and east edges, about 22
-for each net on each edge. The macros' vccd1 and vssd1 are joined to VPWR and
-VGND inside. The top connects all strap ends, because the block's IR analysis
-feeds each net from all of them.
-
-The block draws about 110 mA on each rail at the typical corner, an estimate
-from 150 mW of logic and 47 mW of macros. Its static IR drop is signed off
-against 3% of 1.80 V (54 mV), measured from its supply pins. The drop of the
-top's grid to those pins adds to that of the block, so the chip limit is shared
-between the two levels. The planned share is half each: the block stays within
-27 mV (its estimate is about 18 mV), and the top holds its drop to the strap
-ends within 27 mV. The measured figure of the block replaces the estimate once
-its sign-off has run.
-
-6 Scan
+9 Scan
 ======
 
 The block has 16 scan chains with mux-D flops. Chain 0 holds the 495
 ring-domain flops and chains 1 to 15 hold the core-domain flops (984 or 985
-each), between scan_in[k] and scan_out[k]. In the functional mode the top holds scan_en and test_mode at 0. In
-shift mode it holds both at 1, runs both clocks at 40 ns and gives each scan
-port 16 ns outside the block. The chain lengths are those of run R03 and
-change with each placement, because the chains are stitched by location.
+each), between scan_in[k] and scan_out[k]. In the functional mode the top holds
+scan_en and test_mode at 0. In shift mode it holds both at 1, runs both clocks
+at 40 ns and gives each scan port 16 ns outside the block. The chain lengths
+are those of run R03 and change with each placement, because the chains are
+stitched by location.
 
-7 Hand-Off Views
-================
+10 Kit Update and the ECO Database
+==================================
 
-The Makefile builds the views from each of the two databases, the one of the
-first sign-off and the ECO database of the kit update. None has been built yet.
-The following table lists them.
+After the first sign-off the foundry bans the 3-input XOR and XNOR cells, the
+smallest clock buffer and clock inverter (clkbuf_1, clkinv_1) and the two
+slowest delay gates (dlygate4sd3_1, dlygate4sd2_1), and it raises unit
+capacitance by 12% on li1, met1 and met2 and by 6% on met3 to met5. A build
+script derives the banned cells and the raised extraction rules from the
+installed kit into ``build/kit_update``. The ECO takes the frozen database,
+swaps each banned instance for allowed cells, repairs timing against the
+raised rules and routes incrementally. It may move no macro or pin and change
+at most 8% of the standard-cell instances.
 
-=======  ============================================  ============================
-View     Content                                       Use at the top
-=======  ============================================  ============================
-GDS      Layout, macros merged                         Chip assembly
-LEF      Abstract with pins, blockages and supply      Placement and routing
-         straps
-Liberty  Timing model at the ss, tt and ff corners     Chip timing
-Netlist  Verilog with scan, flat, macros as instances  Chip netlist and equivalence
-SPEF     Parasitics at each extraction corner          Flat timing of the chip
-SDC      Constraints of the func and shift modes       Chip constraints, budgets
-=======  ============================================  ============================
+The following table compares the two databases. Where a figure of the ECO
+database is not yet known, it is marked "to be filled from the ECO run".
 
-The ECO database keeps the pins, outline and macros of the first one, and both
-LEFs are interchangeable at the top.
+==============================  ===================================  ================================
+Figure                          Frozen database (R05)                ECO database
+==============================  ===================================  ================================
+Banned instances                184 (164 clkbuf_1, 19 clkinv_1,      to be filled from the ECO run
+                                1 xnor3_4), 0.21% of 85,671          (none allowed)
+Changed standard-cell           none                                 to be filled from the ECO run
+instances                                                            (8% at most)
+Setup slack, ss, raised RC      +0.092 ns, flow's own timing         to be filled from the ECO run
+Setup slack, ss, sign-off       +0.240 ns on the kit's own RC        to be filled from the ECO run
+Hold slack, ff, sign-off        +0.120 ns on the kit's own RC        to be filled from the ECO run
+IR drop, VPWR and VGND          2.19 mV and 2.06 mV                  to be filled from the ECO run
+Largest model difference        9 ps (section 7.2)                   to be filled from the ECO run
+Outline, macros, pins           as placed in R05                     unchanged
+==============================  ===================================  ================================
 
-8 Estimates
-===========
+11 Views by Kit
+===============
+
+A top that is built on the kit as installed takes the views of the frozen
+database, and a top on the updated kit takes those of the ECO database. The
+following table gives what each view rests on.
+
+=============================  ==================================  =====================================
+View                           Frozen database                     ECO database
+=============================  ==================================  =====================================
+GDS, LEF, netlists, pins       Layout of R05                       Layout after the ECO, with no banned
+                                                                   cell
+SPEF and Liberty models        The kit's minimum, nominal and      The update's raised rules of the
+                               maximum extraction rules            three corners (``build/kit_update``)
+Cell timing of the models      The kit's ss, tt and ff Liberty     The same Liberty files
+SRAM timing of the models      The kit's typical view              The same typical view
+Committed to the repository    Nothing                             LEF and the three Liberty models in
+                                                                   ``views/generated``
+=============================  ==================================  =====================================
+
+The update changes no cell's timing, so only the layout and the extraction
+rules tell the two sets apart. A model of one database used with the
+extraction rules of the other kit misses the raised capacitance, or counts it
+where it is absent. ``make handoff-views`` copies the ECO database's LEF and
+models into ``views/generated``, and the sign-off configuration of the ECO
+checks that the committed copies equal a fresh build. GDS, netlists and SPEF
+are never committed.
+
+12 Estimates
+============
 
 The kit gives the two SRAM macros a Liberty at the typical corner only. Each
 path to or from a macro is therefore timed at ss and ff from typical data with a

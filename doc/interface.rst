@@ -98,7 +98,7 @@ Port            Dir  Width  Clock      Budget    Function
 core_clk        in   1                 9.615 ns  Core clock, 104 MHz (40 ns in shift)
 core_rst_n      in   1                 async     Core reset, active low
 ring_clk        in   1                 50 ns     Ring clock, 20 MHz (40 ns in shift)
-ring_rst_n      in   1      ring_clk   20 ns     Ring reset, active low, asynchronous assert
+ring_rst_n      in   1      ring_clk   20 ns     Ring reset, active low, synchronized inside
 ring_in_valid   in   1      ring_clk   20 ns     Word on ring_in_data
 ring_in_data    in   32     ring_clk   20 ns     Ring word from the previous station
 ring_out_valid  out  1      ring_clk   20 ns     Word on ring_out_data
@@ -110,7 +110,7 @@ scan_out        out  16     per chain  16 ns     Scan chain outputs, shift mode 
 ==============  ===  =====  =========  ========  ===================================================
 
 ring_rst_n falls under the ring port budget by its name, and the budget bounds
-only the release path into its synchronizer. core_rst_n has no budget. Chain 0
+only the path into its synchronizer. core_rst_n has no budget. Chain 0
 (scan_in[0] to scan_out[0]) holds the ring-domain flops and is timed against
 ring_clk, and chains 1 to 15 are timed against core_clk.
 
@@ -417,46 +417,71 @@ address or resource.
 8 Resets
 ========
 
-Both resets are active low, take effect at once when asserted and are released
-through two flops clocked by their domain. A reset ends at the second rising
-edge of its clock after the pin rises, and the logic acts from the next edge.
-The block accepts no transfer on any port while the logic behind it is in reset.
+Both resets are active low and act only at rising edges of their own clock
+(Lobatse-DIBR Block Specification, section 6.2, which also gives the minimum
+low time of each pin). Edge 1 is the first rising edge of the domain's clock
+after the pin falls. The domain works as usual at edges 1 and 2 and is cleared
+just after edge 2. A transfer at edge 1 or 2 is therefore taken by the block,
+and the state that it changed is then cleared with the rest of the domain, as
+sections 8.1 and 8.2 give for each port. From edge 2 until the reset ends,
+the domain's readies and valids are 0 and it takes no transfer. A reset ends at
+the second rising edge of its clock after the pin rises, and the logic acts
+from the next edge. Every output, during a reset too, changes only within
+the clock-to-output time after a rising edge of its own clock, so a neighbour
+that is not in reset sees no change between its edges.
+
+The following table gives what a running neighbour sees at the ports of the
+domain in reset, with R1 and R2 the first two rising edges after the pin
+rises.
+
+=====================  ==============================  ====================================
+Edges                  Readies and valids              Transfers
+=====================  ==============================  ====================================
+Up to edge 2           As in normal operation          Taken as usual
+After edge 2 up to R2  0                               None
+From R3                Per section 8.1 or 8.2          Per section 8.1 or 8.2
+=====================  ==============================  ====================================
+
 The control outputs up_ready, fab_depth_ready, fab_vec_ready, sv_valid and
-ring_out_valid are defined from reset on. The data outputs and the flags sv_sof,
-sv_eol and sv_frame carry meaning only while sv_valid is high, and ring_out_data
-only while ring_out_valid is high.
+ring_out_valid are defined from the first reset after power-up on. The data
+outputs and the flags sv_sof, sv_eol and sv_frame carry meaning only while
+sv_valid is high, and ring_out_data only while ring_out_valid is high.
 
 8.1 Core Reset Alone
 --------------------
 
 A core reset abandons the frame in progress at the inputs and at the east port,
 without completing it, and returns the captured parameters to their reset
-values. The following table gives the ports during and after it.
+values. The following table gives the ports during and after it, with edges
+counted on core_clk.
 
 +----------------------+--------------------------------+------------------------------------------+
-| Port                 | While core_rst_n is low        | After the core reset ends                |
+| Port                 | From core_rst_n falling to R2  | From R3                                  |
 +======================+================================+==========================================+
-| up_ready,            | 0 from assertion               | 0 during the initial clear, at least 256 |
+| up_ready,            | As usual up to edge 2, then 0  | 0 during the initial clear, at least 256 |
 | fab_depth_ready,     |                                | cycles. Then each stream seeks a frame   |
-| fab_vec_ready        |                                | start (section 4.2). A beat offered in   |
-|                      |                                | the first cycle after the reset ends     |
-|                      |                                | waits for its ready.                     |
+| fab_vec_ready        |                                | start (section 4.2). A beat offered at   |
+|                      |                                | R3, the first cycle after the reset      |
+|                      |                                | ends, waits for its ready.               |
 +----------------------+--------------------------------+------------------------------------------+
-| up, fab inputs       | Ignored                        | Taken only with their ready              |
+| up, fab inputs       | Taken with their ready up to   | Taken only with their ready              |
+|                      | edge 2 and discarded, then     |                                          |
+|                      | ignored                        |                                          |
 +----------------------+--------------------------------+------------------------------------------+
-| sv_valid             | 0 from assertion, and a beat   | 0 until the first beat of the first      |
-|                      | not yet taken is withdrawn     | frame that starts after the reset, which |
-|                      |                                | carries sv_sof                           |
+| sv_valid             | As usual up to edge 2, then 0. | 0 until the first beat of the first      |
+|                      | A beat not taken by edge 2 is  | frame that starts after the reset, which |
+|                      | withdrawn.                     | carries sv_sof                           |
 +----------------------+--------------------------------+------------------------------------------+
-| sv_ready             | Ignored                        | Ignored until sv_valid rises             |
+| sv_ready             | Used up to edge 2, then        | Ignored until sv_valid rises             |
+|                      | ignored                        |                                          |
 +----------------------+--------------------------------+------------------------------------------+
 | ring ports           | Words forwarded and answered   | As usual. After a commit since power-up, |
 |                      | as usual                       | BUSY reads 1 from a few ring cycles      |
 |                      |                                | after the reset ends until the resend is |
 |                      |                                | captured.                                |
 +----------------------+--------------------------------+------------------------------------------+
-| FRAME_COUNT          | Reads 0 from three ring cycles | 0 until the first frame starts           |
-|                      | after assertion, any value     |                                          |
+| FRAME_COUNT          | Reads 0 from four ring cycles  | 0 until the first frame starts           |
+|                      | after the pin falls, any value |                                          |
 |                      | before                         |                                          |
 +----------------------+--------------------------------+------------------------------------------+
 | FRAME_ERROR          | Not set by the reset           | Set only by framing errors               |
@@ -480,43 +505,52 @@ captures it at the next frame start.
 A ring reset returns the staging registers, CTRL and the ring station to their
 reset values. The core keeps running with its parameters, and the held bank
 keeps the last committed set. The following table gives the ports during and
-after it.
+after it, with edges counted on ring_clk.
 
 +----------------------+--------------------------------+------------------------------------------+
-| Port                 | While ring_rst_n is low        | After ring_rst_n rises                   |
+| Port                 | From ring_rst_n falling to R2  | From R3                                  |
 +======================+================================+==========================================+
-| ring_out_valid       | 0 from assertion               | 0 until the word taken at the third      |
-|                      |                                | rising ring_clk edge after the pin rises |
-|                      |                                | is forwarded                             |
+| ring_out_valid       | 1 after edge 1 if a word was   | 0 until the word taken at R3, the third  |
+|                      | taken there, 0 from edge 2     | rising edge after the pin rises, is      |
+|                      |                                | forwarded                                |
 +----------------------+--------------------------------+------------------------------------------+
-| ring_in_valid,       | Words dropped, neither         | Words at the first two rising edges      |
-| ring_in_data         | forwarded nor answered         | dropped. The word at the third edge, the |
-|                      |                                | first cycle after the reset ends, is     |
-|                      |                                | handled.                                 |
+| ring_in_valid,       | The word at edge 1 is handled  | The word at R3, the first cycle after    |
+| ring_in_data         | as usual. The word at edge 2   | the reset ends, is handled.              |
+|                      | is neither forwarded nor       |                                          |
+|                      | answered, and later words are  |                                          |
+|                      | dropped.                       |                                          |
 +----------------------+--------------------------------+------------------------------------------+
 | up, fab and sv ports | Unaffected                     | Unaffected                               |
 +----------------------+--------------------------------+------------------------------------------+
 
-A transfer that the core has not yet captured when the ring reset asserts is
-either captured whole or lost, and the core does not capture a mix. After a ring
-reset the host writes the staging registers again and commits. FRAME_COUNT and
-the frame error events keep tracking the core through a ring reset, and BUSY
-reads 1 while the core still holds ack from a capture.
+A register write at edge 1 or 2 is undone by the reset. A commit at edge 1 or
+2 loads the held bank whole at its edge, and its transfer is either captured
+whole or lost, since the reset clears req just after edge 2. The same holds for
+a transfer that the core has not yet captured when the reset takes effect, and
+the core never captures a mix. After a ring reset the host writes the staging
+registers again and commits. FRAME_COUNT and the frame error events keep
+tracking the core through a ring reset, and BUSY reads 1 while the core still
+holds ack from a capture.
 
 8.3 Both Resets and Power-Up
 ----------------------------
 
-Whenever core_rst_n and ring_rst_n are low at the same time, the held bank also
-returns to the register reset values. The programmed view is then lost, and the
-core uses the reset values until the next commit.
+Whenever core_rst_n and ring_rst_n are low together for the time that the Block
+Specification, section 6.2, gives for the held bank, the held bank also
+returns to the register reset values. It is cleared at the second ring_clk
+edge after one at which both pins were low. The programmed view is then lost,
+and the core uses the reset values until the next commit.
 
-Until both resets have been asserted after power-up, all outputs are unknown.
+Until each reset has taken effect after power-up, all outputs are unknown.
 Both resets must then be low together, with both clocks running, for at least
-two cycles of ring_clk. The outputs then behave as in sections 8.1 and 8.2 at
-once, and after release each domain follows its table. The two resets may be
-released in either order. No resend is made before the first commit, so BUSY
-reads 0 and the first commit of the host is accepted once the ring reset has
-ended.
+that time. The outputs then behave as in sections 8.1 and 8.2 at once, and
+after release each domain follows its table. The two resets may be released in
+either order. No resend is made before the first commit, so BUSY reads 0 and
+the first commit of the host is accepted once the ring reset has ended. The
+held bank leaves reset at the same edge as the ring station, or one edge later
+when ring_rst_n rises last and inside a flop's setup window. A commit at R3
+then finds the held bank still in reset, but staging holds its reset values at
+R3, which equal those of the held bank, so the outcome is the same.
 
 9 Test Pins
 ===========

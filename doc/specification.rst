@@ -332,7 +332,45 @@ order, which is why the parallel splat equals the loop of section 3.3.
 
 A beat in lock-step would cost 1 + 3g cycles on a surface whose disparity
 changes by g pixels per pixel, which misses the goal near g = 0.15. The queues
-absorb these collisions instead (section 10.4).
+absorb these collisions between different columns. On a receding surface
+consecutive pixels also land on one column, and those requests are merged
+before they reach a bank (section 10.4).
+
+Two requests A and B for one word, in that order and with no other request for
+that word between them, can be replaced by one request: B where its depth is
+greater than that of A, and A otherwise. The loop of section 3.3 leaves the
+same word after that one request as after A and then B. The splat engine
+merges in two places by this rule.
+
+1. Fold. Adjacent lanes of a beat with the same column fold into the first of
+   them, before the beat enters the two-entry beat buffer. The first lane then
+   carries the depth and color of the nearest pixel of the run, the earliest
+   one on a tie, and the other lanes of the run are invalid.
+
+2. Join. Lane 0 of a beat joins the run of equal columns that ended the beat
+   before when its column equals that of the last lane of that beat. Both
+   lanes must be valid, and a line end ends every run. The beat buffer keeps a
+   join flag and a win flag with the beat. The win flag is set when the folded
+   depth of lane 0 is greater than the greatest depth of the run so far. When
+   the beat is dispatched and the queue of lane 0 is not empty, the last entry
+   of that queue holds the run's last request. Lane 0 then takes no slot. With
+   the win flag it writes its depth and color into that entry, and without it
+   the lane is dropped. Where that entry is the head, which issues in the same
+   cycle, the depth and color go straight into the request register. With an
+   empty queue lane 0 is queued as a request of its own.
+
+The join compares against the greatest depth of the run and not against the
+depth that the last entry holds. This is exact as well, because a lane is
+dropped only when an earlier pixel of the run that is at least as near is
+applied before it, and it replaces only an entry that is farther. The order of
+the requests of each word is unchanged.
+
+Every compare of the fold and the join is made on the splat port as a beat
+enters the beat buffer. At dispatch the join adds one gate to the slot request
+of lane 0 and a write port on the last entry, beside the rank sums and the slot
+adders, so no stage is added. At placement the queue entry writes kept 0.85 ns
+of slack (0.64 ns before the change), and the new path from the output buffer
+of the disparity unit through the fold to the run registers has 0.55 ns.
 
 Behind its queue each bank has a pipeline, which issues one request per cycle
 from the queue head and does not stall. The bank slice sits in the central
@@ -504,27 +542,61 @@ ring_clk  50 ns (20 MHz), asynchronous  40 ns (25 MHz)
 6.2 Resets
 ----------
 
-Both resets are active low and assert asynchronously. Each is released through
-a dibr_reset_sync of two stages in the domain that it resets, and test_mode
-bypasses the synchronizers so that the raw pin reaches the flops in shift
-mode. The following table lists the three synchronized resets.
+Both resets are active low. Each pin enters the D input of the first stage of
+a dibr_reset_sync of two stages in the domain that it resets, and the second
+stage drives that domain's reset tree. A reset therefore asserts and releases
+only at rising edges of its own clock, and both clocks must run while a pin is
+low. test_mode bypasses the synchronizers so that the raw pin reaches the flops
+in shift mode. The following table lists the three synchronized resets.
 
-=========  ========  =================  ===========================================================
-Reset      Domain    Asserted while     Clears
-=========  ========  =================  ===========================================================
-Core       core_clk  core_rst_n is low  Core pipeline, captured set and unit copies, frame counter,
-                                        core side of the transfer
-Ring       ring_clk  ring_rst_n is low  Staging bank, CTRL flags, ring station, ring side of the
-                                        transfer
-Held bank  ring_clk  both pins are low  Held bank
-=========  ========  =================  ===========================================================
+=========  ========  ==================  ==========================================================
+Reset      Domain    Asserted while      Clears
+=========  ========  ==================  ==========================================================
+Core       core_clk  core_rst_n is low   Core pipeline, captured set and unit copies, frame counter,
+                                         core side of the transfer
+Ring       ring_clk  ring_rst_n is low   Staging bank, CTRL flags, ring station, ring side of the
+                                         transfer
+Held bank  ring_clk  both pins are low   Held bank and its valid flag, ring-side synchronizers from
+                                         the core, seen error flag, core-side frame error toggle
+=========  ========  ==================  ==========================================================
+
+Edge 1 is the first rising edge of the domain's clock after the pin falls. The
+first stage takes the pin at edge 1 and the second at edge 2, so the domain's
+flops are cleared just after edge 2, within their clock-to-output time. In the
+same way a reset ends at the second rising edge after the pin rises, and the
+logic acts from the next edge. The held-bank reset comes from a third
+dibr_reset_sync on ring_clk whose first stage takes the OR of both pins. It
+asserts at the second ring_clk edge after one at which both pins were low, and
+ends at the second ring_clk edge after the first of the two pins rises. When
+ring_rst_n rises last, the held bank and the ring station leave reset at the
+same edge, or one edge apart if the pin changes inside a flop's setup window.
+Every flop that sees the held-bank reset is a ring_clk flop except the frame
+error toggle (section 6.4). No other path runs from a pin to an output or to
+the held bank.
+
+A pin that is low across two rising edges of its clock is always taken. The
+following table gives the resulting minimum low time of each pin, which the
+neighbour must meet. A shorter pulse is either ignored or taken as a whole
+reset of at least one cycle.
+
+=========  ==========================  ========================================
+Reset      Pin low for at least        In the func mode
+=========  ==========================  ========================================
+Core       2 core_clk periods          19.3 ns
+Ring       2 ring_clk periods          100 ns
+Held bank  2 ring_clk periods, with    100 ns with both pins low
+           both pins low together
+=========  ==========================  ========================================
 
 The held bank is reset only when both pins are low together, as at power-up.
 A reset of either domain alone leaves it as the last commit wrote it, and a ring
-reset cannot change what the core captures. A core reset alone empties the core
-pipeline, resets the captured set and unit copies and starts the initial clear,
-after which the held bank is sent again (section 7). The behaviour at the ports
-is specified in the Lobatse-DIBR Interface Specification, section 8.
+reset cannot change what the core captures. The held bank's clock gate enable
+and data depend only on ring_clk flops and the ring inputs, so a commit in the
+cycle in which a ring reset takes effect loads the whole bank at its edge. A
+core reset alone empties the core pipeline, resets the captured set and unit
+copies and starts the initial clear, after which the held bank is sent again
+(section 7). The behaviour at the ports is specified in the Lobatse-DIBR
+Interface Specification, section 8.
 
 6.3 Modes
 ---------
@@ -541,9 +613,11 @@ asynchronous pin, is listed in the following table.
 ===============  ========  ========  ============  ==================================================
 Signal           From      To        Scheme        Notes
 ===============  ========  ========  ============  ==================================================
-core_rst_n       pin       core_clk  reset         Core dibr_reset_sync
-ring_rst_n       pin       ring_clk  reset         Ring dibr_reset_sync
-Held-bank reset  pins      ring_clk  reset         Both pins low, released by a third dibr_reset_sync
+core_rst_n       pin       core_clk  synchronizer  First stage of the core dibr_reset_sync
+ring_rst_n       pin       ring_clk  synchronizer  First stage of the ring dibr_reset_sync
+Held-bank reset  pins      ring_clk  synchronizer  OR of both pins into the first stage of a third
+                                                   dibr_reset_sync
+Held-bank reset  ring_clk  core_clk  other         Clears the frame error toggle, see below
 req              ring_clk  core_clk  synchronizer  Two stages, raised at a commit or a resend
 ack              core_clk  ring_clk  synchronizer  Two stages
 Held bank        ring_clk  core_clk  qualified     Stable while req or the synchronized ack is high,
@@ -561,7 +635,11 @@ captured set, which lies in the core domain. The ring-domain synchronizers of
 ack, the resend request, FRAME_COUNT and the frame error are reset only with the
 held bank, so they keep tracking the core through a ring reset alone. The frame
 error toggle is reset the same way, and a core reset alone does not set
-FRAME_ERROR.
+FRAME_ERROR. The toggle is the one core_clk flop that the held-bank reset
+reaches. That reset asserts at least one ring_clk period after core_rst_n
+falls, when the core reset has already asserted. It ends within 100 ns of the
+first pin rising, so within the core reset or its 256-cycle initial clear,
+when no error can be pending.
 
 7 Parameter Transfer
 ====================
@@ -721,14 +799,67 @@ its own. Each row segment must reach a strap, which the floorplan check confirms
 by query. The block supply pins are the met5 strap ends on the west and east
 edges.
 
-8.7 Clock Entry
+8.7 Clock Trees
 ---------------
 
 The core_clk pin lies on the south edge at x = 1,658, in the gap between
-z-buffer banks 2 and 3, and the clock runs north through that gap to a root near
-the die centre. The clock pins of the macros are balanced with the register
-leaves. ring_clk enters on the south edge beside the ring at the south end of
-the east strip, and its tree stays within that area.
+z-buffer banks 2 and 3. The root buffer (clkbuf_16) stands beside the pin, and
+the first two branches run north through that gap: one turns west along the
+central channel to banks 0 to 2, the other reaches the foot of the middle band
+and feeds the east strip and the north. Every other branch reaches its region
+through the channels between the macros. The tree is built of clkbuf_4,
+clkbuf_8 and clkbuf_16 cells, and each leaf drives at most 32 clock pins within
+100 um. The 113 clock gates (sdlclkp) are sinks of the tree, and the registers
+behind each gate are balanced with the free registers. The clock pins of the
+13 SRAMs are sinks of the same tree and are balanced with the register leaves,
+so that the SRAM read budget of section 10.2 counts from the edge of the capture
+flop. ring_clk has a tree of its own at the south end of the east strip, with
+its 25 clock gates.
+
+The trees are balanced with no skew on purpose, and setup repair after the tree
+leaves them as built. The port budgets count from the mean arrival at the port
+registers, so each port register must stay close to that mean. The slew limit
+at register clock pins is 0.15 ns at the slow corner. With a setup margin of
+0.10 ns, two trial runs from the same placement ended with 0.39 ns of setup
+slack at the final database at this limit and with 0.25 ns at 0.20 ns.
+
+The following table gives the trees of the final database of run R06 at the
+slow corner, with extracted parasitics. Skew is the spread of late arrival at
+the registers, SRAM pins apart.
+
+========  ======  =====  ======  =============  ========
+Clock     Cells   Gates  Levels  Mean arrival   Skew
+========  ======  =====  ======  =============  ========
+core_clk  2,710   113    13      4.05 ns        0.40 ns
+ring_clk  136     25     12      3.39 ns        0.23 ns
+========  ======  =====  ======  =============  ========
+
+The tree is balanced on estimated wires. A branch that crosses a row of
+macros is routed through the nearest channel, and the upper nets of the tree
+carry their non-default width and spacing, so routed trunk nets hold more
+capacitance than the estimate (up to 62% more in run R05). In run R05 this made
+the north-west registers, the farthest from the root across the macro field,
+0.25 ns later than the tree builder had balanced them, while the east strip
+kept its estimate. The groups of sinks (free registers, gated registers, SRAM
+pins) lie within 0.06 ns of each other in the mean, so the spread comes from
+the trunk and not from the gates or the macros. In run R06 the routed trunk
+still adds 0.10 to 0.17 ns to the registers of the south channel, since the
+tree builder has no estimate of a routed detour. The following table compares
+the two runs at the slow corner.
+
+==================================  =========  =========
+Figure                              R05        R06
+==================================  =========  =========
+Skew after the tree, estimated      0.25 ns    0.24 ns
+Skew at the final database          0.46 ns    0.40 ns
+Group means apart                   0.06 ns    0.05 ns
+Clock skew by sign-off              0.596 ns   0.411 ns
+core_clk port skew by sign-off      0.310 ns   0.163 ns
+==================================  =========  =========
+
+A root buffer placed at the die centre ahead of the tree was tried and gave
+0.40 ns of estimated skew against 0.26 ns for the root at the pin, so the tree
+keeps its root at the pin.
 
 9 Scan
 ======
@@ -822,6 +953,80 @@ The workload run of the bench prints the figure pixels_per_clock, with sv_ready
 high and both fabric streams always valid. It holds slanted surfaces with
 disparity gradients up to 0.2 pixel per pixel, depth edges and moving vectors.
 
+Each bank of the splat engine takes one request per cycle, so at four lanes the
+rate is set by the bank that receives the largest share of the requests. On a
+surface whose disparity falls by g pixel per pixel, the targets of consecutive
+pixels lie s = 1 - g columns apart. A receding surface has 0 < g, and an
+approaching one g < 0.
+
+Where 0 < g < 2, the step s is less than one column, so consecutive pixels
+share columns. Below g = 1 one column receives two pixels about every 1 / g
+pixels, and from g = 1 runs of about 1 / (g - 1) pixels share a column. Where
+1 / g is 4k + 1 pixels, the target advances by exactly 4k columns in that span, so
+the doubled column always falls in the same bank, which then receives
+(k + 1) / (4k + 1) of the requests. Without merging the splat would take
+4 (4k + 1) / (4k + 4) pixels per clock, 2.5 at g = 0.2 and 3.0 at g = 1/9.
+With the fold and the join of section 4.4, each bank receives one request per
+distinct column. The distinct columns are consecutive and rotate through the
+four banks, so no bank receives more than one request per cycle on average,
+and these surfaces run at full rate. A join that finds its queue empty is
+queued as a request of its own, which costs nothing while its bank is idle.
+
+Where s is one column or more in either direction (g <= 0 or g >= 2), every
+pixel has a column of its own and nothing merges. The rate then falls where
+the targets repeat a pattern over n pixels that gives one bank more than n / 4
+of them. The worst step sizes are 8/5 and 12/5 (g = -0.6 and -1.4, 2.5 pixels
+per clock), 4/3 (g = -1/3, 3.0), 2 (g = -1 and 3, 2.0) and 4 (g = -3 and 5,
+1.0). Most other steps reach all four banks evenly. Disparity is clamped to
+plus or minus 61, so a ramp spans at most 122 pixels divided by the size of g,
+and each ramp at one of these steps costs about 30 cycles more than at full
+rate (at g = -1, 122 pixels take 61 cycles instead of 31). A line of 1,024 pixels may take 366 cycles at 2.8 pixels per clock
+against about 260 at full rate, so it keeps the goal with up to three such
+ramps.
+
+The 2.8 therefore holds for every surface with 0 < g < 2, which takes in
+every receding surface that does not fold over itself, and for every line
+with at most three ramps at the worst steps. It does not hold for a line made
+mostly of such ramps, for example a repeated surface that turns toward the
+viewer at g = -0.6, which measured 2.66 pixels per clock. Removing that case
+would take a bank mapping other than column mod 4, which the readout of
+section 4.5 relies on, and it is not done.
+
+The following table gives the rates measured by the slope test of the splat
+engine's unit testbench (seed 1, eight lines of 1,024 pixels at four lanes,
+with the readout never in the way). The figure is the source pixels of each
+line divided by the cycles from its first to its last beat, and the line swap
+is not counted. Before and after are the splat engine without and with the
+fold and the join. A sawtooth ramp restarts at the disparity clamp, every
+122 pixels divided by the size of g. In the other rows with g < 0 the pixels
+whose column leaves the stripe are counted but not splatted (half of each line
+at g = -1).
+
+======  ========  ======  =====
+g       Ramp      Before  After
+======  ========  ======  =====
+0       Flat      3.95    3.95
+1/13    Line      3.21    3.93
+1/9     Line      2.96    3.93
+0.19    Line      3.77    3.93
+0.2     Line      2.48    3.93
+0.2     Sawtooth  2.49    3.93
+0.21    Line      3.75    3.93
+1/3     Line      2.97    3.93
+1       Line      1.00    3.95
+3       Sawtooth  2.03    2.03
+-0.2    Line      3.45    3.45
+-1/3    Line      3.22    3.22
+-1/3    Sawtooth  3.08    3.08
+-0.6    Sawtooth  2.66    2.66
+-1      Line      2.68    2.68
+-1      Sawtooth  2.03    2.03
+-3      Sawtooth  1.03    1.03
+======  ========  ======  =====
+
+At two lanes every receding gradient measured 1.98 pixels per clock or more
+after the change, where g = 1 gave 1.00 before.
+
 10.5 IR Drop
 ------------
 
@@ -846,6 +1051,60 @@ scan_out included, gets 40% of the period outside the block (16 ns) against the
 clock of the register that it meets, leaving 40 - 16 - 0.29 = 23.71 ns inside.
 scan_en and test_mode are constant in each mode and carry no budget. The
 minimum outside delay is 0, as in the functional mode.
+
+10.7 Setup Margin for the Kit Update
+------------------------------------
+
+The ECO database must meet setup at the slow corner on the raised extraction
+tables after its cell swaps and its own placement changes. The frozen database
+therefore needs a setup slack S at ss, by the flow's extraction, of at least
+the sum of three losses:
+
+S >= L_rc + L_swap + L_eco
+
+L_rc is the loss of the worst paths when the same layout is extracted with
+capacitance raised by 12% on li1, met1 and met2 and by 6% on met3 to met5. It
+was measured endpoint by endpoint, on the same final database timed with both
+tables. L_swap is the loss from replacing each banned cell by an allowed one:
+clkbuf_1 by clkbuf_2, clkinv_1 by clkinv_2, and the two banned delay gates by
+dlygate4sd1_1. None of the banned clock buffers or inverters lies in a clock
+tree, because the trees are built of clkbuf_4, clkbuf_8 and clkbuf_16 alone, so
+the swaps leave every clock arrival unchanged and act only on data paths. Their
+loss was measured by swapping the cells in the timing session on the raised
+tables and comparing the 1,430 worst endpoints. L_eco is an allowance for the
+ECO's legalisation and incremental routing, and it is not a measured figure.
+The following table gives the terms from runs R05 and R06.
+
+================================================  =========  =========
+Term                                              R05        R06
+================================================  =========  =========
+Loss on the worst path                            0.129 ns   0.061 ns
+Largest loss on the 50 worst endpoints, L_rc      0.185 ns   0.121 ns
+Banned cells in clock trees                       0          0
+Largest swap loss on the 1,430 worst, L_swap      0.034 ns   0.030 ns
+Allowance for ECO legalisation, L_eco             0.05 ns    0.05 ns
+================================================  =========  =========
+
+With the larger figure of each term, S = 0.185 + 0.034 + 0.05 = 0.27 ns. The
+flow repairs setup with a margin of 0.20 ns, to which the repair adds 1 to 1.5%
+of the period on estimated wires, and the following table gives what the
+frozen database of run R06 reached.
+
+==========================================  ==========  ==========
+Figure at ss, func mode                     R05         R06
+==========================================  ==========  ==========
+Setup slack by the flow's extraction        +0.221 ns   +0.478 ns
+Setup slack by sign-off                     +0.240 ns   +0.508 ns
+Setup slack on the raised tables            +0.092 ns   +0.417 ns
+The same after the cell swaps               +0.092 ns   +0.417 ns
+Required frozen slack S                     0.27 ns     0.27 ns
+==========================================  ==========  ==========
+
+Sign-off read 19 ps (R05) and 30 ps (R06) more slack than the flow's own
+extraction, so S is held against the flow's figure. The swap of the delay
+gates for faster ones costs hold, not setup, and the ECO repairs that hold
+with allowed cells. The two banned xnor3 instances of R06 must be rebuilt from
+allowed cells, and that rebuild is not included in L_swap.
 
 11 Kit Update
 =============
@@ -877,9 +1136,11 @@ runs outside CI.
 
 The first model steps the splat engine cycle by cycle with two lanes, two banks
 and the fewest words per bank at which two requests can meet on one word and on
-one bank. It holds the request queues, the stages of each bank pipeline, the
-result registers and the macro with its latch and falling-edge timing, and it
-has only the stalls and the forwarding stated in section 4.4. It checks that
+one bank. It holds the fold of equal columns, the run registers and the join
+flags, the request queues with the join to their last entry, the stages of
+each bank pipeline, the result registers and the macro with its latch and
+falling-edge timing, and it has only the stalls and the forwarding stated in
+section 4.4. It checks that
 each pixel ends with the word of the sequential splat, that no request is lost
 or repeated, that no read is used from an edge at which a write to its word is
 latched, and that the pipeline always drains.
@@ -904,15 +1165,24 @@ which its counterexample was turned.
 
 The models run at the sizes below and finish within five minutes each.
 Both were first shown to catch each of their checks on a one-line fault in
-a copy of the model, and those traces are the bench's directed cases.
+a copy of the model, and those traces are the bench's directed cases. The
+fold and the join were added to the pipeline model before the RTL, and three
+one-line faults in copies of it (a tie given to the later pixel in the fold
+or in the join, and a join that always replaces the entry) each broke the
+check of the order at issue. Directed cases 9 to 13 of the splat engine's
+unit testbench hold sequences of these kinds.
 
 ======================  ==================================================  ============  =========
 Run                     Size                                                States        Result
 ======================  ==================================================  ============  =========
-splat_pipe              2 lanes, 2 banks, 3 columns, queue of 2, 3 beats    6,373,745     no error
-splat_pipe_q4           as above with the planned queue of 4                6,413,597     no error
+splat_pipe              2 lanes, 2 banks, 3 columns, queue of 2, 3 beats    3,767,087     no error
+splat_pipe_q4           as above with the planned queue of 4                3,770,719     no error
 line_handoff            2 sets of 2 words, line tags modulo 3, buffer of 5  6,259,976     no error
 ======================  ==================================================  ============  =========
+
+The pipeline model reached fewer states after the change (6,373,745 and
+6,413,597 before), because folded and joined lanes leave fewer requests in
+flight.
 
 The models led to the following decisions, which the RTL follows.
 
@@ -942,9 +1212,25 @@ The models led to the following decisions, which the RTL follows.
 7. The clear of a word two cycles after its read has one cycle of margin.
 8. The set select of the read data travels with each read, because the data
    of word 255 can arrive after done.
+9. The join compares lane 0 with the greatest depth of its run, which is
+   known when the beat enters the buffer, and not with the last entry. The
+   model found no difference in the result, including runs whose earlier
+   join was dropped and runs whose first request had already issued.
+10. A join needs a queue that is not empty. With an empty queue the lane is
+    queued as a request of its own, because its run's last request has
+    issued and its read may already be latched.
+11. The join is applied before the head issues in the same cycle, so when
+    the last entry is the head the merged depth and color go straight into
+    the request register.
+12. Lane 0 joins only the run that ended the beat just before, and a beat
+    whose last lane is invalid ends the run. A later lane never joins the
+    queue, because only lane 0 follows the last lane of the beat before.
 
 The pipeline model leaves out line ends, frame marks and the full beat
-buffer at a queue of four (three beats cannot fill it). The handoff model
+buffer at a queue of four (three beats cannot fill it). Without line ends it
+does not check that a run ends at a line end, which the unit testbench
+covers (directed case 13). At a queue of four it has no join to a full queue,
+which the queue of two has. The handoff model
 does no z-test (every access writes) and clears each word at the earliest
 allowed cycle. Neither model checks liveness beyond its progress assertion
 and the absence of states in which every choice leaves the state unchanged.
