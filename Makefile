@@ -37,7 +37,7 @@ LAYOUT_INPUTS     = flow/config.mk flow/libraries.tcl tools/tools.mk $(KIT_VIEWS
 SYNTH_SETTINGS    = DESIGN_NAME RTL_FILES DONT_USE_CELLS SYNTH_RESET_INPUTS SYNTH_KEEP_MODULES
 
 .PHONY: synth floorplan place scan cts route final gds report picture model bench early \
-        check-floorplan kit-update-report signoff ci clean FORCE
+        check-floorplan kit-update-report signoff signoff-frozen ci clean FORCE
 
 synth:     $(SYNTH_NETLIST)
 floorplan: $(RESULTS)/floorplan/$(DESIGN_NAME).odb
@@ -167,8 +167,10 @@ kit-update-report: $(RESULTS)/final/$(DESIGN_NAME).odb $(KIT_UPDATE_DIR)/banned_
 	mkdir -p $(RESULTS)/kit_update
 	$(PNR_RUN) flow/kit_update_report.tcl > $(RESULTS)/kit_update/report.log 2>&1
 
-# Whole sign-off of the final layout and the project's own checks
-signoff: gds kit-update-report checks check-floorplan
+# Whole sign-off of both layouts and the project's own checks
+signoff: signoff-frozen signoff-eco
+
+signoff-frozen: gds kit-update-report checks check-floorplan
 	$(SIGNOFF) run signoff/dibr.toml -j $(NUM_CORES)
 
 ci:
@@ -179,6 +181,12 @@ model:
 
 clean:
 	rm -rf $(RESULTS)
+
+# Kit-update ECO
+include flow/eco.mk
+
+# Views for the chip top
+include flow/handoff.mk
 
 # Checks of the project's own
 include scripts/checks.mk
