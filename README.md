@@ -14,8 +14,9 @@ with 13 SRAM macros, clocked at 104 MHz at the slow corner (ss, 1.60 V, 100 C).
 The table below gives each target of the specification against the figure
 that the sign-off command measured in run R05: the layout rebuilt from an
 empty build folder at commit 3e38041 and signed off whole, with the verdict
-**SIGNOFF PASS** on the kit as installed. The kit-update ECO has not started,
-so the job as a whole is not done. See `runs/` for every run.
+**SIGNOFF PASS** on the kit as installed. The RTL has changed since, so these
+figures are not those of the current design, and the job as a whole is not
+done. See `runs/` for every run.
 
 | Target | Specification | Measured (R05) |
 |---|---|---|
@@ -38,40 +39,56 @@ estimates.
 
 ## RTL freeze
 
-The RTL is frozen at commit 6783109, the last commit that changed `rtl/`.
-From there an RTL change needs a reason from a report, a review or a failing
-test.
+The RTL freeze of commit 6783109 was lifted for review findings: the
+reset synchronizers (DR-22), the fold of equal columns (DR-23, DR-24) and
+assertions behind the surviving mutants. The last RTL change is commit
+7a9028f. A new freeze has not been declared, because its whole sign-off
+has not run. The figures in the table above are from R05 at commit 3e38041
+and do not describe the current RTL.
 
 ## Status
 
 Closed:
 - Specification, interface, integration notes, review table and verification
   record (`doc/`).
-- Murphi models of the splat bank pipeline and the line handoff (`formal/`).
+- Murphi models of the splat bank pipeline (two and three lanes) and the line
+  handoff (`formal/`, `make model` passes at commit 7a9028f).
 - Complete RTL at full size (`rtl/`), reference model (`model/`) and the
-  self-checking top-level testbench (`tb/dibr_tb.sv`, eleven runs): bench,
-  coverage (99.7% of lines, 98.7% of branches), mutants (26 of 30 and 19 of
-  20, five survivors argued in the Verification Record) and gate-level
-  simulation pass in the sign-off command.
-- Constraints by mode (`constraints/`) and the flow from synthesis through
-  scan stitching (16 chains), clock trees, routing and the merged GDS
-  (`flow/`, about 4 minutes).
-- The whole sign-off in both modes at all three corners: SIGNOFF PASS (R05).
-- The project's own checks: equivalence of the final netlist with the RTL,
-  four-state reset check, scan shift through all 16 chains, floorplan check
-  with utilization, and the banned-cell and timing report under the kit
-  update (`scripts/`, `tools/checks.mk`). The block is flat, so no hierarchy
-  timing check is needed.
-- The kit update's banned cells and raised RC rules (`scripts/kit_update.tcl`).
+  self-checking top-level testbench (`tb/dibr_tb.sv`, twelve runs). lock,
+  design and bench pass at commit 7a9028f with the current bench. A
+  pre-freeze run there passed coverage (99.67% of lines, 98.70% of
+  branches) and mutants (27 of 30 and 18 of 20).
+- Cases 4 and 5 of the second review: each has a test and a fix (DR-22,
+  DR-23). The receding run measures 3.91 pixels per clock at gradients
+  0.2, 0.19, 0.21 and 1/9.
+- The whole sign-off in both modes at all three corners: SIGNOFF PASS (R05,
+  earlier RTL).
 
 Open:
-- The kit-update ECO, its sign-off configuration and the hand-off views (GDS,
-  LEF, Liberty, netlist, SPEF, SDC from both databases).
-- Global routing ends with about 330 gcell edges one track over their
-  adjusted capacity (none over real tracks) at the mouths of the z-buffer
-  channels; detailed routing is clean.
+- Setup margin for the kit update. A layout of commit 7a9028f read +0.128 ns
+  of setup at ss in the sign-off command's slack check, against the 0.27 ns
+  that the Block Specification, section 10.7, derives. The repair margin is
+  now 0.40 ns; a flow trial reached +0.407 ns (flow's own figure) and has had
+  no sign-off run.
+- The new RTL freeze and its whole sign-off from an empty build folder, with
+  a run record (worst setup paths at ss, worst hold paths at ff, clock tree
+  figures).
+- A new surviving mutant (bank tail join, `rtl/dibr_splat_bank.sv`) has no
+  test yet. Review findings DR-25 to DR-30 are open text changes; the
+  outcome of a commit beside the post-reset resend is checked by the commit
+  run but not yet stated in the specification.
+- The unit testbenches (`tb/unit/`) have no make target and are run by hand.
+- The kit-update ECO, its counts, its sign-off configuration and the hand-off
+  views are first drafts (`flow/eco.tcl`, `scripts/eco_counts.tcl`,
+  `signoff/dibr_eco.toml`, `flow/handoff.tcl`) and have not run to the end.
+  CI does not call them.
+- Global routing ends with gcell edges over their adjusted capacity (none
+  over real tracks) at the mouths of the z-buffer channels; detailed routing
+  is clean.
 - The SRAM input gate area of 0.06 um2 is nominal, since the kit states none.
 - DRC has not run the density rules.
+- Release 1.0 has not been made. The block is not signed off on the current
+  RTL.
 
 ## Use
 
