@@ -18,9 +18,11 @@ carries its power grid on met4 and met5 over its whole area. Its function,
 ports and reset behaviour are given in the Lobatse-DIBR Block Specification and
 the Lobatse-DIBR Interface Specification.
 
-The block comes from two databases. The frozen database is the layout of the
-first sign-off (run R05) on the kit as installed. The ECO database is the same
-layout after the kit-update ECO (section 10). Both have the same outline, pins
+The block comes from two databases. The frozen database is the routed layout
+that make builds from the frozen RTL and scripts on the kit as installed, and
+the figures below that name no other run come from its build at commit
+7a9028f. The ECO database is the same layout after the kit-update ECO
+(section 10). Both have the same outline, pins
 and macros, so the top places the block once and takes the views of the
 database that matches its own kit (section 11).
 
@@ -28,10 +30,11 @@ database that matches its own kit (section 11).
 =======
 
 ``make handoff`` writes the views of each database into a folder of its own,
-``build/dibr/handoff`` for the frozen database and ``build/dibr_eco/handoff``
-for the ECO database. The make variables FROZEN_RESULTS and ECO_RESULTS name
-other database folders. The following table lists the views and what the top
-takes from each.
+``build/handoff/frozen`` for the frozen database and ``build/handoff/eco`` for
+the ECO database. The make variables FROZEN_RESULTS and ECO_RESULTS name other
+database folders, and HANDOFF_DIR another output folder. A database that is
+missing or out of date is built first. The following table lists the views and what the top takes
+from each.
 
 =======  ========================  ===================================================  ========================
 View     Files                     Content                                              Use at the top
@@ -46,7 +49,8 @@ Netlist  dibr.v, dibr.pg.v         Flat Verilog with scan chains and macros as  
 SPEF     dibr_CORNER.spef          Parasitics of every net at one corner                Flat timing of the chip
 SDC      dibr_func.sdc,            Constraints of each mode as the timer writes them    Budgets, flat timing
          dibr_shift.sdc
-Pins     dibr_pins.txt             Edge, layer and centre of every signal pin           Pin order of neighbours
+Pins     dibr_pins.txt,            Edge, layer and centre of every signal pin as        Pin order of neighbours
+         dibr_pin_order.cfg        placed, and the order file the pins are placed from
 =======  ========================  ===================================================  ========================
 
 CORNER is one of the three sign-off corners, each timed with its own
@@ -74,20 +78,23 @@ The views are made as follows, and the top must allow for it:
   set_driving_cell line, which would otherwise be counted into every arc from
   the clock port.
 
-* The setup and hold checks of the models contain the block's 5% derate. The
-  clock-to-output arcs contain no derate, and no arc contains the clock
-  uncertainty. The top applies its own 5% cell derate and uncertainty, as the
-  block's SDC does, and times with propagated clocks, because the arcs start
-  from the block's own clock tree. Timed so, the models agree with the block
-  (section 7.2).
+* The setup and hold checks of the models contain the block's 5% derate, and
+  the clock-to-output arcs contain none. No arc contains the clock
+  uncertainty. The top must apply its own 5% cell derate and uncertainty, as
+  the block's SDC does, which derates the clock-to-output arcs and leaves the
+  check arcs as they are, and must time with propagated clocks, because the
+  arcs start from the block's own clock tree. Timed so, the models agree with
+  the block within 9 ps (section 7.2). Without the derate the outputs read up
+  to 0.31 ns more setup slack at ss than the block has.
 
 * The models cover the functional mode. Shift mode is timed flat from the
   netlist, the SPEF and the shift SDC. Bounds between core_clk and ring_clk end
   inside the block and are left out of the models, which affects no port arc.
 
 * The written SDC counts each port budget from one register clock pin of the
-  block (``-reference_pin``), which stands for the mean clock arrival at the
-  registers. It needs no other script.
+  block (``-reference_pin``), the one nearest the mean clock arrival at the
+  registers at the slow corner. Each mode is written in a session of its own.
+  The file needs no other script.
 
 3 Placement and Keep-Outs
 =========================
@@ -114,9 +121,9 @@ following table summarizes it.
 Edge   Pins  Layer  Centres along the edge (um)      Pitch    Neighbour and ports
 =====  ====  =====  ===============================  =======  ======================================
 West   102   met3   y = 964.58 to 1,376.66           4.08 um  Upconverter, ``up_*``
-North  106   met2   x = 1,173.23 to 1,607.93         4.14 um  Memory fabric, ``fab_depth_*``,
+North  106   met2   x = 1,123.55 to 1,558.25         4.14 um  Memory fabric, ``fab_depth_*``,
                                                               ``fab_vec_*``
-East   102   met3   y = 1,001.30 to 1,413.38         4.08 um  Output formatter, ``sv_*``
+East   102   met3   y = 1,046.18 to 1,458.26         4.08 um  Output formatter, ``sv_*``
 South  104   met2   x = 1,658.07 (core_clk), then    4.14 um  Clock and reset sources, ring, test:
                     2,179.25 to 2,601.53                      core_clk, core_rst_n, scan_en,
                                                               test_mode, ``scan_*``, ring_clk,
@@ -195,8 +202,11 @@ core_clk  9.615 ns (104 MHz)  40 ns (25 MHz)  0.29 ns setup, 0.05 ns hold
 ring_clk  50 ns (20 MHz)      40 ns (25 MHz)  0.29 ns setup, 0.05 ns hold
 ========  ==================  ==============  ===================
 
-The core_clk tree is rooted near the die centre, and the ring_clk tree stays
-at the south end of the east strip. Every input of the block, the clock pins
+The core_clk root buffer stands beside the core_clk pin on the south edge
+(x = 1,652 um, y = 95 um), and its trunk runs north to the first branch point
+at about x = 1,880 um, y = 970 um, some 350 um south-east of the die centre.
+The ring_clk root buffer stands beside its pin at x = 2,324 um, and the tree
+stays at the south end of the east strip. Every input of the block, the clock pins
 included, is timed with a sky130_fd_sc_hd__buf_2 driving it, so the top drives
 each pin with at least that strength.
 
@@ -207,26 +217,27 @@ The top balances its own clock to the block with the insertion delay from each
 clock pin to the registers and SRAM clock pins inside. The following table
 gives the late arrival, with the 5% late derate of the block's constraints, at
 the slow corner (ss, 1.60 V, 100 C) and the fast corner (ff, 1.95 V, -40 C) in
-the functional mode. The figures come from the final database of run R06 with
-its extracted parasitics (make clock-report, CLOCK_CORNER=slow and fast).
+the functional mode. The figures come from the final database of the frozen
+build of commit 7a9028f with its extracted parasitics (``make clock-report`` at
+ss, and ``make run-summary`` for ff).
 
 ========  ============  ======  ========  ========  ========
 Clock     Sinks         Corner  Min       Mean      Max
 ========  ============  ======  ========  ========  ========
-core_clk  Registers     ss      3.897 ns  4.053 ns  4.292 ns
-core_clk  SRAM pins     ss      3.945 ns  4.079 ns  4.208 ns
-core_clk  Registers     ff      1.438 ns  1.497 ns  1.573 ns
-core_clk  SRAM pins     ff      1.465 ns  1.511 ns  1.550 ns
-ring_clk  Registers     ss      3.335 ns  3.388 ns  3.566 ns
-ring_clk  Registers     ff      1.215 ns  1.244 ns  1.335 ns
+core_clk  Registers     ss      4.283 ns  4.488 ns  4.838 ns
+core_clk  SRAM pins     ss      4.356 ns  4.519 ns  4.708 ns
+core_clk  Registers     ff      1.586 ns  1.651 ns  1.753 ns
+core_clk  SRAM pins     ff      1.623 ns  1.667 ns  1.720 ns
+ring_clk  Registers     ss      2.654 ns  2.724 ns  2.749 ns
+ring_clk  Registers     ff      0.975 ns  0.995 ns  1.016 ns
 ========  ============  ======  ========  ========  ========
 
-The core_clk registers number 14,770, the SRAM clock pins 26 and the ring_clk
+The core_clk registers number 14,793, the SRAM clock pins 26 and the ring_clk
 registers 495. The SRAM figures are estimates, because the macros have a
 typical Liberty only, which sets the load of their clock pins at every corner.
-Sign-off's own extraction puts the mean core_clk arrival at the registers at
-3.972 ns at ss and 1.489 ns at ff, and the port budgets of section 7 count
-from the mean arrival at the port registers.
+The port budgets of section 7 count from the mean arrival midway between the
+early and late derates, which is 4.274 ns for core_clk and 2.594 ns for
+ring_clk at ss in the session that wrote the hand-off SDC.
 
 7 Port Timing
 =============
@@ -253,14 +264,14 @@ keep to their share of the period:
 ----------------------------------
 
 ``make handoff`` compares the timing model with the routed block at the slow
-and the fast corner (flow/handoff_compare.tcl). Both sides read the functional
-SDC of the models, and each compared port is given an outside delay of 0
-against the ideal edge of its clock at the block's clock pin. One side times
-the routed block with its SPEF, the other a top that holds only the model,
-with propagated clocks. The script stops with an error when a port has no arc
-on either side or an input cannot be read. It was seen to stop on a model
-whose up_data[0] arcs had been removed, on a block figure that did not parse
-and on a missing model.
+and the fast corner (flow/handoff_compare.tcl). Both sides read the clocks,
+case analysis, loads and derates of the written functional SDC and none of its
+port budgets, and each compared port is given an outside delay of 0 against the
+ideal edge of its clock at the block's clock pin. One side times the routed
+block with its SPEF, the other a top that holds only the model, with
+propagated clocks. The script stops with an error when a port has no arc on
+either side or an input cannot be read. It was seen to stop on a block figure
+that did not parse.
 
 The following table gives the result for the frozen database, with setup at
 the slow corner and hold at the fast corner. The difference is the model's
@@ -269,33 +280,35 @@ slack less the block's.
 =========  ==================  ===  ===============  ==========  ==============  ==========
 Interface  Port                Dir  Setup slack, ss  Model - ss  Hold slack, ff  Model - ff
 =========  ==================  ===  ===============  ==========  ==============  ==========
-West       up_data[0]          in   11.580 ns        0 ps        -1.143 ns       0 ps
-West       up_data[95]         in   11.415 ns        0 ps        -1.078 ns       0 ps
-West       up_valid            in   11.404 ns        0 ps        -1.075 ns       0 ps
-West       up_ready            out  3.065 ns         -9 ps       1.937 ns        0 ps
-North      fab_depth_data[0]   in   10.832 ns        0 ps        -0.987 ns       0 ps
-North      fab_depth_valid     in   11.259 ns        0 ps        -1.063 ns       0 ps
-North      fab_depth_ready     out  3.551 ns         -6 ps       1.801 ns        0 ps
-North      fab_vec_data[31]    in   11.184 ns        0 ps        -1.105 ns       0 ps
-North      fab_vec_ready       out  2.379 ns         -6 ps       2.151 ns        0 ps
-East       sv_data[0]          out  3.459 ns         -6 ps       1.750 ns        0 ps
-East       sv_data[95]         out  3.682 ns         -9 ps       1.735 ns        0 ps
-East       sv_valid            out  3.765 ns         -6 ps       1.726 ns        0 ps
-East       sv_ready            in   9.498 ns         0 ps        -1.036 ns       0 ps
-South      ring_in_data[0]     in   47.725 ns        0 ps        -0.560 ns       0 ps
-South      ring_in_valid       in   45.777 ns        0 ps        -0.532 ns       0 ps
-South      ring_out_data[31]   out  45.668 ns        -1 ps       1.173 ns        -1 ps
-South      ring_out_valid      out  45.906 ns        -1 ps       1.142 ns        -1 ps
+West       up_data[0]          in   10.981 ns        0 ps        -1.028 ns       0 ps
+West       up_data[95]         in   11.084 ns        0 ps        -1.093 ns       0 ps
+West       up_valid            in   11.201 ns        0 ps        -1.126 ns       0 ps
+West       up_ready            out  3.003 ns         -6 ps       1.977 ns        0 ps
+North      fab_depth_data[0]   in   11.417 ns        0 ps        -1.132 ns       0 ps
+North      fab_depth_valid     in   11.210 ns        0 ps        -1.095 ns       0 ps
+North      fab_depth_ready     out  2.725 ns         -7 ps       2.025 ns        -1 ps
+North      fab_vec_data[31]    in   10.998 ns        0 ps        -1.069 ns       0 ps
+North      fab_vec_ready       out  2.637 ns         -7 ps       2.066 ns        0 ps
+East       sv_data[0]          out  3.257 ns         -7 ps       1.848 ns        0 ps
+East       sv_data[95]         out  3.894 ns         -4 ps       1.681 ns        0 ps
+East       sv_valid            out  3.555 ns         -9 ps       1.826 ns        0 ps
+East       sv_ready            in   9.645 ns         0 ps        -1.076 ns       0 ps
+South      ring_in_data[0]     in   47.556 ns        0 ps        -0.495 ns       0 ps
+South      ring_in_valid       in   46.241 ns        0 ps        -0.644 ns       0 ps
+South      ring_out_data[31]   out  45.677 ns        -1 ps       1.187 ns        -1 ps
+South      ring_out_valid      out  46.012 ns        -1 ps       1.134 ns        -1 ps
 =========  ==================  ===  ===============  ==========  ==============  ==========
 
 The input checks of the model equal the block's within 1 ps. Its clock-to-output
 arcs give up to 9 ps less setup slack at the slow corner, so the model is
-slightly pessimistic there, and within 1 ps at the fast corner. The negative
-hold slack of the inputs is the block's clock insertion delay: with no delay
-outside, an input must be held that long after the edge at the clock pin, and
-the budgets of section 7.1, which count from the mean arrival at the
+slightly pessimistic there, and agree within 2 ps at the fast corner. The
+negative hold slack of the inputs is the block's clock insertion delay: with
+no delay outside, an input must be held that long after the edge at the clock
+pin, and the budgets of section 7.1, which count from the mean arrival at the
 registers, already allow for it. The figures of the ECO database are to be
-filled from the ECO run.
+filled from the ECO run (placeholder). The same comparison on the frozen layout
+with the update's raised extraction rules, which stood in for the ECO database
+while it was built, gave at most 7 ps at ss and 1 ps at ff.
 
 8 Resets and Order
 ==================
@@ -340,20 +353,21 @@ at most 8% of the standard-cell instances.
 The following table compares the two databases. Where a figure of the ECO
 database is not yet known, it is marked "to be filled from the ECO run".
 
-==============================  ===================================  ================================
-Figure                          Frozen database (R05)                ECO database
-==============================  ===================================  ================================
-Banned instances                184 (164 clkbuf_1, 19 clkinv_1,      to be filled from the ECO run
-                                1 xnor3_4), 0.21% of 85,671          (none allowed)
-Changed standard-cell           none                                 to be filled from the ECO run
-instances                                                            (8% at most)
-Setup slack, ss, raised RC      +0.092 ns, flow's own timing         to be filled from the ECO run
-Setup slack, ss, sign-off       +0.240 ns on the kit's own RC        to be filled from the ECO run
-Hold slack, ff, sign-off        +0.120 ns on the kit's own RC        to be filled from the ECO run
-IR drop, VPWR and VGND          2.19 mV and 2.06 mV                  to be filled from the ECO run
-Largest model difference        9 ps (section 7.2)                   to be filled from the ECO run
-Outline, macros, pins           as placed in R05                     unchanged
-==============================  ===================================  ================================
+==============================  ====================================  ================================
+Figure                          Frozen database                       ECO database
+==============================  ====================================  ================================
+Banned instances                184 in R05 (164 clkbuf_1, 19          to be filled from the ECO run
+                                clkinv_1, 1 xnor3_4), 0.21% of        (none allowed)
+                                85,671
+Changed standard-cell           none                                  to be filled from the ECO run
+instances                                                             (8% at most)
+Setup slack, ss, raised RC      +0.092 ns in R05, flow's own timing   to be filled from the ECO run
+Setup slack, ss, sign-off       +0.240 ns in R05, kit's own RC        to be filled from the ECO run
+Hold slack, ff, sign-off        +0.120 ns in R05, kit's own RC        to be filled from the ECO run
+IR drop, VPWR and VGND          2.19 mV and 2.06 mV in R05            to be filled from the ECO run
+Largest model difference        9 ps at ss, 2 ps at ff (section 7.2)  to be filled from the ECO run
+Outline, macros, pins           as placed in the frozen build         unchanged
+==============================  ====================================  ================================
 
 11 Views by Kit
 ===============
@@ -365,7 +379,7 @@ following table gives what each view rests on.
 =============================  ==================================  =====================================
 View                           Frozen database                     ECO database
 =============================  ==================================  =====================================
-GDS, LEF, netlists, pins       Layout of R05                       Layout after the ECO, with no banned
+GDS, LEF, netlists, pins       Frozen build of commit 7a9028f      Layout after the ECO, with no banned
                                                                    cell
 SPEF and Liberty models        The kit's minimum, nominal and      The update's raised rules of the
                                maximum extraction rules            three corners (``build/kit_update``)

@@ -27,8 +27,29 @@ set ports {
   ring {ring_in_data[0] ring_in_valid ring_out_data[31] ring_out_valid}
 }
 
-set sdc $handoff/model.sdc
+# -----------------------------------------------------------------------------
+# Constraints
+# -----------------------------------------------------------------------------
+
+# Both sides take the clocks, case analysis, loads and derates of the written
+# functional SDC, and no port budget. The model's input checks already hold
+# the derates, which a check arc does not take again, and its clock-to-output
+# arcs hold none, so the model side derates them as a top would.
+set sdc $handoff/${design}_func.sdc
 need_file $sdc
+set kept {create_clock set_clock_uncertainty set_propagated_clock set_case_analysis set_load set_timing_derate}
+set file [open $sdc r]
+set text [string map [list "\\\n" " "] [read $file]]
+close $file
+set commands {}
+foreach line [split $text "\n"] {
+  if {[regexp {^\s*(\S+)} $line -> command] && $command in $kept} {
+    lappend commands $line
+  }
+}
+if {[llength [lsearch -all -glob $commands create_clock*]] != 2} {
+  fail "$sdc does not create both clocks"
+}
 
 # -----------------------------------------------------------------------------
 # Design
@@ -45,8 +66,9 @@ if {$side eq "block"} {
   foreach lib $::env(SRAM_LIB_FILES) {
     read_liberty $lib
   }
+  read_spef $handoff/${design}_$corner.spef
 
-  # Ports of the block as one Verilog top around the model
+  # Ports of the block, for the model side's top
   set directions [dict create]
   set bits [dict create]
   foreach term [[ord::get_db_block] getBTerms] {
@@ -74,33 +96,31 @@ if {$side eq "block"} {
   puts $file "  $design u_model ([join $connections {, }]);"
   puts $file "endmodule"
   close $file
-
-  set ::clock_tree_built 1
-  read_sdc $sdc
-  read_spef $handoff/${design}_$corner.spef
 } elseif {$side eq "model"} {
   need_file $handoff/${design}_$corner.lib
+  need_file $handoff/${design}.lef
   need_file $handoff/compare_top.v
   need_file $handoff/compare_block_$corner.txt
+  read_lef $::env(TECH_LEF)
+  read_lef $handoff/${design}.lef
   read_liberty $handoff/${design}_$corner.lib
   read_verilog $handoff/compare_top.v
   link_design ${design}_model_top
-  read_sdc $sdc
-
-  # The model's arcs start from its own clock tree, which counts only where
-  # the clock is propagated, as it is at a top after its tree is built.
-  set_propagated_clock [all_clocks]
 } else {
   fail "unknown side $side"
 }
+
+foreach command $commands {
+  eval $command
+}
+set_propagated_clock [all_clocks]
 
 # -----------------------------------------------------------------------------
 # Port slack
 # -----------------------------------------------------------------------------
 
 # Every compared port gets an outside delay of 0 against the ideal edge of
-# its clock at the clock port, in place of the budget that counts from the
-# mean arrival at the registers. Both sides then time the same thing.
+# its clock at the clock pin. Both sides then time the same thing.
 proc port_slack {port path_delay} {
   set object [get_ports $port]
   if {[get_property $object direction] eq "input"} {
@@ -162,7 +182,7 @@ if {$side eq "block"} {
 set block_slacks [dict create]
 set file [open $handoff/compare_block_$corner.txt r]
 foreach line [split [string trim [read $file]] "\n"] {
-  if {[llength $line] != 3 || ![string is double [lindex $line 1]] || ![string is double [lindex $line 2]]} {
+  if {[llength $line] != 3 || ![string is double -strict [lindex $line 1]] || ![string is double -strict [lindex $line 2]]} {
     fail "unreadable line in compare_block_$corner.txt: $line"
   }
   dict set block_slacks [lindex $line 0] [lrange $line 1 2]
