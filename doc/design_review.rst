@@ -18,10 +18,11 @@ and power plans, and the hazards of the design. Only faults that could be shown
 with a failing case were reported, and the plan was then fixed. DR-1 to DR-14
 are the findings of the first review. A second review of the corrected plan
 found DR-15 to DR-17. DR-18 and DR-19 record later changes of the architecture,
-which have not yet had a review of their own. DR-20 and DR-21 are faults
-found by the implementation runs. DR-22 was found by a later review of the
-reset design. DR-23 was found by a later review of the splat engine's
-throughput. DR-24 to DR-30 were found by a fresh review of DR-18, DR-19 and
+and DR-20 and DR-21 are faults found by the implementation runs. A further
+review of the plan found DR-22, on reset assertion, and DR-23, on receding
+surfaces. DR-24 to DR-30 come from a fresh review of the changes of DR-18,
+DR-19, DR-22 and DR-23 and of their boundaries, which read only the
+requirements, the Block Specification and the Interface Specification. DR-24 to DR-30 were found by a fresh review of DR-18, DR-19 and
 the fixes of DR-22 and DR-23.
 
 Severity is high where the design would fail or miss a target, medium where
@@ -148,9 +149,13 @@ covers it.
 |       | ready.                        |        |                             |                     |
 +-------+-------------------------------+--------+-----------------------------+---------------------+
 | DR-14 | The clock entry stood both in | Low    | core_clk enters on the      | Floorplan check of  |
-|       | the south-west corner and at  |        | south edge at x = 1,658,    | pin sides           |
-|       | a south pin at x = 1,650.     |        | between banks 2 and 3       |                     |
-|       |                               |        | (section 8.7)               |                     |
+|       | the south-west corner and at  |        | south edge at x = 1,658,    | pin sides, clock    |
+|       | a south pin at x = 1,650.     |        | between banks 2 and 3, with | report by sink      |
+|       |                               |        | the root buffer beside the  | group               |
+|       |                               |        | pin. The tree is built with |                     |
+|       |                               |        | a skew bound of 0, so that  |                     |
+|       |                               |        | no branch is delayed on     |                     |
+|       |                               |        | purpose (section 8.7).      |                     |
 +-------+-------------------------------+--------+-----------------------------+---------------------+
 | DR-15 | Background of depth 40 up to  | High   | Fixed. The carried          | Hole edge run with  |
 |       | column 99, a hole from 100 to |        | background pair (depth,     | this case,          |
@@ -209,83 +214,110 @@ covers it.
 |       | unseen by a check that reads  |        | (section 8.2)               |                     |
 |       | the kit's LEF.                |        |                             |                     |
 +-------+-------------------------------+--------+-----------------------------+---------------------+
-| DR-22 | A core reset asserted at once | High   | Fixed. Each pin enters the  | reset_async run     |
-|       | in mid-traffic drops          |        | first stage of a two-stage  |                     |
-|       | up_ready, both fabric readies |        | synchronizer of its own     |                     |
-|       | and sv_valid between the      |        | domain, so every reset      |                     |
-|       | clock edges of neighbours     |        | asserts and releases at     |                     |
-|       | that are not in reset. A ring |        | clock edges. The held-bank  |                     |
-|       | reset that falls at the edge  |        | reset comes from a ring_clk |                     |
-|       | of a commit changes the held  |        | synchronizer of both pins   |                     |
-|       | bank's enable as it is        |        | (section 6.2, and Interface |                     |
-|       | clocked, so the bank keeps a  |        | Specification, section 8)   |                     |
+| DR-22 | Case 4, reset assertion. A    | High   | Fixed. Each pin enters the  | reset_async run     |
+|       | core reset asserted at once   |        | first stage of a two-stage  | (each output        |
+|       | in mid-traffic drops          |        | synchronizer of its own     | changes only at an  |
+|       | up_ready, both fabric readies |        | domain, so every reset      | edge of its own     |
+|       | and sv_valid between the      |        | asserts and releases at     | clock, held bank    |
+|       | clock edges of neighbours     |        | clock edges. The held-bank  | old or new), reset  |
+|       | that are not in reset. A ring |        | reset comes from a ring_clk | path check (make    |
+|       | reset that falls at the edge  |        | synchronizer of both pins   | reset-paths)        |
+|       | of a commit changes the held  |        | (section 6.2, and Interface |                     |
+|       | bank's enable as it is        |        | Specification, section 8).  |                     |
+|       | clocked, so the bank keeps a  |        |                             |                     |
 |       | mix of old and new bits.      |        |                             |                     |
 +-------+-------------------------------+--------+-----------------------------+---------------------+
-| DR-23 | Depth falls by one per pixel  | High   | Fixed. Adjacent lanes on    | Splat engine unit   |
-|       | at gain 0.2, so disparity     |        | one column fold into one    | testbench (directed |
-|       | falls 0.2 per pixel. Sources  |        | request, and lane 0 joins   | cases 9 to 13,      |
-|       | 0 to 9 go to columns 0, 1, 2, |        | the last queue entry of the | slope test),        |
-|       | 2, 3, 4, 5, 6, 6, 7, and      |        | run that ended the beat     | receding run, splat |
-|       | every doubled column is in    |        | before. Both keep the       | pipeline model      |
-|       | bank 2, which takes two of    |        | nearer pixel, the earlier   | (section 12)        |
-|       | every five requests. The      |        | one on a tie (sections 4.4, |                     |
-|       | splat then runs at 2.5 pixels |        | 10.4). Lines made mostly of |                     |
-|       | per clock (2.48 measured)     |        | approaching ramps at g =    |                     |
-|       | against 2.8.                  |        | -0.6 or steeper stay below  |                     |
-|       |                               |        | 2.8.                        |                     |
+| DR-23 | Case 5, receding surfaces.    | High   | Fixed. Requests of equal    | receding run (g =   |
+|       | Depth falls by one per pixel  |        | columns are merged: lanes   | 0.2, 0.19, 0.21,    |
+|       | at gain 0.2, so disparity     |        | of a beat fold into one     | 1/9), splat engine  |
+|       | falls 0.2 per pixel. Sources  |        | request, and lane 0 joins   | unit testbench      |
+|       | 0 to 9 go to columns 0, 1, 2, |        | the last queue entry of the | (directed cases 9   |
+|       | 2, 3, 4, 5, 6, 6, 7, and      |        | run that ended the beat     | to 13, slope test), |
+|       | every doubled column is in    |        | before. Both keep the       | splat pipeline      |
+|       | bank 2, which takes two of    |        | nearer pixel, the earlier   | model (section 12)  |
+|       | every five requests. The      |        | one on a tie (sections 4.4  |                     |
+|       | splat then runs at 2.5 pixels |        | and 10.4).                  |                     |
+|       | per clock (2.48 measured)     |        |                             |                     |
+|       | against 2.8.                  |        |                             |                     |
 +-------+-------------------------------+--------+-----------------------------+---------------------+
 | DR-24 | At a gain of 2.0 a receding   | Medium | Fixed. Every lane folds     | Splat engine unit   |
-|       | ramp steps disparity by two   |        | into the first lane of the  | testbench (directed |
-|       | columns, so equal columns of  |        | beat on its column, keeping | case 9, slope test  |
-|       | a beat are not neighbours     |        | the nearest pixel, the      | with slope_step 2), |
-|       | (lanes 0 and 2 around a lane  |        | earlier one on a tie        | splat pipeline      |
-|       | of another word). Only        |        | (section 4.4). The splat    | model (section 12)  |
-|       | neighbours folded, and such   |        | pipeline model was updated  |                     |
-|       | lines ran at about 2.0 pixels |        | first and has a three-lane  |                     |
-|       | per clock.                    |        | variant.                    |                     |
+|       | ramp steps disparity by two   |        | into the first lane of the  | testbench (folds of |
+|       | columns, so equal columns of  |        | beat on its column, keeping | lanes apart, slope  |
+|       | a beat are not neighbours     |        | the nearest pixel, the      | test with           |
+|       | (lanes 0 and 2 around a lane  |        | earlier one on a tie, and a | slope_step=2, 3.93  |
+|       | of another word). Only        |        | run ends where a request of | to 3.95 pixels per  |
+|       | neighbours folded, and such   |        | another word enters its     | clock), splat       |
+|       | lines ran at about 2.0 pixels |        | bank (section 4.4). The     | pipeline model      |
+|       | per clock.                    |        | splat pipeline model was    | (section 12)        |
+|       |                               |        | changed first and has a     |                     |
+|       |                               |        | three-lane variant.         |                     |
 +-------+-------------------------------+--------+-----------------------------+---------------------+
-| DR-25 | A commit issued in the same   | Medium | Open. The outcome is to be  | Open: a bench check |
-|       | ring cycle as the resend      |        | stated in section 6.4 and   | of a commit 0 to 6  |
-|       | request that follows a core   |        | checked.                    | ring cycles after   |
-|       | reset has no stated outcome.  |        |                             | core reset release  |
-|       |                               |        |                             | is not yet written  |
+| DR-25 | A commit issued in the same   | Medium | Stated. A commit at an edge | commit run (commit  |
+|       | ring cycle as the resend      |        | at which no transfer is     | 0 to 6 ring cycles  |
+|       | request that follows a core   |        | busy is accepted and its    | after release,      |
+|       | reset has no stated outcome.  |        | transfer serves as the      | first frame checked |
+|       |                               |        | resend. A later commit is   | against the set     |
+|       |                               |        | refused with COMMIT_ERROR   | that CTRL reports)  |
+|       |                               |        | and the old set is          |                     |
+|       |                               |        | captured. Either way one    |                     |
+|       |                               |        | whole set is captured       |                     |
+|       |                               |        | before the first frame      |                     |
+|       |                               |        | (section 7, and Interface   |                     |
+|       |                               |        | Specification, section      |                     |
+|       |                               |        | 8.1).                       |                     |
 +-------+-------------------------------+--------+-----------------------------+---------------------+
-| DR-26 | The worst-step list of        | Low    | Open. Section 10.4 is to    | Splat engine unit   |
-|       | section 10.4 leaves out steep |        | state the content for which | testbench, slope    |
-|       | approaching ramps (g = -2.2   |        | 2.8 holds as a bound on     | test                |
-|       | gives 2.5, -5 gives 2.0, -7   |        | ramps outside 0 < g < 2.    |                     |
-|       | gives 1.0 pixels per clock).  |        |                             |                     |
+| DR-26 | The worst-step list of        | Low    | Stated. Section 10.4 bounds | Splat engine unit   |
+|       | section 10.4 leaves out steep |        | the cost of each ramp       | testbench, slope    |
+|       | approaching ramps (g = -2.2   |        | outside 0 < g < 2 by its    | test                |
+|       | gives 2.5, -5 gives 2.0, -7   |        | change of disparity, gives  |                     |
+|       | gives 1.0 pixels per clock).  |        | the content for which 2.8   |                     |
+|       |                               |        | holds, and names the worst  |                     |
+|       |                               |        | case of 1.0 pixel per       |                     |
+|       |                               |        | clock.                      |                     |
 +-------+-------------------------------+--------+-----------------------------+---------------------+
-| DR-27 | The text says ring_rst_n      | Low    | Open. Text change.          | None needed         |
-|       | rises last where it rises     |        |                             |                     |
-|       | first.                        |        |                             |                     |
+| DR-27 | Section 6.2 says that the     | Low    | Text corrected in section   | None needed         |
+|       | held bank and the ring        |        | 6.2 and Interface           |                     |
+|       | station leave reset together  |        | Specification, section 8.3. |                     |
+|       | when ring_rst_n rises last,   |        |                             |                     |
+|       | where it rises first.         |        |                             |                     |
 +-------+-------------------------------+--------+-----------------------------+---------------------+
-| DR-28 | Overlapping resets are worded | Low    | Open. Text change.          | reset_async and     |
-|       | differently in section 6 and  |        |                             | ring_reset runs     |
-|       | in Interface Specification,   |        |                             |                     |
-|       | section 8.1 (commit since     |        |                             |                     |
-|       | power-up against since the    |        |                             |                     |
-|       | held bank last reset).        |        |                             |                     |
+| DR-28 | Overlapping resets are worded | Low    | Text corrected. Both say    | reset_async and     |
+|       | differently in section 7 and  |        | since the held bank was     | ring reset runs     |
+|       | in Interface Specification,   |        | last reset, which happens   |                     |
+|       | section 8.1 (a commit since   |        | only while both pins are    |                     |
+|       | power-up against since the    |        | low together.               |                     |
+|       | held bank was last reset).    |        |                             |                     |
 +-------+-------------------------------+--------+-----------------------------+---------------------+
-| DR-29 | Section 5.3 does not state    | Low    | Open. Text change.          | None yet            |
-|       | the vector-buffer rule at the |        |                             |                     |
-|       | stripe seam for an odd B (EL  |        |                             |                     |
-|       | = 1080).                      |        |                             |                     |
+| DR-29 | Section 5.3 does not state    | Low    | Stated in section 5.3. Rows | stalls and          |
+|       | the vector-buffer rule at the |        | are counted within the      | registers runs,     |
+|       | stripe seam for an odd B (EL  |        | stripe, and no row of the   | whose random LINES  |
+|       | = 1080), where the last block |        | next stripe is written      | gives B = 3 in      |
+|       | row of stripe 0 and the first |        | until the projection has    | about a third of    |
+|       | of stripe 1 share words 0 to  |        | finished the current one.   | frames. No run      |
+|       | 127.                          |        |                             | forces an odd B.    |
 +-------+-------------------------------+--------+-----------------------------+---------------------+
-| DR-30 | Edge numbering in section 6.2 | Low    | Open. Text change.          | reset_async run     |
-|       | can be off by one edge for an |        |                             |                     |
-|       | asynchronous core_rst_n.      |        |                             |                     |
+| DR-30 | Edge numbering in section 6.2 | Low    | Text corrected. Edges are   | reset_async run     |
+|       | can be off by one edge for an |        | counted from the one at     |                     |
+|       | asynchronous core_rst_n that  |        | which the synchronizer      |                     |
+|       | falls inside the setup window |        | takes the pin, which can be |                     |
+|       | of an edge.                   |        | one edge after the pin      |                     |
+|       |                               |        | changes (section 6.2, and   |                     |
+|       |                               |        | Interface Specification,    |                     |
+|       |                               |        | section 8).                 |                     |
 +-------+-------------------------------+--------+-----------------------------+---------------------+
 
 3 Notes
 =======
 
-DR-12 changes nothing. The planned size stays 85,000 cells, and the lane count
+DR-12 changes nothing. The planned size was 85,000 cells, and the lane count
 is chosen from the cell count of the first synthesis, while the ceiling leaves
 room for synthesis settings, which alone move the count by about half. The goal
 of 2.8 pixels per clock belongs to the four-lane part, so a two-lane build would
 list it as a miss. Utilization is measured by a script of the project, and the
-outline that it gives joins the limits as a die-area goal at RTL freeze.
+outline that it gives joins the limits as a die-area goal at RTL freeze. At
+LANES = 4 the flow's synthesis of commit 7a9028f gives 63,301 standard cells,
+and its routed database holds 87,221 standard-cell instances (Block
+Specification, section 4.1).
 
 DR-15 follows from normalizing the mean over the non-empty taps alone. At column
 117 the taps 114 to 116 were empty and dropped, and only column 120 remained.

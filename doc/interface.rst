@@ -420,7 +420,10 @@ address or resource.
 Both resets are active low and act only at rising edges of their own clock
 (Lobatse-DIBR Block Specification, section 6.2, which also gives the minimum
 low time of each pin). Edge 1 is the first rising edge of the domain's clock
-after the pin falls. The domain works as usual at edges 1 and 2 and is cleared
+at which the reset synchronizer takes the low pin. The pins are asynchronous,
+so a pin that falls or rises inside the setup and hold window of an edge is
+taken at that edge or at the next one, and every edge below is counted from the
+one at which the pin is taken. The domain works as usual at edges 1 and 2 and is cleared
 just after edge 2. A transfer at edge 1 or 2 is therefore taken by the block,
 and the state that it changed is then cleared with the rest of the domain, as
 sections 8.1 and 8.2 give for each port. From edge 2 until the reset ends,
@@ -475,10 +478,10 @@ counted on core_clk.
 | sv_ready             | Used up to edge 2, then        | Ignored until sv_valid rises             |
 |                      | ignored                        |                                          |
 +----------------------+--------------------------------+------------------------------------------+
-| ring ports           | Words forwarded and answered   | As usual. After a commit since power-up, |
-|                      | as usual                       | BUSY reads 1 from a few ring cycles      |
-|                      |                                | after the reset ends until the resend is |
-|                      |                                | captured.                                |
+| ring ports           | Words forwarded and answered   | As usual. If a commit was accepted since |
+|                      | as usual                       | the held bank was last reset, BUSY reads |
+|                      |                                | 1 from a few ring cycles after the reset |
+|                      |                                | ends until the resend is captured.       |
 +----------------------+--------------------------------+------------------------------------------+
 | FRAME_COUNT          | Reads 0 from four ring cycles  | 0 until the first frame starts           |
 |                      | after the pin falls, any value |                                          |
@@ -491,13 +494,21 @@ The output formatter must accept a frame that stops short at a core reset. The
 next frame on the east port begins with sv_sof.
 
 The core asks for the held bank as soon as its reset ends and keeps asking until
-it has captured a transfer. The ring answers once a commit has been accepted
-since power-up, and before that the held bank holds the reset values that the
-core already has. The resend takes about 0.3 us, well within the 256 cycles (2.5
+it has captured a transfer. The ring answers if a commit has been accepted
+since the held bank was last reset, which happens only while both pins are low
+together (section 8.3). Otherwise the held bank holds the reset values that the
+core already has, and no resend is made. The resend takes about 0.3 us, well within the 256 cycles (2.5
 us) of the initial clear, so the core captures it before the first frame and
 that frame uses the last committed parameters. If the ring is itself in reset at
 that time, the ring sends the held bank when its reset ends, and the core
 captures it at the next frame start.
+
+A host commit can meet the resend. A commit at a ring_clk edge at which no
+transfer is busy is accepted, and its transfer serves as the resend, so the
+first frame uses the new set. A commit once the resend has raised BUSY is
+refused with COMMIT_ERROR, and the first frame uses the last committed set.
+CTRL shows which of the two happened, and the first frame always uses one whole
+set.
 
 8.2 Ring Reset Alone
 --------------------
@@ -546,11 +557,13 @@ Both resets must then be low together, with both clocks running, for at least
 that time. The outputs then behave as in sections 8.1 and 8.2 at once, and
 after release each domain follows its table. The two resets may be released in
 either order. No resend is made before the first commit, so BUSY reads 0 and
-the first commit of the host is accepted once the ring reset has ended. The
-held bank leaves reset at the same edge as the ring station, or one edge later
-when ring_rst_n rises last and inside a flop's setup window. A commit at R3
-then finds the held bank still in reset, but staging holds its reset values at
-R3, which equal those of the held bank, so the outcome is the same.
+the first commit of the host is accepted once the ring reset has ended. When
+core_rst_n rises first, the held bank leaves reset before the ring station.
+When ring_rst_n rises first, both leave reset at the same edge, or one edge
+apart in either order when the pin rises inside a flop's setup window. A
+commit at R3 may then find the held bank still in reset for one more edge, but
+staging holds its reset values at R3, which equal those of the held bank, so
+the outcome is the same.
 
 9 Test Pins
 ===========

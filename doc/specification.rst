@@ -19,9 +19,10 @@ in the second view with a z-test, and fills the disocclusions from the
 background. The second view leaves the block at the rate at which the frame
 arrived.
 
-The block is implemented flat in sky130hd. It contains 13 SRAM macros and about
-85,000 synthesized cells and closes at 104 MHz at the slow corner (ss, 1.60 V,
-100 C). Pixels enter on the west edge, four 24-bit pixels to a beat, and the
+The block is implemented flat in sky130hd. It contains 13 SRAM macros and
+63,301 synthesized standard cells, about 87,200 standard-cell instances once
+placed, clocked, repaired and routed (section 4.1), and closes at 104 MHz at
+the slow corner (ss, 1.60 V, 100 C). Pixels enter on the west edge, four 24-bit pixels to a beat, and the
 second view leaves on the east edge in the same format. Depth samples and block
 vectors come from the memory fabric on the north edge. The view parameters are
 written over a register ring on the south edge.
@@ -240,28 +241,38 @@ Two cases differ from a full frame:
 
 Data moves west to east through the input stage, projection, disparity, splat,
 hole fill and output stage, and depth joins from the north. The following table
-lists the modules with their planned size at LANES = 4.
+lists the modules with their size at LANES = 4, as synthesized by the flow from
+commit 7a9028f. Each SRAM wrapper and clock gate is counted in the module that
+contains it, and the top level holds the reset synchronizers.
 
 ==============  ======  ======  =================================================================
 Module          Macros  Cells   Function
 ==============  ======  ======  =================================================================
-dibr_input              4,000   West port registers and skid buffer, stripe and line counters,
+dibr_input              1,481   West port registers and skid buffer, stripe and line counters,
                                 frame start, color delay
-dibr_fabric             3,000   North port registers and skid buffers, window and vector writers,
+dibr_fabric             1,689   North port registers and skid buffers, window and vector writers,
                                 window row tracking
-dibr_project    5       18,000  Phase-scaled positions, 128-bit sample extraction, two bilinear
+dibr_project    5       17,288  Phase-scaled positions, 128-bit sample extraction, two bilinear
                                 samples per lane, blend
-dibr_disparity          3,000   Gain, zero-parallax offset, clamp, target column
-dibr_splat      8       15,000  Lane-to-bank crossbar, request queues, four bank pipelines with
-                                z-test and forwarding, set swap, initial clear
-dibr_holefill           35,000  Readout and clear of the finished line, 7-tap depth-weighted
+dibr_disparity          4,995   Gain, zero-parallax offset, clamp, target column
+dibr_splat      8       7,530   Fold of equal columns, lane-to-bank crossbar, request queues,
+                                four bank pipelines with z-test and forwarding, set swap,
+                                initial clear
+dibr_holefill           28,369  Readout and clear of the finished line, 7-tap depth-weighted
                                 filter, carried pair
-dibr_output             1,500   East port registers and skid buffer
-dibr_ring               4,500   Ring station, staging and held banks, parameter transfer, status
+dibr_output             638     East port registers and skid buffer
+dibr_ring               1,177   Ring station, staging and held banks, parameter transfer, status
                                 crossings
-Wrappers                1,000   dibr_sram_512x32, dibr_sram_256x32, dibr_clock_gate, dibr_sync,
-                                dibr_reset_sync
+dibr (top)              134     Reset synchronizers
+Total           13      63,301
 ==============  ======  ======  =================================================================
+
+The plan assumed about 85,000 synthesized cells. The routed database of the same
+commit holds 87,221 standard-cell instances, counted as the ECO counts them
+(section 11): every sky130_fd_sc_hd instance except tap, decap and fill cells,
+with the clock trees, the repair buffers, the scan logic and 65 antenna diodes
+included. The gap between the two figures is the clock trees, timing repair and
+scan, and none of it is padding.
 
 The input stage delays the colors of each beat to meet their depths at the
 splat, and color does not pass through the projection.
@@ -342,15 +353,22 @@ greater than that of A, and A otherwise. The loop of section 3.3 leaves the
 same word after that one request as after A and then B. The splat engine
 merges in two places by this rule.
 
-1. Fold. Adjacent lanes of a beat with the same column fold into the first of
-   them, before the beat enters the two-entry beat buffer. The first lane then
-   carries the depth and color of the nearest pixel of the run, the earliest
-   one on a tie, and the other lanes of the run are invalid.
+1. Fold. Every valid lane of a beat folds into the first lane of the beat
+   with the same column, before the beat enters the two-entry beat buffer. The
+   lanes need not be neighbours: at a disparity step of two columns, lanes 0
+   and 2 can share a column around lane 1 on another word. The first lane then
+   carries the depth and color of the nearest pixel of its group, the earliest
+   one on a tie, and the other lanes of the group are invalid. Each pick is
+   made by parallel depth compares of every pair of lanes.
 
-2. Join. Lane 0 of a beat joins the run of equal columns that ended the beat
-   before when its column equals that of the last lane of that beat. Both
-   lanes must be valid, and a line end ends every run. The beat buffer keeps a
-   join flag and a win flag with the beat. The win flag is set when the folded
+2. Join. The run of a beat is the group of its last lane, together with the run
+   that lane 0 of that beat joined, if it was on the same column. Lane 0 of the
+   next beat joins that run when its column equals that of the last lane. Both
+   lanes must be valid. A line end ends every run, and so does a folded lane
+   of another column that lies between the group's first lane and the last
+   lane and goes to the same bank, because its request would then be the last
+   entry of that bank's queue. The beat buffer keeps a join flag and a win
+   flag with the beat. The win flag is set when the folded
    depth of lane 0 is greater than the greatest depth of the run so far. When
    the beat is dispatched and the queue of lane 0 is not empty, the last entry
    of that queue holds the run's last request. Lane 0 then takes no slot. With
@@ -368,9 +386,10 @@ the requests of each word is unchanged.
 Every compare of the fold and the join is made on the splat port as a beat
 enters the beat buffer. At dispatch the join adds one gate to the slot request
 of lane 0 and a write port on the last entry, beside the rank sums and the slot
-adders, so no stage is added. At placement the queue entry writes kept 0.85 ns
-of slack (0.64 ns before the change), and the new path from the output buffer
-of the disparity unit through the fold to the run registers has 0.55 ns.
+adders, so no stage is added. The path from the beat buffer through the
+dispatch to the queue entry writes is nevertheless among the worst at the slow
+corner, with +0.212 ns by the flow's extraction and +0.128 ns by sign-off at the final
+database of the layout of commit 7a9028f (section 10.7).
 
 Behind its queue each bank has a pipeline, which issues one request per cycle
 from the queue head and does not stall. The bank slice sits in the central
@@ -514,6 +533,13 @@ The vector buffer holds block row b at words (b & 1) * 128 + c, for block column
 c, each word as the stream delivers it. Block row b + 2 is written only when all
 lines of block row b have been projected.
 
+Depth rows and block rows are counted within the stripe, from 0 in each. Neither
+writer stores a row of the next stripe until the projection has finished every
+line of the current one. With an odd B (135 at EL = 1080) the last block row of
+stripe 0 and block row 0 of stripe 1 both use words 0 to 127, and the rule above
+is met because that block row of stripe 1 is written only after the whole of
+stripe 0 has been projected. The same holds for the depth slots whatever R is.
+
 5.4 Z-Buffer Sets
 -----------------
 
@@ -560,16 +586,23 @@ Held bank  ring_clk  both pins are low   Held bank and its valid flag, ring-side
                                          the core, seen error flag, core-side frame error toggle
 =========  ========  ==================  ==========================================================
 
-Edge 1 is the first rising edge of the domain's clock after the pin falls. The
-first stage takes the pin at edge 1 and the second at edge 2, so the domain's
-flops are cleared just after edge 2, within their clock-to-output time. In the
-same way a reset ends at the second rising edge after the pin rises, and the
-logic acts from the next edge. The held-bank reset comes from a third
+Edge 1 is the first rising edge of the domain's clock at which the first stage
+takes the low pin. The second stage follows at edge 2, so the domain's flops are
+cleared just after edge 2, within their clock-to-output time. In the same way a
+reset ends at the second rising edge after the first stage takes the high pin,
+and the logic acts from the next edge. The pins are asynchronous, so a pin that
+changes inside the setup and hold window of an edge is taken at that edge or at
+the next one. Counted from the pin, each assertion and each release can
+therefore come one edge later than the numbering above, and the tables of this
+section and of the Interface Specification hold with the edges counted from the
+one at which the pin is taken. The held-bank reset comes from a third
 dibr_reset_sync on ring_clk whose first stage takes the OR of both pins. It
 asserts at the second ring_clk edge after one at which both pins were low, and
 ends at the second ring_clk edge after the first of the two pins rises. When
-ring_rst_n rises last, the held bank and the ring station leave reset at the
-same edge, or one edge apart if the pin changes inside a flop's setup window.
+ring_rst_n rises first, the held bank and the ring station leave reset at the
+same edge, or one edge apart in either order if the pin changes inside a flop's
+setup window. When core_rst_n rises first, the held bank leaves reset before
+the ring station.
 Every flop that sees the held-bank reset is a ring_clk flop except the frame
 error toggle (section 6.4). No other path runs from a pin to an output or to
 the held bank.
@@ -690,6 +723,18 @@ resend takes about 0.3 us of the 2.5 us clear, and when the ring is out of reset
 it is captured before the first frame. At power-up no resend is made, BUSY
 stays 0, and the first commit of the host is accepted.
 
+A host commit can meet the resend request, which reaches the ring a few
+ring_clk cycles after the core reset ends. A commit at an edge at which no
+transfer is busy is accepted and copies staging into the held bank, whether or
+not the resend request is already there, and its transfer serves as the
+resend, so the core captures the new set. A commit at an edge at which the
+resend has already raised req is refused with COMMIT_ERROR, the held bank is
+unchanged, and the core captures the old set. In both cases the core captures
+one whole set before the first frame after the reset, and CTRL tells the host
+which one. The commit run of the bench issues a commit 0 to 6 ring cycles after
+the core reset ends and checks the first frame against the set that CTRL
+reports.
+
 8 Floorplan and Clocking
 ========================
 
@@ -809,7 +854,7 @@ central channel to banks 0 to 2, the other reaches the foot of the middle band
 and feeds the east strip and the north. Every other branch reaches its region
 through the channels between the macros. The tree is built of clkbuf_4,
 clkbuf_8 and clkbuf_16 cells, and each leaf drives at most 32 clock pins within
-100 um. The 113 clock gates (sdlclkp) are sinks of the tree, and the registers
+100 um. The 130 clock gates (sdlclkp) are sinks of the tree, and the registers
 behind each gate are balanced with the free registers. The clock pins of the
 13 SRAMs are sinks of the same tree and are balanced with the register leaves,
 so that the SRAM read budget of section 10.2 counts from the edge of the capture
@@ -823,16 +868,21 @@ at register clock pins is 0.15 ns at the slow corner. With a setup margin of
 0.10 ns, two trial runs from the same placement ended with 0.39 ns of setup
 slack at the final database at this limit and with 0.25 ns at 0.20 ns.
 
-The following table gives the trees of the final database of run R06 at the
-slow corner, with extracted parasitics. Skew is the spread of late arrival at
-the registers, SRAM pins apart.
+The following table gives the trees of the final database of the layout of
+commit 7a9028f at the slow corner, with extracted parasitics, as the project's
+clock report gives them by sink group. Skew is the spread of arrival at the
+registers, SRAM pins apart.
 
 ========  ======  =====  ======  =============  ========
 Clock     Cells   Gates  Levels  Mean arrival   Skew
 ========  ======  =====  ======  =============  ========
-core_clk  2,710   113    13      4.05 ns        0.40 ns
-ring_clk  136     25     12      3.39 ns        0.23 ns
+core_clk  2,689   130    15      4.49 ns        0.56 ns
+ring_clk  124     25     9       2.72 ns        0.10 ns
 ========  ======  =====  ======  =============  ========
+
+In that layout the free registers spread over 0.41 ns and the gated ones over
+0.47 ns, and the group means lie within 0.05 ns of each other. The widest
+single gate is that of bank 0 of z-buffer set 0, at 0.19 ns.
 
 The tree is balanced on estimated wires. A branch that crosses a row of
 macros is routed through the nearest channel, and the upper nets of the tree
@@ -974,23 +1024,40 @@ queued as a request of its own, which costs nothing while its bank is idle.
 
 Where s is one column or more in either direction (g <= 0 or g >= 2), every
 pixel has a column of its own and nothing merges. The rate then falls where
-the targets repeat a pattern over n pixels that gives one bank more than n / 4
-of them. The worst step sizes are 8/5 and 12/5 (g = -0.6 and -1.4, 2.5 pixels
-per clock), 4/3 (g = -1/3, 3.0), 2 (g = -1 and 3, 2.0) and 4 (g = -3 and 5,
-1.0). Most other steps reach all four banks evenly. Disparity is clamped to
-plus or minus 61, so a ramp spans at most 122 pixels divided by the size of g,
-and each ramp at one of these steps costs about 30 cycles more than at full
-rate (at g = -1, 122 pixels take 61 cycles instead of 31). A line of 1,024 pixels may take 366 cycles at 2.8 pixels per clock
-against about 260 at full rate, so it keeps the goal with up to three such
-ramps.
+the targets give one bank more than a quarter of them. This depends on s
+modulo 4. A step of 4 columns (g = -3, -7, 5) sends every pixel to one bank,
+1.0 pixel per clock, a step of 2 (g = -1, -5, 3) to two banks, 2.0, and steps
+of 8/5 and 12/5 (g = -0.6, -1.4, -2.2) give 2.5. Most other steps reach all
+four banks evenly. No list of steps is complete, so the bound below is stated
+by the change of disparity instead.
 
-The 2.8 therefore holds for every surface with 0 < g < 2, which takes in
-every receding surface that does not fold over itself, and for every line
-with at most three ramps at the worst steps. It does not hold for a line made
-mostly of such ramps, for example a repeated surface that turns toward the
-viewer at g = -0.6, which measured 2.66 pixels per clock. Removing that case
-would take a bank mapping other than column mod 4, which the readout of
-section 4.5 relies on, and it is not done.
+Over any run of n pixels with s of one column or more, the targets are n
+distinct columns within a span of n + D columns for an approaching surface and
+n - D columns for a receding one, where D is the change of disparity over the
+run. A bank holds every fourth column of the span, so it receives at most
+(n + D) / 4 + 1 of the requests, and the run takes at most D / 4 + 1 cycles
+more than the n / 4 of full rate. Disparity is clamped to plus or minus 61, so
+D is at most 122, and one ramp from clamp to clamp costs at most about 31
+cycles, whatever its gradient (at g = -1, 122 pixels take 61 cycles instead of
+31). A line of 1,024 pixels may take 366 cycles at 2.8 pixels per clock,
+against 256 at full rate and up to 8 cycles of line swap, which leaves about
+100 cycles for such ramps.
+
+The 2.8 therefore holds for these contents:
+
+* every surface with 0 < g < 2, which takes in every receding surface that
+  does not fold over itself, at any length;
+* every line whose k ramps with g <= 0 or g >= 2 change disparity by D1 to Dk
+  with D1 + ... + Dk + 4k <= 400, for example three ramps from clamp to clamp
+  at any gradient.
+
+The worst case is a line made wholly of ramps at a step of 4 columns, such as
+a repeated surface that turns toward the viewer at g = -3, which runs at 1.0
+pixel per clock for the whole line (1.03 measured). Lines made mostly of
+approaching ramps at other steps run between 2.0 and 2.8, for example 2.66 at
+g = -0.6 and 2.68 at g = -1 across a whole line. The workload of the bench
+holds approaching surfaces only down to g = -0.2, which run at 3.45. Removing them would take a bank mapping other than
+column mod 4, which the readout of section 4.5 relies on, and it is not done.
 
 The following table gives the rates measured by the slope test of the splat
 engine's unit testbench (seed 1, eight lines of 1,024 pixels at four lanes,
@@ -1057,8 +1124,8 @@ minimum outside delay is 0, as in the functional mode.
 
 The ECO database must meet setup at the slow corner on the raised extraction
 tables after its cell swaps and its own placement changes. The frozen database
-therefore needs a setup slack S at ss, by the flow's extraction, of at least
-the sum of three losses:
+therefore needs a setup slack S at ss of at least the sum of three losses, by
+sign-off and by the flow's extraction alike:
 
 S >= L_rc + L_swap + L_eco
 
@@ -1085,26 +1152,40 @@ Largest swap loss on the 1,430 worst, L_swap      0.034 ns   0.030 ns
 Allowance for ECO legalisation, L_eco             0.05 ns    0.05 ns
 ================================================  =========  =========
 
-With the larger figure of each term, S = 0.185 + 0.034 + 0.05 = 0.27 ns. The
-flow repairs setup with a margin of 0.20 ns, to which the repair adds 1 to 1.5%
-of the period on estimated wires, and the following table gives what the
-frozen database of run R06 reached.
+With the larger figure of each term, S = 0.185 + 0.034 + 0.05 = 0.27 ns.
 
-==========================================  ==========  ==========
-Figure at ss, func mode                     R05         R06
-==========================================  ==========  ==========
-Setup slack by the flow's extraction        +0.221 ns   +0.478 ns
-Setup slack by sign-off                     +0.240 ns   +0.508 ns
-Setup slack on the raised tables            +0.092 ns   +0.417 ns
-The same after the cell swaps               +0.092 ns   +0.417 ns
-Required frozen slack S                     0.27 ns     0.27 ns
-==========================================  ==========  ==========
+The following table gives what the frozen databases reached. R05 was repaired
+with a setup margin of 0.10 ns, R06 and the layout of commit 7a9028f with
+0.20 ns. The figures of that layout come from the flow's final timing report
+and a sign-off run of its slack, clocks and electrical checks alone.
+
+==========================================  ==========  ==========  ==========
+Figure at ss, func mode                     R05         R06         7a9028f
+==========================================  ==========  ==========  ==========
+Setup slack by the flow's extraction        +0.221 ns   +0.478 ns   +0.212 ns
+Setup slack by sign-off                     +0.240 ns   +0.508 ns   +0.128 ns
+Setup slack on the raised tables            +0.092 ns   +0.417 ns   not run
+The same after the cell swaps               +0.092 ns   +0.417 ns   not run
+Required frozen slack S                     0.27 ns     0.27 ns     0.27 ns
+==========================================  ==========  ==========  ==========
 
 Sign-off read 19 ps (R05) and 30 ps (R06) more slack than the flow's own
-extraction, so S is held against the flow's figure. The swap of the delay
-gates for faster ones costs hold, not setup, and the ECO repairs that hold
-with allowed cells. The two banned xnor3 instances of R06 must be rebuilt from
-allowed cells, and that rebuild is not included in L_swap.
+extraction, but 84 ps less on the layout of commit 7a9028f, whose worst path
+runs from the splat engine's beat buffer over long wires into its dispatch
+to the bank queues (section 4.4). S is therefore met only when both figures reach it,
+and the layout of commit 7a9028f misses it by 0.14 ns. The flow now repairs
+setup with a margin of 0.40 ns at the tree and after routing. A trial with that
+margin from the same netlist ended with +0.401 ns by the flow's extraction,
+and it has had no sign-off run.
+
+The swap of the delay gates for faster ones costs hold, not setup, and the ECO
+repairs that hold with allowed cells. Since the frozen design keeps the kit's
+own don't-use list, repair may use the banned cells freely. The routed
+database of commit 7a9028f holds 3,737 clkbuf_1, 53 clkinv_1, 27 dlygate4sd2_1
+and 250 dlygate4sd3_1 (4,067 instances, 4.7% of its standard cells), against
+184 banned instances in R05, so L_swap must be measured again on the database
+that is frozen. It holds no xor3 or xnor3. Where a later database holds one, it
+must be rebuilt from allowed cells, and that rebuild is not included in L_swap.
 
 11 Kit Update
 =============
@@ -1117,11 +1198,14 @@ database swaps each banned instance for allowed cells, repairs timing against
 the new tables and routes incrementally.
 
 The ECO must leave no banned instance, move no macro or pin and change at most
-8% of the standard-cell instances, about 6,800 of 85,000. The banned delay gates
-can only be rebuilt from faster cells and the higher capacitance slows all
-long paths, so the frozen design keeps setup margin, and its hold fix uses
-allowed cells where it can. From the first routed run on, the banned instances
-are counted by type and the routed database is timed against the scaled tables.
+8% of the standard-cell instances, about 7,000 of the 87,221 that the routed
+database of commit 7a9028f holds. The frozen design is built with the kit's own
+don't-use list, so its trees, repair and hold fix may use the cells that the
+update bans, and replacing them is the ECO's job. The higher capacitance slows
+every long path and the banned delay gates can only be rebuilt from faster
+cells, so the frozen design keeps the setup margin of section 10.7. From the
+first routed run on, the banned instances are counted by type and the routed
+database is timed against the scaled tables.
 
 12 Model Checking
 =================
@@ -1140,10 +1224,11 @@ one bank. It holds the fold of equal columns, the run registers and the join
 flags, the request queues with the join to their last entry, the stages of
 each bank pipeline, the result registers and the macro with its latch and
 falling-edge timing, and it has only the stalls and the forwarding stated in
-section 4.4. It checks that
-each pixel ends with the word of the sequential splat, that no request is lost
-or repeated, that no read is used from an edge at which a write to its word is
-latched, and that the pipeline always drains.
+section 4.4. It checks that each pixel ends with the word of the sequential
+splat, that no request is lost or repeated, that no read is used from an edge
+at which a write to its word is latched, and that the pipeline always drains. A
+variant with three lanes and two beats reaches folds of lanes that are not
+neighbours, which two lanes cannot.
 
 12.2 Line Handoff
 -----------------
@@ -1177,6 +1262,7 @@ Run                     Size                                                Stat
 ======================  ==================================================  ============  =========
 splat_pipe              2 lanes, 2 banks, 3 columns, queue of 2, 3 beats    3,767,087     no error
 splat_pipe_q4           as above with the planned queue of 4                3,770,719     no error
+splat_pipe_l3           3 lanes and 2 beats, otherwise as splat_pipe        1,090,946     no error
 line_handoff            2 sets of 2 words, line tags modulo 3, buffer of 5  6,259,976     no error
 ======================  ==================================================  ============  =========
 
