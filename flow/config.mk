@@ -151,10 +151,10 @@ export FILL_CELLS          = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky
 # Kit-update ECO
 # -----------------------------------------------------------------------------
 
-# Slack that the ECO's repairs aim for under the raised capacitance. Hold
-# keeps more in hand because sign-off read fast-corner hold 22 ps below the
-# flow's own figure on the frozen layout.
-export ECO_SETUP_SLACK_MARGIN = 0.03
+# Slack that the ECO's repairs aim for under the raised capacitance.
+# Sign-off read slow-corner setup 72 ps and fast-corner hold 16 ps below
+# the flow's own figures on the first ECO layout, so both keep that in hand.
+export ECO_SETUP_SLACK_MARGIN = 0.12
 export ECO_HOLD_SLACK_MARGIN  = 0.05
 
 # Share of the frozen standard cells that the ECO may change, in percent
