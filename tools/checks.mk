@@ -1,9 +1,9 @@
 # =============================================================================
 # checks.mk
-# Equivalence, four-state reset and scan shift runs
+# Equivalence, reset, scan shift and unit testbench runs
 # =============================================================================
 
-.PHONY: checks equiv xcheck xcheck-netlist scan-sim
+.PHONY: checks equiv xcheck xcheck-netlist scan-sim unit
 
 checks: equiv xcheck xcheck-netlist scan-sim
 
@@ -87,3 +87,70 @@ scan-sim: $(SCAN_NETLIST) $(SCAN_CHAIN_FILE) scripts/scan_shift_tb.py tb/scan/sc
 	  --output $(SCAN_SIM_DIR)/scan_shift_dut.svh
 	$(call simulate,$(SCAN_SIM_DIR)/shift.log,-nospecify --top scan_shift_tb -I $(SCAN_SIM_DIR) \
 	  tb/scan/scan_shift_tb.sv $(SCAN_NETLIST) $(SRAM_MODELS) $(CELL_MODELS),SCAN)
+
+# -----------------------------------------------------------------------------
+# Unit testbenches
+# -----------------------------------------------------------------------------
+
+UNIT_DIR       = $(CHECKS_DIR)/unit
+UNIT_SEED     ?= 1
+UNIT_SLOPE_MIN ?= 3.8
+
+SRAM_256_MODEL = $(CHECKS_DIR)/models/sky130_sram_1kbyte_1rw1r_32x256_8.v
+
+UNIT_SPLAT_FILES = rtl/dibr_sram_256x32.sv $(SRAM_256_MODEL) rtl/dibr_splat_bank.sv \
+  rtl/dibr_splat.sv tb/unit/dibr_splat_tb.sv
+
+UNIT_FRONT_FILES = rtl/dibr_clock_gate.sv rtl/dibr_sram_512x32.sv rtl/dibr_sram_256x32.sv \
+  rtl/dibr_input_align.sv rtl/dibr_input.sv rtl/dibr_fabric_stream.sv rtl/dibr_fabric.sv \
+  rtl/dibr_project_bilinear.sv rtl/dibr_project_fifo.sv rtl/dibr_project_lane.sv \
+  rtl/dibr_project_position.sv rtl/dibr_project.sv rtl/dibr_disparity_fifo.sv \
+  rtl/dibr_disparity_lane.sv rtl/dibr_disparity_skid.sv rtl/dibr_disparity.sv \
+  $(SRAM_MODELS) tb/unit/dibr_front_tb.sv
+
+UNIT_HOLEFILL_FILES = rtl/dibr_clock_gate.sv rtl/dibr_holefill_divide.sv rtl/dibr_holefill_fifo.sv \
+  rtl/dibr_holefill_params.sv rtl/dibr_holefill_readout.sv rtl/dibr_holefill_sum.sv \
+  rtl/dibr_holefill_taps.sv rtl/dibr_holefill_window.sv rtl/dibr_holefill.sv rtl/dibr_output.sv \
+  tb/unit/dibr_holefill_tb.sv
+
+UNIT_RING_FILES = rtl/dibr_clock_gate.sv rtl/dibr_sync.sv rtl/dibr_reset_sync.sv \
+  rtl/dibr_ring_register.sv rtl/dibr_ring_core.sv rtl/dibr_ring_staging.sv \
+  rtl/dibr_ring_station.sv rtl/dibr_ring.sv tb/unit/dibr_ring_tb.sv
+
+# Splat runs, the slope runs at the receding gradients 1/5, 0.19, 0.21 and
+# 1/9, and 1/5 in steps of two columns as at a gain of 2.0
+UNIT_SPLAT_directed   = +test=directed
+UNIT_SPLAT_stalls     = +test=stalls
+UNIT_SPLAT_fast       = +test=fast
+UNIT_SPLAT_random     = +test=random
+UNIT_SPLAT_slope_1_5  = +test=slope +slope_num=1 +slope_den=5 +slope_min=$(UNIT_SLOPE_MIN)
+UNIT_SPLAT_slope_0.19 = +test=slope +slope_num=19 +slope_den=100 +slope_min=$(UNIT_SLOPE_MIN)
+UNIT_SPLAT_slope_0.21 = +test=slope +slope_num=21 +slope_den=100 +slope_min=$(UNIT_SLOPE_MIN)
+UNIT_SPLAT_slope_1_9  = +test=slope +slope_num=1 +slope_den=9 +slope_min=$(UNIT_SLOPE_MIN)
+UNIT_SPLAT_stepped    = +test=slope +slope_num=1 +slope_den=5 +slope_step=2 +slope_min=$(UNIT_SLOPE_MIN)
+
+UNIT_SPLAT_RUNS    = directed stalls fast random slope_1_5 slope_0.19 slope_0.21 slope_1_9 stepped
+UNIT_HOLEFILL_RUNS = stalls rate frames reset
+
+UNIT_TARGETS = $(addprefix unit-splat-,$(UNIT_SPLAT_RUNS)) unit-front \
+  $(addprefix unit-holefill-,$(UNIT_HOLEFILL_RUNS)) unit-ring
+
+.PHONY: $(UNIT_TARGETS)
+
+unit: $(UNIT_TARGETS)
+
+$(addprefix unit-splat-,$(UNIT_SPLAT_RUNS)): unit-splat-%: $(UNIT_SPLAT_FILES)
+	$(call simulate,$(UNIT_DIR)/splat_$*.log,--top dibr_splat_tb --seed $(UNIT_SEED) \
+	  $(UNIT_SPLAT_FILES) $(UNIT_SPLAT_$*),BENCH)
+
+unit-front: $(UNIT_FRONT_FILES)
+	$(call simulate,$(UNIT_DIR)/front.log,--top dibr_front_tb --seed $(UNIT_SEED) \
+	  $(UNIT_FRONT_FILES) $(CELL_MODELS),FRONT)
+
+$(addprefix unit-holefill-,$(UNIT_HOLEFILL_RUNS)): unit-holefill-%: $(UNIT_HOLEFILL_FILES)
+	$(call simulate,$(UNIT_DIR)/holefill_$*.log,--top dibr_holefill_tb --seed $(UNIT_SEED) \
+	  $(UNIT_HOLEFILL_FILES) $(CELL_MODELS) +test=$*,BENCH)
+
+unit-ring: $(UNIT_RING_FILES)
+	$(call simulate,$(UNIT_DIR)/ring.log,--top dibr_ring_tb --seed $(UNIT_SEED) \
+	  $(UNIT_RING_FILES) $(CELL_MODELS),BENCH)
