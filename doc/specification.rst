@@ -1021,6 +1021,9 @@ distinct column. The distinct columns are consecutive and rotate through the
 four banks, so no bank receives more than one request per cycle on average,
 and these surfaces run at full rate. A join that finds its queue empty is
 queued as a request of its own, which costs nothing while its bank is idle.
+The receding run of the top-level testbench checks that each of its surfaces
+runs at no less than the peak less the line swap drain and window fill
+losses, 4 x (1 - 0.034) = 3.86 pixels per clock.
 
 Where s is one column or more in either direction (g <= 0 or g >= 2), every
 pixel has a column of its own and nothing merges. The rate then falls where

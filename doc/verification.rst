@@ -169,7 +169,10 @@ line after the window fill at the stripe start, as in the workload run. The
 run prints a line such as ``receding 0.20 pixels_per_clock 2.48`` for each
 gradient and ``FIGURE pixels_per_clock`` with the slowest, and it fails when
 any gradient is below the 2.8 pixels per clock of the Block Specification,
-section 10.4. The following table gives the figures.
+section 10.4. It also fails when any gradient is below 3.86 pixels per clock,
+the full rate that the same section gives for 0 < g < 2, less its line swap
+drain and window fill losses. That bound catches a merge that is lost in one
+bank only (section 3). The following table gives the figures.
 
 ========  ==============  ==============
 Gradient  RTL of run R05  Splat with merge
@@ -228,11 +231,9 @@ control logic. In the pre-freeze run on commit 7a9028f the testbench caught
 27 of 30 (bar 26) and 18 of 20 (bar 14), with one control mutant set aside by
 rule. Four of the five survivors are those of the table below (the BACKGROUND
 copy, the projection line start, the input stripe flag and the depth write
-epoch match). The fifth is new with the merge of splat requests. It holds
-the merge of lane 0 with the tail of bank 0's queue at 0, which costs cycles
-but changes no pixel, and no run yet measures the rate finely enough to see
-it. No input sequence within the interface's rules makes a
-survivor visible at the ports. The invariant that keeps each one hidden is
+epoch match). The fifth is new with the merge of splat requests and is
+answered by a test, as section 3.1 gives. Within the interface's rules, no
+input sequence makes one of the other four visible at the ports. The invariant that keeps each one hidden is
 written into the RTL as an assertion, so that every testbench run and the
 four-state reset check test it on the real design. The sign-off command
 builds its mutants without assertions, so the assertions leave the counts
@@ -325,3 +326,126 @@ The checks have the following limits.
   the depth writer always finishes a stripe before the projection starts
   it. A stripe taller than the window, where the row limit holds the writer
   back until the stripe's last rows, is not run.
+
+3.1 Merge Survivor
+------------------
+
+The fifth survivor holds ``lane_request[0] && lane_join`` at 0 in bank 0 of
+the splat engine (``rtl/dibr_splat_bank.sv``, line 58), so that bank never
+joins lane 0 with the tail of its queue. Every pixel stays exact and only the
+rate drops. The receding run now fails below the full rate bound of section
+1.2, and it catches this mutant. The following table gives the rates that the
+receding run measures on the design and on the mutant (sign-off command's
+compiled mutant bench, seed 13).
+
+========  ======  ======
+Gradient  Design  Mutant
+========  ======  ======
+0.20      3.91    3.24
+0.19      3.91    3.75
+0.21      3.91    3.75
+1/9       3.91    3.46
+========  ======  ======
+
+The design gave 3.91 at every gradient with seeds 1, 2, 5, 11, 17 and 23 as
+well, so the bound of 3.86 leaves a margin of 0.05 pixel per clock. The
+mutant check was run again on commit 67c8a99 with uncommitted testbench
+changes (the bound above) and the same draw of mutants. The following table
+gives its counts.
+
+======================  ==========  =====================================
+Draw                    Caught      Survivors
+======================  ==========  =====================================
+All modules (bar 26)    27 of 30    2, 7, 21
+Control logic (bar 14)  19 of 20    99 (107 set aside by rule)
+======================  ==========  =====================================
+
+Mutant 94 was caught by the receding run with the message ``receding 0.20
+runs at 3.24 pixels per clock, below the full rate bound 3.86``. The bench
+check on the same tree passed all twelve runs and gave
+``bench_pixels_per_clock`` 3.91. The four remaining survivors are those of the
+table in section 3.
+
+4 Unit Testbenches
+==================
+
+Four unit testbenches in ``tb/unit/`` test one part of the block each, with
+the RTL files of that part and the kit's SRAM and cell models. The ``unit``
+make target runs the set of the following table, one simulation each, with
+seed 1, and writes one log per run under ``build/dibr/checks/unit/``. A run
+passes only on a zero exit together with the testbench's own pass line.
+
+=================  ==============================  ==========================================
+Run                Settings                        Checks
+=================  ==============================  ==========================================
+splat directed     ``+test=directed``              Directed line cases 1 to 13 against the
+                                                   sequential model, every kind of fold and
+                                                   join reached, slow readout on case 8
+splat stalls       ``+test=stalls``                Source gaps, readout gaps, late clear and
+                                                   done, long ready drops
+splat fast         ``+test=fast``                  Random lines with no gaps or stalls
+splat random       ``+test=random``                Random lines with light gaps and stalls
+splat slope 1/5    ``slope_num=1 slope_den=5``     Receding surface, no stalls, fails below
+                                                   3.8 pixels per clock
+splat slope 0.19   ``slope_num=19 slope_den=100``  As above
+splat slope 0.21   ``slope_num=21 slope_den=100``  As above
+splat slope 1/9    ``slope_num=1 slope_den=9``     As above
+splat stepped      1/5 with ``slope_step=2``       Disparity in steps of two columns, as at
+                                                   a gain of 2.0, so equal columns of a beat
+                                                   are not neighbours (DR-24)
+front              defaults                        Input, fabric, projection and disparity
+                                                   against the projection model, framing
+                                                   faults
+holefill stalls    ``+test=stalls``                Hole fill and output stage under east
+                                                   stalls
+holefill rate      ``+test=rate``                  Readout rate with no stalls
+holefill frames    ``+test=frames``                Short frames back to back
+holefill reset     ``+test=reset``                 Core reset in mid-line, restart at the
+                                                   next frame start
+ring               defaults                        Reset values, read back, unused addresses,
+                                                   commit and capture, frame count and error,
+                                                   each reset alone and both in mid-traffic,
+                                                   accesses just after each reset
+=================  ==============================  ==========================================
+
+Every slope run passes ``+slope_min=3.8``. The make variable UNIT_SLOPE_MIN
+changes it, and with 4.5 the slope run at 1/5 failed with ``slope rate below
+4.50 pixels per clock`` and make stopped with an error. The following table
+gives the figures of one whole ``make unit`` on commit 67c8a99, whose unit
+testbenches and RTL were as committed. All fifteen runs passed, in 13 s
+together.
+
+=================  ==========================================================
+Run                Figures
+=================  ==========================================================
+splat directed     0.790 pixels per clock, 23 lines, folds 251 (67 apart),
+                   joins 18 head, 3 tail, 14 full, 94 lost
+splat stalls       0.851 pixels per clock, 16 lines
+splat fast         2.821 pixels per clock, 24 lines
+splat random       2.009 pixels per clock, 24 lines
+splat slope        3.933 pixels per clock at 1/5, 0.19, 0.21 and 1/9, 8 lines
+splat stepped      3.933 pixels per clock, folds 408, all of lanes apart
+front              11 frames started, 8 checked, 96,596 beats, 7 framing faults
+holefill stalls    35 lines, 8,960 beats
+holefill rate      0.982 beats per clock, 14 lines
+holefill frames    32 lines, 8,192 beats
+holefill reset     35 lines, 8,549 beats
+ring               14 tests passed
+=================  ==========================================================
+
+The slope runs reach no join with the tail of a queue (joins tail 0), so they
+do not test the path of mutant 94. The receding run of the top-level
+testbench does.
+
+5 Not Run
+=========
+
+The following were not run for this record.
+
+* The coverage check on the current RTL. The figures of section 2 are from
+  commit 7a9028f.
+* Gate-level simulation of the testbench, which the sign-off command runs in
+  its whole run.
+* The unit testbenches with seeds other than 1, and with LANES = 2.
+* A frame of 1,080 lines. The testbench's frames are 16 to 32 lines per
+  stripe.

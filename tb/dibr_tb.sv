@@ -25,6 +25,13 @@ module dibr_tb;
   localparam real      OUTPUT_DELAY_NS = 0.0;
   localparam real      RECEDING_GOAL   = 2.8;
 
+  // Receding surfaces with 0 < g < 2 run at the peak less the line swap
+  // drain and window fill losses, 4 x (1 - 0.030 - 0.004) = 3.86
+  localparam real      PEAK_RATE       = 4.0;
+  localparam real      SWAP_LOSS       = 0.030;
+  localparam real      FILL_LOSS       = 0.004;
+  localparam real      RECEDING_FULL   = PEAK_RATE * (1.0 - SWAP_LOSS - FILL_LOSS);
+
   // Rising edges of its own clock at which a domain still acts after its
   // reset pin falls, 0 where the reset asserts at once
   localparam int       CORE_ASSERT_EDGES  = 1;
@@ -2163,6 +2170,10 @@ module dibr_tb;
     for (int k = 0; k < 4; k++) begin
       if (rates[k] < RECEDING_GOAL) begin
         fail($sformatf("receding %s runs at %0.2f pixels per clock, below %0.1f", labels[k], rates[k], RECEDING_GOAL));
+      end
+      if (rates[k] < RECEDING_FULL) begin
+        fail($sformatf("receding %s runs at %0.2f pixels per clock, below the full rate bound %0.2f",
+                       labels[k], rates[k], RECEDING_FULL));
       end
     end
     check_counters(1'b0);
