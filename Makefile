@@ -170,8 +170,12 @@ kit-update-report: $(RESULTS)/final/$(DESIGN_NAME).odb $(KIT_UPDATE_DIR)/banned_
 # Whole sign-off of both layouts and the project's own checks
 signoff: signoff-frozen signoff-eco
 
-signoff-frozen: gds kit-update-report checks check-floorplan
-	$(SIGNOFF) run signoff/dibr.toml -j $(NUM_CORES)
+# SIGNOFF_FLAGS takes --record or --release for a recorded run.
+SIGNOFF_FLAGS ?=
+OWN_CHECKS     = checks unit check-floorplan kit-update-report reset-paths clock-report run-summary
+
+signoff-frozen: gds $(OWN_CHECKS)
+	$(SIGNOFF) run signoff/dibr.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 
 ci:
 	scripts/ci.sh

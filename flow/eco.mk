@@ -78,4 +78,4 @@ eco-counts: $(ECO_FINAL).odb $(ECO_FROZEN_ODB) $(KIT_UPDATE_DIR)/banned_cells.tx
 
 signoff-eco: eco eco-counts
 	$(SIGNOFF) run signoff/dibr_eco.toml -j $(NUM_CORES) -D results=$(ECO_RESULTS) -D frozen=$(FROZEN_RESULTS) \
-	  -D kit_update=$(KIT_UPDATE_DIR)
+	  -D kit_update=$(KIT_UPDATE_DIR) $(SIGNOFF_FLAGS)
