@@ -118,9 +118,11 @@ export CTS_MAX_SKEW        = 0
 export CTS_MAX_SINK_SLEW   = 0.15
 
 # The setup margin holds back the slack that the kit update's raised
-# capacitance and cell swaps will take from the frozen database.
-export SLEW_MARGIN         = 30
-export SETUP_SLACK_MARGIN  = 0.40
+# capacitance and cell swaps will take from the frozen database. Repair sees
+# the router's estimates, and sign-off's extraction reads up to 1.7 times
+# their capacitance on some long nets, so both margins also cover that gap.
+export SLEW_MARGIN         = 45
+export SETUP_SLACK_MARGIN  = 0.55
 export HOLD_SLACK_MARGIN   = 0.08
 
 # -----------------------------------------------------------------------------
