@@ -27,12 +27,13 @@ R02     f3b4d69    placement   0.000     0.000     +0.312    n/a       n/a    1.
 R03     45eacf2    sign-off    +0.252    0.000     +0.117    298 (1)   0      0.921 mm2 cells, 56.4% final    ``r03_first_routed_signoff.rst``
 R04     22061ad    sign-off    +0.252    0.000     +0.117    298 (1)   0      R03 layout, SIGNOFF PASS        ``r04_signoff_pass.rst``
 R05     3e38041    sign-off    +0.240    0.000     +0.120    332 (1)   0      0.921 mm2 cells, SIGNOFF PASS   ``r05_signoff_from_commit.rst``
+R06     925d6a3    sign-off    +0.507    0.000     +0.044    705 (1)   0      0.954 mm2 cells, SIGNOFF PASS   ``r06_freeze_signoff.rst``
 ======  =========  ==========  ========  ========  ========  ========  =====  ==============================  ================================
 
 (1) gcell edges one track over their adjusted capacity after global routing,
 none over the real tracks; detailed routing was clean.
 
-Slack figures of R03 to R05 are the sign-off command's, with extracted parasitics,
+Slack figures of R03 to R06 are the sign-off command's, with extracted parasitics,
 setup at ss and hold at ff.
 
 ``signoff.csv`` holds the main figures that the sign-off command wrote with
