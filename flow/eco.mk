@@ -76,6 +76,6 @@ eco-counts: $(ECO_FINAL).odb $(ECO_FROZEN_ODB) $(KIT_UPDATE_DIR)/banned_cells.tx
 	tclsh scripts/eco_counts.tcl $(FROZEN_RESULTS)/final/$(DESIGN_NAME).def $(ECO_FINAL).def \
 	  $(KIT_UPDATE_DIR)/banned_cells.txt $(ECO_CHANGE_LIMIT) 2>&1 | tee $(ECO_RESULTS)/eco_counts.txt
 
-signoff-eco: eco eco-counts
+signoff-eco: eco eco-counts handoff-eco
 	$(SIGNOFF) run signoff/dibr_eco.toml -j $(NUM_CORES) -D results=$(ECO_RESULTS) -D frozen=$(FROZEN_RESULTS) \
-	  -D kit_update=$(KIT_UPDATE_DIR) $(SIGNOFF_FLAGS)
+	  -D kit_update=$(KIT_UPDATE_DIR) -D handoff=$(HANDOFF_DIR) $(SIGNOFF_FLAGS)

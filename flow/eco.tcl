@@ -277,9 +277,29 @@ if {$step eq "route"} {
 
   detailed_route -output_drc $results/route_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
 
-  # Repair on the update's extraction, where the tools offer it
+  # Repair on the update's extraction, where the tools offer it. Its own
+  # legalisation may shift neighbours of a new or resized cell, so the cells
+  # of the clock trees, sinks included, are locked while it runs. Other
+  # shifted cells count as moved.
   if {[info exists ::env(POST_DETAIL_ROUTE_TCL)]} {
+    set locked {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+          $inst setPlacementStatus LOCKED
+          lappend locked $inst
+        }
+      }
+    }
     source $::env(POST_DETAIL_ROUTE_TCL)
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    puts "eco: [llength $locked] clock tree cells and sinks locked during the routed repair"
   }
 
   # Rerouted long nets can break the antenna rules again

@@ -61,6 +61,17 @@ function_pid=$!
 # -----------------------------------------------------------------------------
 
 step flow "" make ${CI_FLOW_TARGETS:-synth floorplan place scan cts route final} NUM_CORES="$JOBS"
+# The kit-update ECO starts from the routed database and runs beside the
+# checks below, at half the cores.
+eco_jobs=$(( JOBS > 1 ? JOBS / 2 : 1 ))
+(
+  make eco-counts NUM_CORES="$eco_jobs" && \
+  signoff run signoff/dibr_eco.toml --only "${CI_ECO_CHECKS:-frozen,slack}" \
+    --out build/signoff/ci_eco -j "$eco_jobs"
+) > "$LOGS/eco.log" 2>&1 &
+eco_pid=$!
+eco_start=$SECONDS
+
 step check-floorplan floorplan make check-floorplan
 step early "" signoff run signoff/dibr.toml --early build/dibr/place/dibr.def --out build/signoff/ci_early -j "$JOBS"
 step equiv "" make equiv EQUIV_STAGE="${CI_LAST_STAGE:-final}"
@@ -68,6 +79,15 @@ step xcheck "" make xcheck
 step scan-sim "" make scan-sim
 step layout "" signoff run signoff/dibr.toml --only "${CI_LAYOUT_CHECKS:-placement,macros,grid,routing,slack}" \
   --out build/signoff/ci_layout -j "$JOBS"
+
+if wait "$eco_pid"; then
+  echo "PASS    eco ($((SECONDS - eco_start)) s)"
+  passed=$((passed + 1))
+else
+  echo "FAIL    eco, last lines of $LOGS/eco.log:"
+  tail -25 "$LOGS/eco.log" | sed 's/^/        /'
+  failed=$((failed + 1))
+fi
 
 wait "$function_pid"
 function_status=$?
@@ -84,7 +104,7 @@ fi
 # Summary
 # -----------------------------------------------------------------------------
 
-for log in "$LOGS"/function.log "$LOGS"/early.log "$LOGS"/layout.log; do
+for log in "$LOGS"/function.log "$LOGS"/early.log "$LOGS"/layout.log "$LOGS"/eco.log; do
   [ -f "$log" ] && grep -h '^SIGNOFF' "$log"
 done
 echo "$listed listed misses"
