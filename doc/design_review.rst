@@ -315,9 +315,9 @@ room for synthesis settings, which alone move the count by about half. The goal
 of 2.8 pixels per clock belongs to the four-lane part, so a two-lane build would
 list it as a miss. Utilization is measured by a script of the project, and the
 outline that it gives joins the limits as a die-area goal at RTL freeze. At
-LANES = 4 the flow's synthesis of commit 7a9028f gives 63,301 standard cells,
-and its routed database holds 87,221 standard-cell instances (Block
-Specification, section 4.1).
+LANES = 4 the flow's synthesis in run R06 (commit 925d6a3) gives 63,301
+standard cells, and its routed database holds 89,154 standard-cell instances
+(Block Specification, section 4.1).
 
 DR-15 follows from normalizing the mean over the non-empty taps alone. At column
 117 the taps 114 to 116 were empty and dropped, and only column 120 remained.

@@ -20,8 +20,8 @@ the Lobatse-DIBR Interface Specification.
 
 The block comes from two databases. The frozen database is the routed layout
 that make builds from the frozen RTL and scripts on the kit as installed, and
-the figures below that name no other run come from its build at commit
-7a9028f. The ECO database is the same layout after the kit-update ECO
+the figures below that name no other run come from run R06, its sign-off build
+at commit 925d6a3. The ECO database is the same layout after the kit-update ECO
 (section 10). Both have the same outline, pins
 and macros, so the top places the block once and takes the views of the
 database that matches its own kit (section 11).
@@ -164,23 +164,23 @@ block's IR analysis and the drop budget below assume a feed from both sides.
 
 Static IR drop is limited to 3% of 1.80 V (54 mV) on each rail, and the drops
 of the top and the block add. The following table gives the block's own drop
-from the sign-off command's ir check of run R05, at the workload power of
-247.3 mW at the typical corner, and what the limit leaves to the top.
+from the sign-off command's ir check of run R06, at the workload power of
+256.6 mW at the typical corner, and what the limit leaves to the top.
 
 =====  =====  ==========================================  ===============
-Rail   Limit  Block drop (R05), worst point               Left to the top
+Rail   Limit  Block drop (R06), worst point               Left to the top
 =====  =====  ==========================================  ===============
-VPWR   54 mV  2.19 mV (0.122%), u_project/u_dw_a_odd      51.8 mV
-VGND   54 mV  2.06 mV (0.115%), u_project/u_dw_a_odd      51.9 mV
+VPWR   54 mV  2.19 mV (0.122%), u_project/u_dw_a_even     51.8 mV
+VGND   54 mV  2.06 mV (0.115%), u_project/u_dw_a_even     51.9 mV
 =====  =====  ==========================================  ===============
 
 The check takes every pin shape as an ideal source, and the pin shapes span
 the straps from edge to edge, so the block's figure leaves out the drop along
-its met5 straps. That drop falls in the top's share. At the measured power
-each rail carries about 137 mA, or 6.2 mA per strap, and a strap of about
-30 ohm fed from both ends and loaded evenly drops I R / 8, about 23 mV (the
+its met5 straps. That drop falls in the top's share. At the power of run R06
+each rail carries about 143 mA, or 6.5 mA per strap, and a strap of about
+30 ohm fed from both ends and loaded evenly drops I R / 8, about 24 mV (the
 method of the Lobatse-DIBR Block Specification, section 10.5). The top's own
-grid up to the strap ends therefore has about 29 mV on each rail. The plan
+grid up to the strap ends therefore has about 28 mV on each rail. The plan
 had given each level half of the limit (27 mV), and the block needs far less
 than its half. These figures are estimates, because the macro power is the
 fixed figure of the limits and not a characterized value.
@@ -202,13 +202,13 @@ core_clk  9.615 ns (104 MHz)  40 ns (25 MHz)  0.29 ns setup, 0.05 ns hold
 ring_clk  50 ns (20 MHz)      40 ns (25 MHz)  0.29 ns setup, 0.05 ns hold
 ========  ==================  ==============  ===================
 
-The core_clk root buffer stands beside the core_clk pin on the south edge
-(x = 1,652 um, y = 95 um), and its trunk runs north to the first branch point
-at about x = 1,880 um, y = 970 um, some 350 um south-east of the die centre.
-The ring_clk root buffer stands beside its pin at x = 2,324 um, and the tree
-stays at the south end of the east strip. Every input of the block, the clock pins
-included, is timed with a sky130_fd_sc_hd__buf_2 driving it, so the top drives
-each pin with at least that strength.
+The core_clk root buffer stands beside the core_clk pin on the south edge (x =
+1,652 um, y = 5 um), and its trunk runs north to the first branch point at
+about x = 1,660 um, y = 910 um, some 200 um south-east of the die centre. The
+ring_clk root buffer stands beside its pin at x = 2,340 um, and the second
+level of its tree lies at about x = 1,840 um, y = 1,190 um. Every input of the
+block, the clock pins included, is timed with a sky130_fd_sc_hd__buf_2 driving
+it, so the top drives each pin with at least that strength.
 
 6.2 Clock Insertion Delay
 -------------------------
@@ -217,27 +217,31 @@ The top balances its own clock to the block with the insertion delay from each
 clock pin to the registers and SRAM clock pins inside. The following table
 gives the late arrival, with the 5% late derate of the block's constraints, at
 the slow corner (ss, 1.60 V, 100 C) and the fast corner (ff, 1.95 V, -40 C) in
-the functional mode. The figures come from the final database of the frozen
-build of commit 7a9028f with its extracted parasitics (``make clock-report`` at
-ss, and ``make run-summary`` for ff).
+the functional mode. The figures come from the final database of run R06 with
+its extracted parasitics (``make clock-report`` at ss, and ``make run-summary``
+for ff).
 
 ========  ============  ======  ========  ========  ========
 Clock     Sinks         Corner  Min       Mean      Max
 ========  ============  ======  ========  ========  ========
-core_clk  Registers     ss      4.283 ns  4.488 ns  4.838 ns
-core_clk  SRAM pins     ss      4.356 ns  4.519 ns  4.708 ns
-core_clk  Registers     ff      1.586 ns  1.651 ns  1.753 ns
-core_clk  SRAM pins     ff      1.623 ns  1.667 ns  1.720 ns
-ring_clk  Registers     ss      2.654 ns  2.724 ns  2.749 ns
-ring_clk  Registers     ff      0.975 ns  0.995 ns  1.016 ns
+core_clk  Registers     ss      3.971 ns  4.155 ns  4.629 ns
+core_clk  SRAM pins     ss      3.975 ns  4.236 ns  4.560 ns
+core_clk  Registers     ff      1.466 ns  1.537 ns  1.708 ns
+core_clk  SRAM pins     ff      1.485 ns  1.572 ns  1.680 ns
+ring_clk  Registers     ss      2.896 ns  2.951 ns  3.047 ns
+ring_clk  Registers     ff      1.049 ns  1.080 ns  1.121 ns
 ========  ============  ======  ========  ========  ========
 
 The core_clk registers number 14,793, the SRAM clock pins 26 and the ring_clk
 registers 495. The SRAM figures are estimates, because the macros have a
 typical Liberty only, which sets the load of their clock pins at every corner.
 The port budgets of section 7 count from the mean arrival midway between the
-early and late derates, which is 4.274 ns for core_clk and 2.594 ns for
-ring_clk at ss in the session that wrote the hand-off SDC.
+early and late derates. In the session that wrote the hand-off SDC of the build
+of commit 7a9028f this was 4.274 ns for core_clk and 2.594 ns for ring_clk at
+ss. The hand-off views have not been built from run R06, so this figure is not
+yet known for it. The sign-off command's clocks check of run R06 measures port
+register skew from a mean arrival of 4.077 ns for core_clk and 2.870 ns for
+ring_clk at ss.
 
 7 Port Timing
 =============
@@ -273,9 +277,10 @@ propagated clocks. The script stops with an error when a port has no arc on
 either side or an input cannot be read. It was seen to stop on a block figure
 that did not parse.
 
-The following table gives the result for the frozen database, with setup at
-the slow corner and hold at the fast corner. The difference is the model's
-slack less the block's.
+The following table gives the result for the frozen database as built at commit
+7a9028f, with setup at the slow corner and hold at the fast corner. The
+comparison has not been run on the layout of run R06. The difference is the
+model's slack less the block's.
 
 =========  ==================  ===  ===============  ==========  ==============  ==========
 Interface  Port                Dir  Setup slack, ss  Model - ss  Hold slack, ff  Model - ff
@@ -330,11 +335,11 @@ synchronizers, and both reset pins are held high.
 ======
 
 The block has 16 scan chains with mux-D flops. Chain 0 holds the 495
-ring-domain flops and chains 1 to 15 hold the core-domain flops (984 or 985
+ring-domain flops and chains 1 to 15 hold the core-domain flops (986 or 987
 each), between scan_in[k] and scan_out[k]. In the functional mode the top holds
 scan_en and test_mode at 0. In shift mode it holds both at 1, runs both clocks
 at 40 ns and gives each scan port 16 ns outside the block. The chain lengths
-are those of run R03 and change with each placement, because the chains are
+are those of run R06 and change with each placement, because the chains are
 stitched by location.
 
 10 Kit Update and the ECO Database
@@ -356,16 +361,18 @@ database is not yet known, it is marked "to be filled from the ECO run".
 ==============================  ====================================  ================================
 Figure                          Frozen database                       ECO database
 ==============================  ====================================  ================================
-Banned instances                184 in R05 (164 clkbuf_1, 19          to be filled from the ECO run
-                                clkinv_1, 1 xnor3_4), 0.21% of        (none allowed)
-                                85,671
+Banned instances                2,490 in R06 (2,108 clkbuf_1, 91      to be filled from the ECO run
+                                clkinv_1, 270 dlygate4sd3_1, 18       (none allowed)
+                                dlygate4sd2_1, 3 xnor3_1), 2.79% of
+                                89,154
 Changed standard-cell           none                                  to be filled from the ECO run
 instances                                                             (8% at most)
-Setup slack, ss, raised RC      +0.092 ns in R05, flow's own timing   to be filled from the ECO run
-Setup slack, ss, sign-off       +0.240 ns in R05, kit's own RC        to be filled from the ECO run
-Hold slack, ff, sign-off        +0.120 ns in R05, kit's own RC        to be filled from the ECO run
-IR drop, VPWR and VGND          2.19 mV and 2.06 mV in R05            to be filled from the ECO run
-Largest model difference        9 ps at ss, 2 ps at ff (section 7.2)  to be filled from the ECO run
+Setup slack, ss, raised RC      +0.322 ns in R06, flow's own timing   to be filled from the ECO run
+Setup slack, ss, sign-off       +0.507 ns in R06, kit's own RC        to be filled from the ECO run
+Hold slack, ff, sign-off        +0.044 ns in R06, kit's own RC        to be filled from the ECO run
+IR drop, VPWR and VGND          2.19 mV and 2.06 mV in R06            to be filled from the ECO run
+Largest model difference        9 ps at ss, 2 ps at ff (section 7.2,  to be filled from the ECO run
+                                build of commit 7a9028f)
 Outline, macros, pins           as placed in the frozen build         unchanged
 ==============================  ====================================  ================================
 
@@ -379,7 +386,7 @@ following table gives what each view rests on.
 =============================  ==================================  =====================================
 View                           Frozen database                     ECO database
 =============================  ==================================  =====================================
-GDS, LEF, netlists, pins       Frozen build of commit 7a9028f      Layout after the ECO, with no banned
+GDS, LEF, netlists, pins       Frozen build of commit 925d6a3      Layout after the ECO, with no banned
                                                                    cell
 SPEF and Liberty models        The kit's minimum, nominal and      The update's raised rules of the
                                maximum extraction rules            three corners (``build/kit_update``)

@@ -20,7 +20,7 @@ background. The second view leaves the block at the rate at which the frame
 arrived.
 
 The block is implemented flat in sky130hd. It contains 13 SRAM macros and
-63,301 synthesized standard cells, about 87,200 standard-cell instances once
+63,301 synthesized standard cells, about 89,200 standard-cell instances once
 placed, clocked, repaired and routed (section 4.1), and closes at 104 MHz at
 the slow corner (ss, 1.60 V, 100 C). Pixels enter on the west edge, four 24-bit pixels to a beat, and the
 second view leaves on the east edge in the same format. Depth samples and block
@@ -241,9 +241,10 @@ Two cases differ from a full frame:
 
 Data moves west to east through the input stage, projection, disparity, splat,
 hole fill and output stage, and depth joins from the north. The following table
-lists the modules with their size at LANES = 4, as synthesized by the flow from
-commit 7a9028f. Each SRAM wrapper and clock gate is counted in the module that
-contains it, and the top level holds the reset synchronizers.
+lists the modules with their size at LANES = 4, as synthesized by the flow in
+run R06 (commit 925d6a3, whose RTL is that of commit 7a9028f). Each SRAM
+wrapper and clock gate is counted in the module that contains it, and the top
+level holds the reset synchronizers.
 
 ==============  ======  ======  =================================================================
 Module          Macros  Cells   Function
@@ -267,12 +268,13 @@ dibr (top)              134     Reset synchronizers
 Total           13      63,301
 ==============  ======  ======  =================================================================
 
-The plan assumed about 85,000 synthesized cells. The routed database of the same
-commit holds 87,221 standard-cell instances, counted as the ECO counts them
-(section 11): every sky130_fd_sc_hd instance except tap, decap and fill cells,
-with the clock trees, the repair buffers, the scan logic and 65 antenna diodes
-included. The gap between the two figures is the clock trees, timing repair and
-scan, and none of it is padding.
+The plan assumed about 85,000 synthesized cells. The routed database of run R06
+holds 89,154 standard-cell instances, counted as the kit-update report counts
+them (section 11): every sky130_fd_sc_hd instance except tap, decap, fill and
+antenna diode cells, with the clock trees, the repair buffers and the scan logic
+included. The flow's final timing report counts 89,208, because it includes the
+54 antenna diodes. The gap between the synthesized and the routed figures is the
+clock trees, timing repair and scan, and none of it is padding.
 
 The input stage delays the colors of each beat to meet their depths at the
 splat, and color does not pass through the projection.
@@ -388,8 +390,9 @@ enters the beat buffer. At dispatch the join adds one gate to the slot request
 of lane 0 and a write port on the last entry, beside the rank sums and the slot
 adders, so no stage is added. The path from the beat buffer through the
 dispatch to the queue entry writes is nevertheless among the worst at the slow
-corner, with +0.212 ns by the flow's extraction and +0.128 ns by sign-off at the final
-database of the layout of commit 7a9028f (section 10.7).
+corner. In run R06 the worst sign-off path runs from u_splat/beat_count_q[0] to
+an entry word of the queue of bank 1, with +0.507 ns by sign-off and +0.608 ns
+by the flow's extraction (section 10.7).
 
 Behind its queue each bank has a pipeline, which issues one request per cycle
 from the queue head and does not stall. The bank slice sits in the central
@@ -868,21 +871,25 @@ at register clock pins is 0.15 ns at the slow corner. With a setup margin of
 0.10 ns, two trial runs from the same placement ended with 0.39 ns of setup
 slack at the final database at this limit and with 0.25 ns at 0.20 ns.
 
-The following table gives the trees of the final database of the layout of
-commit 7a9028f at the slow corner, with extracted parasitics, as the project's
-clock report gives them by sink group. Skew is the spread of arrival at the
+The following table gives the trees of the final database of run R06 (commit
+925d6a3) at the slow corner, with extracted parasitics, as the project's clock
+report gives them by sink group. Skew is the spread of arrival at the
 registers, SRAM pins apart.
 
 ========  ======  =====  ======  =============  ========
 Clock     Cells   Gates  Levels  Mean arrival   Skew
 ========  ======  =====  ======  =============  ========
-core_clk  2,689   130    15      4.49 ns        0.56 ns
-ring_clk  124     25     9       2.72 ns        0.10 ns
+core_clk  3,536   130    13      4.155 ns       0.658 ns
+ring_clk  121     25     9       2.951 ns       0.151 ns
 ========  ======  =====  ======  =============  ========
 
-In that layout the free registers spread over 0.41 ns and the gated ones over
-0.47 ns, and the group means lie within 0.05 ns of each other. The widest
-single gate is that of bank 0 of z-buffer set 0, at 0.19 ns.
+In run R06 the core_clk registers arrive between 3.971 and 4.629 ns. The free
+registers spread over 0.658 ns, the gated ones over 0.450 ns and the SRAM clock
+pins over 0.585 ns, and the group means lie within 0.100 ns of each other. The
+widest single gate is that of readout entry 4 of the hole fill, at 0.185 ns
+over 121 registers, and the next is that of bank 0 of z-buffer set 0, at
+0.173 ns. At the fast corner the core_clk registers arrive between 1.466 and
+1.708 ns (0.242 ns of skew) and the ring_clk sinks between 1.049 and 1.121 ns.
 
 The tree is balanced on estimated wires. A branch that crosses a row of
 macros is routed through the nearest channel, and the upper nets of the tree
@@ -890,22 +897,31 @@ carry their non-default width and spacing, so routed trunk nets hold more
 capacitance than the estimate (up to 62% more in run R05). In run R05 this made
 the north-west registers, the farthest from the root across the macro field,
 0.25 ns later than the tree builder had balanced them, while the east strip
-kept its estimate. The groups of sinks (free registers, gated registers, SRAM
-pins) lie within 0.06 ns of each other in the mean, so the spread comes from
-the trunk and not from the gates or the macros. In run R06 the routed trunk
-still adds 0.10 to 0.17 ns to the registers of the south channel, since the
-tree builder has no estimate of a routed detour. The following table compares
-the two runs at the slow corner.
+kept its estimate, and the groups of sinks lay within 0.06 ns of each other in
+the mean, so the spread came from the trunk and not from the gates or the
+macros.
 
-==================================  =========  =========
-Figure                              R05        R06
-==================================  =========  =========
-Skew after the tree, estimated      0.25 ns    0.24 ns
-Skew at the final database          0.46 ns    0.40 ns
-Group means apart                   0.06 ns    0.05 ns
-Clock skew by sign-off              0.596 ns   0.411 ns
-core_clk port skew by sign-off      0.310 ns   0.163 ns
-==================================  =========  =========
+The skew at the final database rose from 0.555 ns on the layout of commit
+7a9028f to 0.658 ns in run R06. The tree builder did not cause the rise. Its
+estimate at the tree step was 0.266 ns in R06 (3.796 to 4.063 ns) against
+0.278 ns at commit 7a9028f, whose tree had 2,689 cells in 15 levels. The
+further 0.39 ns in R06 (0.28 ns at commit 7a9028f) therefore arises after the
+tree step, from the routed clock wires, of which the builder has no estimate.
+R06 meets setup and hold at both corners by sign-off (section 10.7) with this
+skew. Its core_clk port registers spread over 0.324 ns by the sign-off
+command's clocks check in the functional mode at ss, against a limit of
+0.5 ns, and over 0.519 ns in shift mode, against 1.2 ns. The following table
+compares the runs at the slow corner.
+
+==================================  =========  ============  =========
+Figure                              R05        7a9028f       R06
+==================================  =========  ============  =========
+Skew after the tree, estimated      0.25 ns    0.278 ns      0.266 ns
+Skew at the final database          0.46 ns    0.555 ns      0.658 ns
+Group means apart                   0.06 ns    0.05 ns       0.100 ns
+Clock skew by sign-off              0.596 ns   not recorded  0.728 ns
+core_clk port skew, func, sign-off  0.310 ns   not recorded  0.324 ns
+==================================  =========  ============  =========
 
 A root buffer placed at the die centre ahead of the tree was tried and gave
 0.40 ns of estimated skew against 0.26 ns for the root at the pin, so the tree
@@ -1143,52 +1159,92 @@ the swaps leave every clock arrival unchanged and act only on data paths. Their
 loss was measured by swapping the cells in the timing session on the raised
 tables and comparing the 1,430 worst endpoints. L_eco is an allowance for the
 ECO's legalisation and incremental routing, and it is not a measured figure.
-The following table gives the terms from runs R05 and R06.
+The following table gives the terms as far as they were measured on runs R05
+and R06. On R06 the raised tables were applied to the final database by the
+flow's own extraction (the kit-update report), which gives the worst slack and
+the worst endpoints but not the endpoint-by-endpoint comparison, and the swaps
+were not timed.
 
-================================================  =========  =========
+================================================  =========  ===============
 Term                                              R05        R06
-================================================  =========  =========
-Loss on the worst path                            0.129 ns   0.061 ns
-Largest loss on the 50 worst endpoints, L_rc      0.185 ns   0.121 ns
+================================================  =========  ===============
+Loss of the worst slack on the raised tables      0.129 ns   0.281 ns
+Loss at u_splat/spl_ready on the raised tables    no record  0.337 ns
+Largest loss on the 50 worst endpoints, L_rc      0.185 ns   not measured
 Banned cells in clock trees                       0          0
-Largest swap loss on the 1,430 worst, L_swap      0.034 ns   0.030 ns
+Largest swap loss on the 1,430 worst, L_swap      0.034 ns   not measured
 Allowance for ECO legalisation, L_eco             0.05 ns    0.05 ns
-================================================  =========  =========
+================================================  =========  ===============
 
-With the larger figure of each term, S = 0.185 + 0.034 + 0.05 = 0.27 ns.
+On R05, S = 0.185 + 0.034 + 0.05 = 0.27 ns. On R06 the endpoint
+u_splat/spl_ready, the third worst by the flow's extraction at +0.659 ns, falls
+to +0.322 ns on the raised tables and becomes the worst, so L_rc of R06 is at
+least 0.337 ns. With the swap loss of R05 this gives S >= 0.337 + 0.034 + 0.05
+= 0.42 ns. R06 has no measured L_swap, and it holds far more banned cells than
+R05 (section 11), so that figure is a lower bound. The more direct figure is the
+raised-table slack itself, +0.322 ns, which is what is left for the swaps and
+the ECO's own changes. It is the flow's figure. The raised tables have not been
+applied to R06 by the sign-off command's extraction, which reads 0.096 ns less
+setup slack than the flow's on the kit's own tables.
 
-The following table gives what the frozen databases reached. R05 was repaired
-with a setup margin of 0.10 ns, R06 and the layout of commit 7a9028f with
-0.20 ns. The figures of that layout come from the flow's final timing report
-and a sign-off run of its slack, clocks and electrical checks alone.
+The following table gives what the frozen databases reached, with the repair
+margins that each was built with. Trials A and B are layouts of the netlist of
+run R06 that were timed by the sign-off command's slack, electrical and clocks
+checks alone, and trial A was built from commit 67c8a99. The layout of commit
+7a9028f had the same kind of run. R06 is the whole
+sign-off run of commit 925d6a3, and its layout is byte for byte that of a
+third trial with the same margins. R05 was built from an earlier RTL.
 
-==========================================  ==========  ==========  ==========
-Figure at ss, func mode                     R05         R06         7a9028f
-==========================================  ==========  ==========  ==========
-Setup slack by the flow's extraction        +0.221 ns   +0.478 ns   +0.212 ns
-Setup slack by sign-off                     +0.240 ns   +0.508 ns   +0.128 ns
-Setup slack on the raised tables            +0.092 ns   +0.417 ns   not run
-The same after the cell swaps               +0.092 ns   +0.417 ns   not run
-Required frozen slack S                     0.27 ns     0.27 ns     0.27 ns
-==========================================  ==========  ==========  ==========
+==========================================  =========  =========  =========  =========  =========
+Figure at ss, func mode                     R05        7a9028f    Trial A    Trial B    R06
+==========================================  =========  =========  =========  =========  =========
+Setup repair margin                         0.10 ns    0.20 ns    0.40 ns    0.55 ns    0.55 ns
+Slew repair margin                          30%        30%        30%        30%        45%
+Setup slack by the flow's extraction        +0.221     +0.212     +0.401     +0.539     +0.603
+Setup slack by sign-off                     +0.240     +0.128     +0.171     +0.467     +0.507
+Sign-off less the flow                      +0.019     -0.084     -0.230     -0.072     -0.096
+Hold slack at ff by sign-off                +0.120     no record  +0.104     +0.108     +0.044
+Setup slack on the raised tables, flow      +0.092     not run    not run    not run    +0.322
+Electrical check by sign-off                pass       pass       pass       fail       pass
+==========================================  =========  =========  =========  =========  =========
 
-Sign-off read 19 ps (R05) and 30 ps (R06) more slack than the flow's own
-extraction, but 84 ps less on the layout of commit 7a9028f, whose worst path
-runs from the splat engine's beat buffer over long wires into its dispatch
-to the bank queues (section 4.4). S is therefore met only when both figures reach it,
-and the layout of commit 7a9028f misses it by 0.14 ns. The flow now repairs
-setup with a margin of 0.40 ns at the tree and after routing. A trial with that
-margin from the same netlist ended with +0.401 ns by the flow's extraction,
-and it has had no sign-off run.
+Slack figures are in ns. Trial B failed the electrical check on three pins
+over the 0.75 ns slew limit at ss, the worst being u_splat/load_slew34432/A at
+0.802 ns.
+
+In R05 sign-off read 19 ps more slack than the flow. From the layout of commit
+7a9028f on it reads less, by up to 0.230 ns in trial A, because the router's
+own extraction, which the flow's final timing uses, gives some long nets less
+coupling capacitance than the sign-off command's extraction. The
+worst sign-off path of trial A (u_splat/beat_column_q[0][10] to
+u_splat/spl_ready, +0.171 ns) runs through net29295, an inv_12 driving a long
+wire, which carries 0.252 pF by the router's extraction and 0.358 pF by
+sign-off's. The gap is confined to some long nets: over the 989 nets above
+0.1 pF the median ratio of sign-off's capacitance to the router's is 1.01 and
+the largest 1.71, and over all nets sign-off's total is 0.95 of the router's.
+Such paths run from the splat engine's beat buffer over long wires into its
+dispatch to the bank queues (section 4.4).
+
+The flow repairs setup and slew at the tree step and after global routing, on
+estimated parasitics, and the main flow has no repair after detailed routing.
+The margins of the repair must therefore cover the extraction gap as well as
+the losses of the kit update. A setup margin of 0.55 ns is the smallest of the
+three tried that gives sign-off setup slack above the required S of both
+runs, 0.27 ns of R05 and the lower bound of 0.42 ns of R06. With that setup
+margin and a slew margin of 30%, trial B failed the slew limit on three pins by
+sign-off's extraction, and with a slew margin of 45% R06 passes the electrical
+check. Between trial B and R06 the sign-off hold slack at ff fell from
++0.108 ns to +0.044 ns, which still meets the limit. The worst hold path of R06
+ends on the scan data input of a depth stream entry in the fabric unit
+(u_fabric/u_depth_stream.entry_q[3][61]).
 
 The swap of the delay gates for faster ones costs hold, not setup, and the ECO
 repairs that hold with allowed cells. Since the frozen design keeps the kit's
 own don't-use list, repair may use the banned cells freely. The routed
-database of commit 7a9028f holds 3,737 clkbuf_1, 53 clkinv_1, 27 dlygate4sd2_1
-and 250 dlygate4sd3_1 (4,067 instances, 4.7% of its standard cells), against
-184 banned instances in R05, so L_swap must be measured again on the database
-that is frozen. It holds no xor3 or xnor3. Where a later database holds one, it
-must be rebuilt from allowed cells, and that rebuild is not included in L_swap.
+database of run R06 holds 2,490 banned instances (section 11), against 4,067 on
+the layout of commit 7a9028f and 184 in R05, so L_swap must be measured again on
+it. R06 also holds three xnor3_1 in the hole fill, which the ECO must rebuild
+from allowed cells, and that rebuild is not included in L_swap.
 
 11 Kit Update
 =============
@@ -1201,14 +1257,32 @@ database swaps each banned instance for allowed cells, repairs timing against
 the new tables and routes incrementally.
 
 The ECO must leave no banned instance, move no macro or pin and change at most
-8% of the standard-cell instances, about 7,000 of the 87,221 that the routed
-database of commit 7a9028f holds. The frozen design is built with the kit's own
-don't-use list, so its trees, repair and hold fix may use the cells that the
-update bans, and replacing them is the ECO's job. The higher capacitance slows
-every long path and the banned delay gates can only be rebuilt from faster
-cells, so the frozen design keeps the setup margin of section 10.7. From the
-first routed run on, the banned instances are counted by type and the routed
-database is timed against the scaled tables.
+8% of the standard-cell instances, 7,132 of the 89,154 that the routed database
+of run R06 holds. The frozen design is built with the kit's own don't-use list,
+so its trees, repair and hold fix may use the cells that the update bans, and
+replacing them is the ECO's job. The following table gives the banned instances
+of the routed database of run R06, 2,490 in all (2.79% of its standard-cell
+instances), from the kit-update report.
+
+==============================  =========
+Banned cell                     Instances
+==============================  =========
+sky130_fd_sc_hd__clkbuf_1       2,108
+sky130_fd_sc_hd__clkinv_1       91
+sky130_fd_sc_hd__dlygate4sd3_1  270
+sky130_fd_sc_hd__dlygate4sd2_1  18
+sky130_fd_sc_hd__xnor3_1        3
+Other xor3 and xnor3 drives     0
+Total                           2,490
+==============================  =========
+
+None of them is a cell of the clock trees, whose instances the tree builder
+names after their clock.
+
+The higher capacitance slows every long path and the banned delay gates can
+only be rebuilt from faster cells, so the frozen design keeps the setup margin
+of section 10.7. From the first routed run on, the banned instances are counted
+by type and the routed database is timed against the scaled tables.
 
 12 Model Checking
 =================

@@ -57,10 +57,11 @@ receding        13     Lines of receding ramps at four disparity gradients, no s
                        prints FIGURE pixels_per_clock for the slowest (DR-23)
 ==============  =====  =====================================================================
 
-The workload run measures 3.91 pixels per clock from line 8 to the end of
-each stripe (sign-off command, bench check). Over whole frames of 32 lines it
-gives 3.48, because the window fill at each stripe start weighs far more in
-a short frame than in a frame of 1,080 lines.
+The workload run measures 3.91 pixels per clock from line 8 to the end of each
+stripe (sign-off command, bench check, in the pre-freeze run and again in the
+freeze run R06 on commit 925d6a3, where all twelve runs passed). Over whole
+frames of 32 lines it gives 3.48, because the window fill at each stripe start
+weighs far more in a short frame than in a frame of 1,080 lines.
 
 1.1 Resets Between Clock Edges
 ------------------------------
@@ -216,20 +217,44 @@ and agrees with COMMIT_ERROR. It does not check at which cycle it changes.
 2 Coverage
 ==========
 
-The sign-off command's coverage check reached 99.7% of the RTL's lines (1,220
-of 1,224) and 98.7% of its branches (456 of 462) with the runs above, against
-a bar of 90% for each. These figures come from a pre-freeze run on commit
-7a9028f with the testbench of section 1. The lines not reached are the default
-items of the stream state machines in dibr_input and dibr_fabric_stream, which
-no input reaches.
+The following table gives the sign-off command's coverage check with the runs
+above, in the freeze run R06 (commit 925d6a3, whose RTL is that of commit
+7a9028f) and in an older pre-freeze run on commit 7a9028f. The bar is 90% for
+each.
+
+========  ==========================  ==========================
+Measure   R06, commit 925d6a3         Pre-freeze, commit 7a9028f
+========  ==========================  ==========================
+Lines     99.673% (1,220 of 1,224)    99.7% (1,220 of 1,224)
+Branches  98.701% (456 of 462)        98.7% (456 of 462)
+========  ==========================  ==========================
+
+The lines not reached are the default items of the stream state machines in
+dibr_input and dibr_fabric_stream, which no input reaches. In R06 the check
+left out three points in constant functions or in code that constants switch
+off.
 
 3 Mutants
 =========
 
 The sign-off command draws 30 mutants over all modules and 20 more in
-control logic. In the pre-freeze run on commit 7a9028f the testbench caught
-27 of 30 (bar 26) and 18 of 20 (bar 14), with one control mutant set aside by
-rule. Four of the five survivors are those of the table below (the BACKGROUND
+control logic. The following table gives the counts of the freeze run R06
+(commit 925d6a3) and of the older pre-freeze run on commit 7a9028f. In both,
+one control mutant was set aside by rule and redrawn, and no survivor was
+proved equivalent.
+
+======================  ====================  ==========================
+Draw                    R06, commit 925d6a3   Pre-freeze, commit 7a9028f
+======================  ====================  ==========================
+All modules (bar 26)    27 of 30 (90%)        27 of 30
+Control logic (bar 14)  19 of 20 (95%)        18 of 20
+======================  ====================  ==========================
+
+The survivors of R06 are mutants 2, 7 and 21 of the all-module draw and
+mutant 99 of the control draw, with mutant 107 set aside, the same as in the
+rerun on commit 67c8a99 (section 3.1). The merge mutant 94 was caught by the
+receding run. In the pre-freeze run on commit 7a9028f there were five
+survivors. Four of them are those of the table below (the BACKGROUND
 copy, the projection line start, the input stripe flag and the depth write
 epoch match). The fifth is new with the merge of splat requests and is
 answered by a test, as section 3.1 gives. Within the interface's rules, no
@@ -442,10 +467,9 @@ testbench does.
 
 The following were not run for this record.
 
-* The coverage check on the current RTL. The figures of section 2 are from
-  commit 7a9028f.
-* Gate-level simulation of the testbench, which the sign-off command runs in
-  its whole run.
+* Gate-level simulation of the testbench before the freeze. The freeze run
+  R06 ran the twelve runs on the synthesized and the final netlist, and all
+  passed.
 * The unit testbenches with seeds other than 1, and with LANES = 2.
 * A frame of 1,080 lines. The testbench's frames are 16 to 32 lines per
   stripe.
