@@ -11,6 +11,7 @@ patience = 3
 results    = "build/dibr_eco"
 frozen     = "build/dibr"
 kit_update = "build/kit_update"
+handoff    = "build/handoff"
 
 # The function is the frozen one, so the frozen synthesized netlist stays
 # the reference of the equivalence check.
@@ -50,6 +51,18 @@ reason = "Netlist, logic, placement and base layers are left out because the ECO
 figure = "eco_changed_cells_pct"
 value  = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
 max    = 8
+
+# -----------------------------------------------------------------------------
+# Committed hand-off views
+# -----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/generated/dibr.lef"
+built     = "$handoff/eco/dibr.lef"
+
+[[rebuilt]]
+committed = "views/generated/dibr_*.lib"
+built     = "$handoff/eco/dibr_*.lib"
 
 # -----------------------------------------------------------------------------
 # Implementation, as in the frozen configuration
