@@ -1284,6 +1284,13 @@ only be rebuilt from faster cells, so the frozen design keeps the setup margin
 of section 10.7. From the first routed run on, the banned instances are counted
 by type and the routed database is timed against the scaled tables.
 
+In run R07 the ECO on the database of R06 left no banned instance, moved no
+macro or pin and changed 5,429 standard cells (6.09%): 2,302 added, 3,089
+resized and 38 unchanged cells moved by the legalisation of the repair after
+detailed routing. The clock trees and their sinks are held in place through
+that repair. On the raised tables the sign-off command read +0.225 ns of setup
+slack at ss and +0.032 ns of hold slack at ff.
+
 12 Model Checking
 =================
 
