@@ -130,8 +130,10 @@ of +0.066 ns by the flow's extraction with the raised capacitance.
   tree's upper nets routed on met3 and met4 with their non-default rule,
   to match what the tree builder estimates.
 * Global routing ended with 705 gcell edges over their adjusted capacity
-  (R05: 332), rising during repair, none over the real tracks. Detailed
-  routing was clean.
+  (R05: 332), rising during repair. The rise
+  was not investigated in this run, and the overflow stays because the
+  detailed router resolves it with 0 violations. Reading the congestion map
+  of this run against R05's is the next step.
 * Hold at the fast corner has 0.044 ns, on a scan input pin in the
   functional mode. The kit-update ECO repairs hold on the raised capacitance.
 * DRC did not run the density rules, and the SRAMs are the kit's black boxes
