@@ -28,13 +28,16 @@ R03     45eacf2    sign-off    +0.252    0.000     +0.117    298 (1)   0      0.
 R04     22061ad    sign-off    +0.252    0.000     +0.117    298 (1)   0      R03 layout, SIGNOFF PASS        ``r04_signoff_pass.rst``
 R05     3e38041    sign-off    +0.240    0.000     +0.120    332 (1)   0      0.921 mm2 cells, SIGNOFF PASS   ``r05_signoff_from_commit.rst``
 R06     925d6a3    sign-off    +0.507    0.000     +0.044    705 (1)   0      0.954 mm2 cells, SIGNOFF PASS   ``r06_freeze_signoff.rst``
+R07     c466f13    ECO         +0.225    0.000     +0.032    n/a       0      0.968 mm2 cells, SIGNOFF PASS   ``r07_kit_update_eco.rst``
 ======  =========  ==========  ========  ========  ========  ========  =====  ==============================  ================================
 
-(1) gcell edges one track over their adjusted capacity after global routing,
-none over the real tracks; detailed routing was clean.
+(1) gcell edges over their adjusted capacity after global routing, in R03 to
+R05 one track over and none over the real tracks (not examined in R06);
+detailed routing was clean.
 
-Slack figures of R03 to R06 are the sign-off command's, with extracted parasitics,
-setup at ss and hold at ff.
+Slack figures of R03 to R07 are the sign-off command's, with extracted parasitics,
+setup at ss and hold at ff, those of R07 with the kit update's raised
+capacitance.
 
 ``signoff.csv`` holds the main figures that the sign-off command wrote with
 --record, and its record check compares later runs with them.
