@@ -7,44 +7,65 @@ disparity, splats every pixel into the second view with a z-test and fills the
 disocclusions with a depth-weighted filter. It is one flat block in sky130hd
 with 13 SRAM macros, clocked at 104 MHz at the slow corner (ss, 1.60 V, 100 C).
 
-![Routed layout, run R05](runs/pictures/r05_final.png)
+![Routed layout of the frozen database, run R06](runs/pictures/r06_final.png)
 
 ## Targets and results
 
-The table below gives each target of the specification against the figure
-that the sign-off command measured in run R05: the layout rebuilt from an
-empty build folder at commit 3e38041 and signed off whole, with the verdict
-**SIGNOFF PASS** on the kit as installed. The RTL has changed since, so these
-figures are not those of the current design, and the job as a whole is not
-done. See `runs/` for every run.
+The block comes as two databases with the same outline, pins and macros. The
+frozen database is the routed layout of the RTL freeze on the kit as
+installed. The ECO database is that layout after the kit-update ECO, on the
+updated kit. The table below gives each target of the specification against
+the figures that the sign-off command measured: run R06 for the frozen
+database (commit 925d6a3, rebuilt from an empty build folder, SIGNOFF PASS
+with --record) and run R07 for the ECO database (commit c466f13, release run, SIGNOFF PASS on the updated kit).
+See `runs/` for every run.
 
-| Target | Specification | Measured (R05) |
-|---|---|---|
-| Core clock, setup | 9.615 ns at ss with 5% OCV, slack >= 0 | +0.240 ns |
-| Hold | slack >= 0 at every corner | +0.120 ns (ff) |
-| Shift mode | 40 ns, slack >= 0 | setup +13.23 ns, hold +0.120 ns |
-| Throughput | >= 2.8 pixels per clock | 3.86 (workload run) |
-| Synthesized cells | 85,000 planned, at most 169,500 | 62,018 (LANES 4) |
-| Die area | under 7 mm2 | 6.864 mm2 (3,120 x 2,200 um) |
-| Die aspect | at most 1.5 | 1.418 |
-| Utilization | 56% at placement | 55.9% at placement, 56.4% final |
-| Routing layers | signals met1 to met5, grid on met4 and met5 | as required, 0 router violations |
-| Static IR drop | 3% per rail | 0.12% (2.2 mV), estimate |
-| Power | no limit (plan estimate 197 mW) | 247 mW at the workload, estimate |
-| DRC, LVS, antennas | clean | clean (SRAMs as the kit's black boxes) |
-| Kit-update ECO | no banned cell, at most 8% of cells changed | not started; 184 banned instances (0.21%), setup +0.092 ns with the raised capacitance (flow's own timing) |
+| Target | Specification | Frozen (R06) | ECO (R07) |
+|---|---|---|---|
+| Core clock, setup | 9.615 ns at ss with 5% OCV, slack >= 0 | +0.507 ns | +0.225 ns (raised RC) |
+| Hold | slack >= 0 at every corner | +0.044 ns (ff) | +0.032 ns (ff, raised RC) |
+| Setup margin for the kit update | frozen slack >= 0.42 ns (section 10.7) | +0.507 ns | n/a |
+| Throughput | >= 2.8 pixels per clock | 3.91 (workload run) | same RTL |
+| Synthesized cells | 85,000 planned, at most 169,500 | 63,301 (LANES 4) | same netlist |
+| Placed standard cells | no limit | 89,208 | 91,510 |
+| Die area | under 7 mm2 | 6.864 mm2 (3,120 x 2,200 um) | unchanged |
+| Die aspect | at most 1.5 | 1.418 | unchanged |
+| Utilization | 56% at placement | 56.9% final (placed cells) | 57.1% final (placed cells) |
+| Routing layers | signals met1 to met5, grid on met4 and met5 | as required, 0 router violations | as required, 0 router violations |
+| Static IR drop | 3% per rail | 0.12% (2.19 mV), estimate | 0.12% (2.19 mV), estimate |
+| Power | no limit (plan estimate 197 mW) | 256.6 mW at the workload, estimate | 261.7 mW, estimate |
+| DRC, LVS, antennas | clean | clean (SRAMs as the kit's black boxes) | clean (SRAMs as the kit's black boxes) |
+| Banned cells of the kit update | none in the ECO database | 2,490 (2.79%), replaced by the ECO | 0 |
+| ECO changes | at most 8% of standard cells, no macro or pin moved | n/a | 6.09% (2,302 added, 3,089 resized, 38 moved), 0 macros, 0 pins |
+| Coverage | 90% lines and branches | 99.67% / 98.70% | same RTL |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | same RTL |
 
 Figures that involve the SRAMs rest on their typical-only Liberty and are
-estimates.
+estimates. The ECO figures are timed with the kit update's raised
+capacitance.
 
 ## RTL freeze
 
-The RTL freeze of commit 6783109 was lifted for review findings: the
-reset synchronizers (DR-22), the fold of equal columns (DR-23, DR-24) and
-assertions behind the surviving mutants. The last RTL change is commit
-7a9028f. A new freeze has not been declared, because its whole sign-off
-has not run. The figures in the table above are from R05 at commit 3e38041
-and do not describe the current RTL.
+The RTL is frozen at commit 7a9028f, its last change, and the frozen
+database is the one that make builds from commit 925d6a3 (R06). The freeze
+of commit 6783109 was lifted for review findings: the reset synchronizers and
+their timing (DR-22), the fold of equal columns in the splat engine for
+receding surfaces (DR-23, DR-24), the text findings DR-25 to DR-30, and
+assertions behind the surviving mutants. Between 7a9028f and 925d6a3 only the
+testbench, the checks and the layout settings changed: the repair margins
+were raised to 0.55 ns of setup and 45% of slew, because the sign-off
+command's extraction reads more capacitance than the router's on some long
+nets (Block Specification, section 10.7).
+
+## Release
+
+Release 1.0 is prepared at commit c466f13, whose files both release runs
+read. The ECO configuration passed `signoff run --release` there (R07,
+SIGNOFF PASS). The release run of the frozen configuration from the same
+clean checkout was started after it and its verdict is not yet recorded
+here, so release 1.0 is not yet named. Until it is, the frozen database is
+signed off by R06 (SIGNOFF PASS with --record, not with the release
+bars). No item stands in `signoff/pending`.
 
 ## Status
 
@@ -52,43 +73,55 @@ Closed:
 - Specification, interface, integration notes, review table and verification
   record (`doc/`).
 - Murphi models of the splat bank pipeline (two and three lanes) and the line
-  handoff (`formal/`, `make model` passes at commit 7a9028f).
-- Complete RTL at full size (`rtl/`), reference model (`model/`) and the
-  self-checking top-level testbench (`tb/dibr_tb.sv`, twelve runs). lock,
-  design and bench pass at commit 7a9028f with the current bench. A
-  pre-freeze run there passed coverage (99.67% of lines, 98.70% of
-  branches) and mutants (27 of 30 and 18 of 20).
-- Cases 4 and 5 of the second review: each has a test and a fix (DR-22,
-  DR-23). The receding run measures 3.91 pixels per clock at gradients
-  0.2, 0.19, 0.21 and 1/9.
-- The whole sign-off in both modes at all three corners: SIGNOFF PASS (R05,
-  earlier RTL).
+  handoff (`formal/`; `make model` passes at commit da1bd7b: 3.77M, 3.77M,
+  1.09M and 6.26M states).
+- Complete RTL at full size (`rtl/`), reference model (`model/`), the
+  self-checking top-level testbench (`tb/dibr_tb.sv`, twelve runs) and the
+  unit testbenches (`tb/unit/`, `make unit`, 15 runs).
+- Cases 4 and 5 of the second review, each with a test and a fix (DR-22,
+  DR-23); the receding run measures 3.91 pixels per clock at gradients 0.2,
+  0.19, 0.21 and 1/9, and checks 3.86 as the full-rate bound.
+- Every surviving mutant has an assertion of its invariant or a test that
+  catches it (the bank tail join, caught since the full-rate bound).
+- The frozen database: whole sign-off from an empty build folder, SIGNOFF PASS
+  (R06), with the project's own checks passing.
+- The kit-update ECO: banned cells and raised rules derived from the kit,
+  ECO stage, counts and sign-off configuration (`flow/eco.tcl`,
+  `scripts/kit_update.tcl`, `scripts/eco_counts.tcl`, `signoff/dibr_eco.toml`).
+  The ECO database (R07) passes the release run of its configuration
+  at commit c466f13 (SIGNOFF PASS, 32 checks), with 0 banned instances, no
+  macro or pin moved and 6.09% of the standard cells changed.
+- Hand-off views of both databases (`make handoff`), with the ECO database's
+  LEF and Liberty models committed in `views/generated/`.
 
 Open:
-- Setup margin for the kit update. A layout of commit 7a9028f read +0.128 ns
-  of setup at ss in the sign-off command's slack check, against the 0.27 ns
-  that the Block Specification, section 10.7, derives. The repair margin is
-  now 0.40 ns; a flow trial reached +0.407 ns (flow's own figure) and has had
-  no sign-off run.
-- The new RTL freeze and its whole sign-off from an empty build folder, with
-  a run record (worst setup paths at ss, worst hold paths at ff, clock tree
-  figures).
-- A new surviving mutant (bank tail join, `rtl/dibr_splat_bank.sv`) has no
-  test yet. Review findings DR-25 to DR-30 are open text changes; the
-  outcome of a commit beside the post-reset resend is checked by the commit
-  run but not yet stated in the specification.
-- The unit testbenches (`tb/unit/`) have no make target and are run by hand.
-- The kit-update ECO, its counts, its sign-off configuration and the hand-off
-  views are first drafts (`flow/eco.tcl`, `scripts/eco_counts.tcl`,
-  `signoff/dibr_eco.toml`, `flow/handoff.tcl`) and have not run to the end.
-  CI does not call them.
-- Global routing ends with gcell edges over their adjusted capacity (none
-  over real tracks) at the mouths of the z-buffer channels; detailed routing
-  is clean.
-- The SRAM input gate area of 0.06 um2 is nominal, since the kit states none.
-- DRC has not run the density rules.
-- Release 1.0 has not been made. The block is not signed off on the current
-  RTL.
+- The release run of the frozen configuration (see Release).
+- Clock skew by sign-off is 0.728 ns on the frozen database (R05: 0.596 ns)
+  and 0.794 ns on the ECO database. The clocks check passes. The tree
+  builder's own estimate did not rise, so the rise comes from routed clock
+  wires, and it was not traced further (R06 record, section 4).
+- The flow's final timing uses the router's extraction, which reads up to
+  1.7 times less capacitance than the sign-off command's on a few long nets.
+  Raised repair margins cover the gap (Block Specification, section 10.7);
+  no repair runs on sign-off's own extraction.
+- Hold at ff is +0.044 ns (frozen) and +0.032 ns (ECO), on a scan data
+  input in the functional mode.
+- The ECO's routed repair shifts 38 unchanged cells by its own
+  legalisation. They are counted as changes, but not every unchanged cell
+  keeps its place.
+- Global routing ends with 705 gcell edges over their adjusted capacity in
+  R06 (R05: 332), not investigated; detailed routing is clean.
+- The kit-update terms L_rc over the 50 worst endpoints and L_swap were not
+  measured on R06; the frozen slack of +0.507 ns meets the lower bound of
+  0.42 ns that section 10.7 derives.
+- The model comparison leaves out the scan and reset ports, and its failure
+  on a missing arc has not been forced. The hand-off GDS copy gets no DRC or
+  LVS of its own.
+- The SRAM input gate area of 0.06 um2 is nominal, since the kit states
+  none. DRC has not run the density rules, and the SRAMs are the kit's black
+  boxes in DRC and LVS.
+- Four mutants survive the sign-off draws (2, 7, 21 and 99). Each has an
+  assertion of its invariant, and none is proved equivalent by a tool.
 
 ## Use
 
@@ -99,11 +132,16 @@ The test command, which CI runs, is:
 It runs the sign-off command's function checks (lock, design, bench,
 mutants, coverage) beside the flow at full size through the final stage,
 then the floorplan check, the early sign-off on the placed design, the
-equivalence, reset and scan checks, and the sign-off command's placement,
-macro, grid, routing and slack checks on the routed design (about 13
-minutes). Other targets: `make gds`, `make checks`, `make kit-update-report`,
-`make signoff` (the whole sign-off, about 35 minutes and 15 GB), and
-`make model` (the Murphi models, outside CI; needs the `rumur` package).
+equivalence, reset and scan checks, the sign-off command's placement, macro,
+grid, routing and slack checks on the routed design, and beside them the
+kit-update ECO with its counts and the ECO configuration's frozen and slack
+checks. Other targets: `make gds`, `make eco`, `make eco-counts`,
+`make handoff` (views of both databases into `build/handoff/`),
+`make handoff-views`, `make unit`, `make checks`, `make kit-update-report`,
+`make signoff` (both databases to GDS and both sign-off configurations with
+the project's own checks, about two and a half hours at 8 threads and 30 GB; pass
+`SIGNOFF_FLAGS=--record` or `--release`), and `make model` (the Murphi
+models, outside CI; needs the `rumur` package).
 
 ## Tools
 
