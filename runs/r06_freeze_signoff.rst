@@ -18,7 +18,10 @@ RTL is that of commit 7a9028f, the last RTL change. Synthesis to GDS took
 minutes, 23 of them in DRC. The verdict was SIGNOFF PASS with 29 checks
 passed and frozen, rebuilt, levels, faults and record not applicable. The
 verdict line of every check is in ``excerpts/r06_signoff.txt``. This routed
-database is the frozen database of the kit-update ECO.
+database is the frozen database of the kit-update ECO. The release run of
+the same configuration in the same clone at commit c466f13, which changed no
+layout input, gave SIGNOFF PASS with 30 checks passed
+(``excerpts/r06_release.txt``).
 
 .. image:: pictures/r06_final.png
    :width: 600

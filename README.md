@@ -59,13 +59,12 @@ nets (Block Specification, section 10.7).
 
 ## Release
 
-Release 1.0 is prepared at commit c466f13, whose files both release runs
-read. The ECO configuration passed `signoff run --release` there (R07,
-SIGNOFF PASS). The release run of the frozen configuration from the same
-clean checkout was started after it and its verdict is not yet recorded
-here, so release 1.0 is not yet named. Until it is, the frozen database is
-signed off by R06 (SIGNOFF PASS with --record, not with the release
-bars). No item stands in `signoff/pending`.
+Release 1.0 is commit c466f13. Both sign-off configurations passed
+`signoff run --release` from the same clean checkout of that commit, with
+every database rebuilt by make: the frozen configuration with SIGNOFF PASS
+(30 checks, same layout and figures as R06) and the ECO configuration with
+SIGNOFF PASS (32 checks, R07). No item stands in `signoff/pending`. Commits
+after c466f13 change only documents and run records.
 
 ## Status
 
@@ -84,7 +83,8 @@ Closed:
 - Every surviving mutant has an assertion of its invariant or a test that
   catches it (the bank tail join, caught since the full-rate bound).
 - The frozen database: whole sign-off from an empty build folder, SIGNOFF PASS
-  (R06), with the project's own checks passing.
+  (R06), with the project's own checks passing, and the release run at
+  commit c466f13, SIGNOFF PASS.
 - The kit-update ECO: banned cells and raised rules derived from the kit,
   ECO stage, counts and sign-off configuration (`flow/eco.tcl`,
   `scripts/kit_update.tcl`, `scripts/eco_counts.tcl`, `signoff/dibr_eco.toml`).
@@ -95,7 +95,6 @@ Closed:
   LEF and Liberty models committed in `views/generated/`.
 
 Open:
-- The release run of the frozen configuration (see Release).
 - Clock skew by sign-off is 0.728 ns on the frozen database (R05: 0.596 ns)
   and 0.794 ns on the ECO database. The clocks check passes. The tree
   builder's own estimate did not rise, so the rise comes from routed clock
