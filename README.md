@@ -60,9 +60,11 @@ nets (Block Specification, section 10.7).
 ## Release
 
 Release 1.0 is commit c466f13. Both sign-off configurations passed
-`signoff run --release` from the same clean checkout of that commit, with
-every database rebuilt by make: the frozen configuration with SIGNOFF PASS
-(30 checks, same layout and figures as R06) and the ECO configuration with
+`signoff run --release` in a clean clone, with both databases built there by
+make from an empty build folder (at 925d6a3 and 351b6f1, whose layout
+inputs c466f13 keeps, so make found them up to date): the frozen
+configuration with SIGNOFF PASS (30 checks, the R06 layout, its record
+check within 2% of R06) and the ECO configuration with
 SIGNOFF PASS (32 checks, R07). No item stands in `signoff/pending`. Commits
 after c466f13 change only documents and run records.
 
