@@ -56,11 +56,13 @@ picture:   $(RESULTS)/place/$(DESIGN_NAME).png $(RESULTS)/final/$(DESIGN_NAME).p
 
 # Each stage depends on a list of its inputs' checksums and settings, which
 # is rewritten only when one of them changes. A stage is then redone when
-# the content of an input changes, and never for a new date alone.
+# the content of an input changes, and never for a new date alone. The list
+# is written to a file named by the shell's process, since two makes (CI runs
+# the ECO beside the checks) may write the same list at once.
 define inputs_sum
-	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); $(foreach name,$(SETTINGS),echo '$(name)=$($(name))';) } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@mkdir -p $(@D); new=$@.new.$$$$; \
+	{ sha256sum $(filter-out FORCE,$^); $(foreach name,$(SETTINGS),echo '$(name)=$($(name))';) } > $$new && \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 $(SYNTH_DIR)/inputs.sha256: SETTINGS = $(SYNTH_SETTINGS)
