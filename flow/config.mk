@@ -117,6 +117,11 @@ export CTS_CLUSTER_DIAMETER = 100
 export CTS_MAX_SKEW        = 0
 export CTS_MAX_SINK_SLEW   = 0.15
 
+# Layers of the clock trunk nets, as the tree builder estimates them, and
+# the limits to which the routed trees are evened out
+export CLOCK_TRUNK_LAYERS  = met3-met4
+export CLOCK_REPAIR_ARGS   = -max_skew 0.3 -max_slew 0.14 -rounds 4 -more_rounds
+
 # The setup margin holds back the slack that the kit update's raised
 # capacitance and cell swaps will take from the frozen database. Repair sees
 # the router's estimates, and sign-off's extraction reads up to 1.7 times

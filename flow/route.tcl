@@ -77,6 +77,40 @@ detailed_placement
 check_placement -verbose
 
 # -----------------------------------------------------------------------------
+# Clock trunk layers
+# -----------------------------------------------------------------------------
+
+# The tree builder balances the trees on wires estimated as met3 and met4.
+# Routed freely, the trunk nets (those that drive tree cells or clock
+# gates) took nearly half their length on met1 and met2, whose resistance
+# per micron is several times higher, so the far branches arrived later
+# than balanced. The trunk nets are held to the estimate's layers; the
+# leaf nets, short by the cluster diameter, stay free.
+set trunk_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    set library_cell [sta::find_liberty_cell [$master getName]]
+    if {[string match *dlclkp* [$master getName]] || ($library_cell ne "" && \
+        ([$library_cell is_buffer] || [$library_cell is_inverter]))} {
+      lappend trunk_nets [$net getName]
+      break
+    }
+  }
+}
+if {[llength $trunk_nets] == 0} {
+  error "no clock trunk nets found"
+}
+puts "Clock trunk nets held to $::env(CLOCK_TRUNK_LAYERS): [llength $trunk_nets]"
+set_net_routing -layers $::env(CLOCK_TRUNK_LAYERS) [get_nets $trunk_nets]
+
+# -----------------------------------------------------------------------------
 # Global route
 # -----------------------------------------------------------------------------
 
@@ -122,6 +156,13 @@ write_db  $results/$::env(DESIGN_NAME)_global.odb
 # -----------------------------------------------------------------------------
 
 detailed_route -output_drc $results/route_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
+
+# The trees are evened out on the routed and extracted clock wires, which
+# the tree builder could only estimate, before the data paths are repaired
+# against them.
+repair_clock_tree {*}$::env(CLOCK_REPAIR_ARGS) \
+  -extract_args [list -ext_model_file $::env(RCX_RULES_MAX)] \
+  -route_args [list -droute_end_iter $::env(DROUTE_END_ITER)]
 
 # Repair on extracted parasitics, where the tools offer it
 if {[info exists ::env(POST_DETAIL_ROUTE_TCL)]} {
