@@ -20,8 +20,8 @@ the Lobatse-DIBR Interface Specification.
 
 The block comes from two databases. The frozen database is the routed layout
 that make builds from the frozen RTL and scripts on the kit as installed, and
-the figures below that name no other run come from run R06, its sign-off build
-at commit 925d6a3. The ECO database is the same layout after the kit-update ECO
+the figures below that name no other run come from run R08, its build at
+commit 445cfc9 from an empty build folder. The ECO database is the same layout after the kit-update ECO
 (section 10). Both have the same outline, pins
 and macros, so the top places the block once and takes the views of the
 database that matches its own kit (section 11).
@@ -165,7 +165,9 @@ block's IR analysis and the drop budget below assume a feed from both sides.
 Static IR drop is limited to 3% of 1.80 V (54 mV) on each rail, and the drops
 of the top and the block add. The following table gives the block's own drop
 from the sign-off command's ir check of run R06, at the workload power of
-256.6 mW at the typical corner, and what the limit leaves to the top.
+256.6 mW at the typical corner, and what the limit leaves to the top. Run R08
+has the same grid and placement and 256.2 mW; its own ir check is part of the
+release run and had not run when these figures were written.
 
 =====  =====  ==========================================  ===============
 Rail   Limit  Block drop (R06), worst point               Left to the top
@@ -217,31 +219,35 @@ The top balances its own clock to the block with the insertion delay from each
 clock pin to the registers and SRAM clock pins inside. The following table
 gives the late arrival, with the 5% late derate of the block's constraints, at
 the slow corner (ss, 1.60 V, 100 C) and the fast corner (ff, 1.95 V, -40 C) in
-the functional mode. The figures come from the final database of run R06 with
+the functional mode. The figures come from the final database of run R08 with
 its extracted parasitics (``make clock-report`` at ss, and ``make run-summary``
 for ff).
 
 ========  ============  ======  ========  ========  ========
 Clock     Sinks         Corner  Min       Mean      Max
 ========  ============  ======  ========  ========  ========
-core_clk  Registers     ss      3.971 ns  4.155 ns  4.629 ns
-core_clk  SRAM pins     ss      3.975 ns  4.236 ns  4.560 ns
-core_clk  Registers     ff      1.466 ns  1.537 ns  1.708 ns
-core_clk  SRAM pins     ff      1.485 ns  1.572 ns  1.680 ns
-ring_clk  Registers     ss      2.896 ns  2.951 ns  3.047 ns
-ring_clk  Registers     ff      1.049 ns  1.080 ns  1.121 ns
+core_clk  Registers     ss      4.178 ns  4.340 ns  4.594 ns
+core_clk  SRAM pins     ss      4.249 ns  4.345 ns  4.444 ns
+core_clk  Registers     ff      1.506 ns  1.588 ns  1.662 ns
+core_clk  SRAM pins     ff      1.568 ns  1.602 ns  1.638 ns
+ring_clk  Registers     ss      2.870 ns  2.935 ns  3.031 ns
+ring_clk  Registers     ff      1.049 ns  1.075 ns  1.114 ns
 ========  ============  ======  ========  ========  ========
+
+Run R08 evens out the routed trees after detailed routing (Lobatse-DIBR Block
+Specification, section 8.7). Against run R06 this raised the mean core_clk
+arrival at ss by 0.185 ns and narrowed the spread of the registers from 0.658
+to 0.415 ns, so a top balanced to the views of R06 must take those of R08.
 
 The core_clk registers number 14,793, the SRAM clock pins 26 and the ring_clk
 registers 495. The SRAM figures are estimates, because the macros have a
 typical Liberty only, which sets the load of their clock pins at every corner.
 The port budgets of section 7 count from the mean arrival midway between the
-early and late derates. In the session that wrote the hand-off SDC of the build
-of commit 7a9028f this was 4.274 ns for core_clk and 2.594 ns for ring_clk at
-ss. The hand-off views have not been built from run R06, so this figure is not
-yet known for it. The sign-off command's clocks check of run R06 measures port
-register skew from a mean arrival of 4.077 ns for core_clk and 2.870 ns for
-ring_clk at ss.
+early and late derates. The hand-off SDC written from run R08 refers each port
+delay of core_clk to the clock pin of u_input/lines_copy_q[5], the port
+register whose arrival lies nearest that mean. The sign-off command's clocks
+check of run R08 measures port register skew from a mean arrival of 4.303 ns
+for core_clk and 2.880 ns for ring_clk at ss.
 
 7 Port Timing
 =============
@@ -275,43 +281,46 @@ ideal edge of its clock at the block's clock pin. One side times the routed
 block with its SPEF, the other a top that holds only the model, with
 propagated clocks. The script stops with an error when a port has no arc on
 either side or an input cannot be read. It was seen to stop on a block figure
-that did not parse.
+that did not parse, and on a copy of the slow model of run R08 from which the
+timing groups of up_ready had been removed ("model has no max arc at
+up_ready"). The comparison covers the ports of the table below and leaves out
+the scan, test and reset ports.
 
-The following table gives the result for the frozen database of run R06, from
+The following table gives the result for the frozen database of run R08, from
 ``make handoff`` in the build of that run, with setup at the slow corner and
 hold at the fast corner. The difference is the model's slack less the block's.
 
 =========  ==================  ===  ===============  ==========  ==============  ==========
 Interface  Port                Dir  Setup slack, ss  Model - ss  Hold slack, ff  Model - ff
 =========  ==================  ===  ===============  ==========  ==============  ==========
-West       up_data[0]          in   11.439 ns        0 ps        -1.205 ns       0 ps
-West       up_data[95]         in   11.309 ns        0 ps        -1.168 ns       0 ps
-West       up_valid            in   11.205 ns        0 ps        -1.143 ns       0 ps
-West       up_ready            out  3.220 ns         -10 ps      1.904 ns        0 ps
-North      fab_depth_data[0]   in   11.964 ns        0 ps        -1.352 ns       0 ps
-North      fab_depth_valid     in   11.668 ns        0 ps        -1.263 ns       0 ps
-North      fab_depth_ready     out  3.507 ns         -7 ps       1.822 ns        0 ps
-North      fab_vec_data[31]    in   11.841 ns        0 ps        -1.284 ns       0 ps
-North      fab_vec_ready       out  1.991 ns         -6 ps       2.266 ns        -1 ps
-East       sv_data[0]          out  3.188 ns         -6 ps       1.850 ns        0 ps
-East       sv_data[95]         out  2.915 ns         -6 ps       1.947 ns        0 ps
-East       sv_valid            out  3.555 ns         -9 ps       1.812 ns        0 ps
-East       sv_ready            in   9.801 ns         0 ps        -1.110 ns       0 ps
-South      ring_in_data[0]     in   47.963 ns        0 ps        -0.615 ns       0 ps
-South      ring_in_valid       in   47.104 ns        0 ps        -0.584 ns       0 ps
-South      ring_out_data[31]   out  45.586 ns        -1 ps       1.234 ns        -1 ps
-South      ring_out_valid      out  45.763 ns        -1 ps       1.216 ns        -1 ps
+West       up_data[0]          in   11.970 ns        0 ps        -1.287 ns       0 ps
+West       up_data[95]         in   11.307 ns        0 ps        -1.166 ns       0 ps
+West       up_valid            in   11.276 ns        0 ps        -1.164 ns       0 ps
+West       up_ready            out  3.134 ns         -10 ps      1.937 ns        0 ps
+North      fab_depth_data[0]   in   12.109 ns        0 ps        -1.399 ns       0 ps
+North      fab_depth_valid     in   11.154 ns        0 ps        -1.081 ns       0 ps
+North      fab_depth_ready     out  3.366 ns         -7 ps       1.863 ns        0 ps
+North      fab_vec_data[31]    in   11.939 ns        0 ps        -1.324 ns       0 ps
+North      fab_vec_ready       out  1.787 ns         -6 ps       2.308 ns        -1 ps
+East       sv_data[0]          out  3.115 ns         -6 ps       1.870 ns        0 ps
+East       sv_data[95]         out  3.305 ns         -9 ps       1.836 ns        0 ps
+East       sv_valid            out  3.566 ns         -9 ps       1.802 ns        0 ps
+East       sv_ready            in   10.088 ns        0 ps        -1.156 ns       0 ps
+South      ring_in_data[0]     in   47.919 ns        0 ps        -0.599 ns       0 ps
+South      ring_in_valid       in   47.048 ns        0 ps        -0.576 ns       0 ps
+South      ring_out_data[31]   out  45.593 ns        -1 ps       1.229 ns        -1 ps
+South      ring_out_valid      out  45.776 ns        -1 ps       1.210 ns        -1 ps
 =========  ==================  ===  ===============  ==========  ==============  ==========
 
 The input checks of the model equal the block's within 1 ps. Its clock-to-output
 arcs give up to 10 ps less setup slack at the slow corner, so the model is
-slightly pessimistic there, and agree within 1 ps at the fast corner. The
+slightly pessimistic there, and agree within 2 ps at the fast corner. The
 negative hold slack of the inputs is the block's clock insertion delay: with
 no delay outside, an input must be held that long after the edge at the clock
 pin, and the budgets of section 7.1, which count from the mean arrival at the
-registers, already allow for it. The ECO database of run R07, compared in the
-same way with the update's raised extraction rules, gives the same bounds: 0 ps
-on the inputs, -6 to -10 ps on the outputs at ss and at most 1 ps at ff.
+registers, already allow for it. The ECO database of run R09, compared in the
+same way with the update's raised extraction rules, gives the same bounds: at
+most 10 ps at ss and 2 ps at ff.
 
 8 Resets and Order
 ==================
@@ -337,8 +346,8 @@ ring-domain flops and chains 1 to 15 hold the core-domain flops (986 or 987
 each), between scan_in[k] and scan_out[k]. In the functional mode the top holds
 scan_en and test_mode at 0. In shift mode it holds both at 1, runs both clocks
 at 40 ns and gives each scan port 16 ns outside the block. The chain lengths
-are those of run R06 and change with each placement, because the chains are
-stitched by location.
+are those of runs R06 and R08, which share one placement, and change with each
+placement, because the chains are stitched by location.
 
 10 Kit Update and the ECO Database
 ==================================
@@ -354,32 +363,36 @@ raised rules and routes incrementally. It may move no macro or pin and change
 at most 8% of the standard-cell instances.
 
 The following table compares the two databases. The figures of the ECO
-database come from run R07, with the kit update's raised capacitance.
+database come from run R09, with the kit update's raised capacitance, and
+those of the frozen database from run R08.
 
 ==============================  ====================================  ================================
 Figure                          Frozen database                       ECO database
 ==============================  ====================================  ================================
-Banned instances                2,490 in R06 (2,108 clkbuf_1, 91      0 in R07
-                                clkinv_1, 270 dlygate4sd3_1, 18
-                                dlygate4sd2_1, 3 xnor3_1), 2.79% of
-                                89,154
-Changed standard-cell           none                                  5,429 in R07 (6.09% of 89,208):
-instances                                                             2,302 added, 3,089 resized, 38
+Banned instances                2,483 in R08 (2,193 clkbuf_1, 73      0 in R09
+                                clkinv_1, 208 dlygate4sd3_1, 6
+                                dlygate4sd2_1, 2 xnor3_1, 1 xor3_1),
+                                2.80% of 88,753
+Changed standard-cell           none                                  5,114 in R09 (5.76% of 88,814):
+instances                                                             2,108 added, 2,997 resized, 9
                                                                       moved, 0 removed
-Setup slack, ss, raised RC      +0.322 ns in R06, flow's own timing   +0.357 ns, flow's own timing
-Setup slack, ss, sign-off       +0.507 ns in R06, kit's own RC        +0.225 ns, raised RC
-Hold slack, ff, sign-off        +0.044 ns in R06, kit's own RC        +0.032 ns, raised RC
-Power at the workload           256.6 mW in R06                       261.7 mW
-Largest model difference        10 ps at ss, 2 ps at ff (R06 build)   10 ps at ss, 2 ps at ff
+Setup slack, ss, raised RC      +0.385 ns in R08, sign-off            +0.150 ns, sign-off
+Setup slack, ss, sign-off       +0.623 ns in R08, kit's own RC        +0.150 ns, raised RC
+Hold slack, ff, sign-off        +0.075 ns in R08, kit's own RC        +0.107 ns, raised RC
+Clock skew, sign-off            0.491 ns in R08                       0.503 ns, raised RC
+Power at the workload           256.2 mW in R08                       261.2 mW
+Largest model difference        10 ps at ss, 2 ps at ff (R08 build)   10 ps at ss, 2 ps at ff
 Outline, macros, pins           as placed in the frozen build         unchanged
 ==============================  ====================================  ================================
 
 The ECO replaced clkbuf_1 and clkinv_1 by the next drive of the same
-function, both banned delay gates by dlygate4sd1_1 and each xnor3_1 by
-two-input cells. The clock trees are those of the frozen database, so the
-insertion delays of section 6.2 are those of the frozen database. The
-insertion delays of the ECO database under the raised capacitance were not
-reported separately.
+function, both banned delay gates by dlygate4sd1_1 and each xnor3_1 and
+xor3_1 by two-input cells. The clock trees are the cells of the frozen
+database, but the raised capacitance slows their wires: the sign-off
+command's clocks check of run R09 measures the mean core_clk arrival at the
+port registers at 4.411 ns at ss, against 4.303 ns on the frozen database,
+and 2.937 ns for ring_clk against 2.880 ns. A top on the updated kit
+balances to the ECO database's models, which hold these delays.
 
 11 Views by Kit
 ===============
@@ -391,7 +404,7 @@ following table gives what each view rests on.
 =============================  ==================================  =====================================
 View                           Frozen database                     ECO database
 =============================  ==================================  =====================================
-GDS, LEF, netlists, pins       Frozen build of commit 925d6a3      Layout after the ECO, with no banned
+GDS, LEF, netlists, pins       Frozen build of commit 445cfc9      Layout after the ECO, with no banned
                                                                    cell
 SPEF and Liberty models        The kit's minimum, nominal and      The update's raised rules of the
                                maximum extraction rules            three corners (``build/kit_update``)

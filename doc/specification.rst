@@ -268,12 +268,12 @@ dibr (top)              134     Reset synchronizers
 Total           13      63,301
 ==============  ======  ======  =================================================================
 
-The plan assumed about 85,000 synthesized cells. The routed database of run R06
-holds 89,154 standard-cell instances, counted as the kit-update report counts
+The plan assumed about 85,000 synthesized cells. The routed database of run R08
+holds 88,753 standard-cell instances, counted as the kit-update report counts
 them (section 11): every sky130_fd_sc_hd instance except tap, decap, fill and
 antenna diode cells, with the clock trees, the repair buffers and the scan logic
-included. The flow's final timing report counts 89,208, because it includes the
-54 antenna diodes. The gap between the synthesized and the routed figures is the
+included. The flow's final timing report counts 88,814, because it includes the
+antenna diodes. Run R08 synthesized the same netlist as R06, byte for byte. The gap between the synthesized and the routed figures is the
 clock trees, timing repair and scan, and none of it is padding.
 
 The input stage delays the colors of each beat to meet their depths at the
@@ -390,9 +390,9 @@ enters the beat buffer. At dispatch the join adds one gate to the slot request
 of lane 0 and a write port on the last entry, beside the rank sums and the slot
 adders, so no stage is added. The path from the beat buffer through the
 dispatch to the queue entry writes is nevertheless among the worst at the slow
-corner. In run R06 the worst sign-off path runs from u_splat/beat_count_q[0] to
-an entry word of the queue of bank 1, with +0.507 ns by sign-off and +0.608 ns
-by the flow's extraction (section 10.7).
+corner. In run R08 the worst sign-off path runs from u_splat/beat_count_q[0] to
+an entry word of the queue of bank 1, with +0.623 ns by sign-off (R06: +0.507
+ns on the same path; section 10.7).
 
 Behind its queue each bank has a pipeline, which issues one request per cycle
 from the queue head and does not stall. The bank slice sits in the central
@@ -871,61 +871,66 @@ at register clock pins is 0.15 ns at the slow corner. With a setup margin of
 0.10 ns, two trial runs from the same placement ended with 0.39 ns of setup
 slack at the final database at this limit and with 0.25 ns at 0.20 ns.
 
-The following table gives the trees of the final database of run R06 (commit
-925d6a3) at the slow corner, with extracted parasitics, as the project's clock
+The trunk nets of each tree (every clock net that drives a tree cell or a
+clock gate) are routed on met3 and met4, the layers on which the tree builder
+estimates clock wires. The leaf nets, which stay within the 100 um cluster
+diameter, are routed freely. After detailed routing the flow evens out both
+trees on the extracted routed wires (repair_clock_tree, aiming at 0.3 ns of
+skew and 0.14 ns of register slew) before it repairs the data paths against
+them (section 10.7).
+
+The following table gives the trees of the final database of run R08 (commit
+445cfc9) at the slow corner, with extracted parasitics, as the project's clock
 report gives them by sink group. Skew is the spread of arrival at the
 registers, SRAM pins apart.
 
 ========  ======  =====  ======  =============  ========
 Clock     Cells   Gates  Levels  Mean arrival   Skew
 ========  ======  =====  ======  =============  ========
-core_clk  3,536   130    13      4.155 ns       0.658 ns
-ring_clk  121     25     9       2.951 ns       0.151 ns
+core_clk  3,536   130    13      4.340 ns       0.415 ns
+ring_clk  121     25      9      2.935 ns       0.161 ns
 ========  ======  =====  ======  =============  ========
 
-In run R06 the core_clk registers arrive between 3.971 and 4.629 ns. The free
-registers spread over 0.658 ns, the gated ones over 0.450 ns and the SRAM clock
-pins over 0.585 ns, and the group means lie within 0.100 ns of each other. The
-widest single gate is that of readout entry 4 of the hole fill, at 0.185 ns
-over 121 registers, and the next is that of bank 0 of z-buffer set 0, at
-0.173 ns. At the fast corner the core_clk registers arrive between 1.466 and
-1.708 ns (0.242 ns of skew) and the ring_clk sinks between 1.049 and 1.121 ns.
+In run R08 the core_clk registers arrive between 4.178 and 4.594 ns. The free
+registers spread over 0.311 ns, the gated ones over 0.410 ns and the SRAM clock
+pins over 0.195 ns, and the group means lie within 0.013 ns of each other. The
+spread that is left lies inside gated branches: the widest single gate is that
+of readout entry 4 of the hole fill, at 0.253 ns over 121 registers, and the
+latest registers are the 16 behind the second clock gate of z-buffer bank 0 of
+set 0, at up to 4.594 ns. At the fast corner the core_clk registers arrive
+between 1.506 and 1.662 ns (0.156 ns of skew) and the ring_clk sinks between
+1.049 and 1.114 ns.
 
-The tree is balanced on estimated wires. A branch that crosses a row of
-macros is routed through the nearest channel, and the upper nets of the tree
-carry their non-default width and spacing, so routed trunk nets hold more
-capacitance than the estimate (up to 62% more in run R05). In run R05 this made
-the north-west registers, the farthest from the root across the macro field,
-0.25 ns later than the tree builder had balanced them, while the east strip
-kept its estimate, and the groups of sinks lay within 0.06 ns of each other in
-the mean, so the spread came from the trunk and not from the gates or the
-macros.
+The skew of run R06 had its cause in the routing of the trunk. The tree builder
+balanced the tree on wires estimated as met3 and met4, and estimated 0.266 ns
+of skew at the tree step. Routed freely, the trunk nets of R06 lay 89 mm of
+their 199 mm on met1 and met2, whose resistance per micron is several times
+that of met3 and met4, so the branches with the longest trunk wires, to the
+north-west across the macro field, arrived later than balanced, and the skew
+at the final database rose to 0.658 ns (0.728 ns by sign-off). In R08 the
+trunk nets lie 0.5 mm of their 200 mm on met1 and met2. The tree step is the
+same as that of R06, byte for byte. Routed on the estimate's layers the trunk
+gave 0.613 ns of skew by the flow's own measure against 0.686 ns in R06, and
+four rounds of evening out on the extracted wires took it to 0.483 ns, at a cost
+of 0.185 ns more mean insertion delay. The following table compares the runs at
+the slow corner.
 
-The skew at the final database rose from 0.555 ns on the layout of commit
-7a9028f to 0.658 ns in run R06. The tree builder did not cause the rise. Its
-estimate at the tree step was 0.266 ns in R06 (3.796 to 4.063 ns) against
-0.278 ns at commit 7a9028f, whose tree had 2,689 cells in 15 levels. The
-further 0.39 ns in R06 (0.28 ns at commit 7a9028f) therefore arises after the
-tree step, from the routed clock wires, of which the builder has no estimate.
-R06 meets setup and hold at both corners by sign-off (section 10.7) with this
-skew. Its core_clk port registers spread over 0.324 ns by the sign-off
-command's clocks check in the functional mode at ss, against a limit of
-0.5 ns, and over 0.519 ns in shift mode, against 1.2 ns. The following table
-compares the runs at the slow corner.
+==================================  =========  ============  =========  =========
+Figure                              R05        7a9028f       R06        R08
+==================================  =========  ============  =========  =========
+Skew after the tree, estimated      0.25 ns    0.278 ns      0.266 ns   0.266 ns
+Skew at the final database          0.46 ns    0.555 ns      0.658 ns   0.415 ns
+Group means apart                   0.06 ns    0.05 ns       0.100 ns   0.013 ns
+Mean arrival at the registers       no record  no record     4.155 ns   4.340 ns
+Clock skew by sign-off              0.596 ns   not recorded  0.728 ns   0.491 ns
+core_clk port skew, func, sign-off  0.310 ns   not recorded  0.324 ns   0.182 ns
+==================================  =========  ============  =========  =========
 
-==================================  =========  ============  =========
-Figure                              R05        7a9028f       R06
-==================================  =========  ============  =========
-Skew after the tree, estimated      0.25 ns    0.278 ns      0.266 ns
-Skew at the final database          0.46 ns    0.555 ns      0.658 ns
-Group means apart                   0.06 ns    0.05 ns       0.100 ns
-Clock skew by sign-off              0.596 ns   not recorded  0.728 ns
-core_clk port skew, func, sign-off  0.310 ns   not recorded  0.324 ns
-==================================  =========  ============  =========
-
-A root buffer placed at the die centre ahead of the tree was tried and gave
-0.40 ns of estimated skew against 0.26 ns for the root at the pin, so the tree
-keeps its root at the pin.
+The sign-off command's clocks check of run R08 measures the core_clk port
+registers over 0.182 ns in both modes at ss, against limits of 0.5 ns (func)
+and 1.2 ns (shift). A root buffer placed at the die centre ahead of the tree
+was tried on an earlier layout and gave 0.40 ns of estimated skew against
+0.26 ns for the root at the pin, so the tree keeps its root at the pin.
 
 9 Scan
 ======
@@ -1165,16 +1170,17 @@ flow's own extraction (the kit-update report), which gives the worst slack and
 the worst endpoints but not the endpoint-by-endpoint comparison, and the swaps
 were not timed.
 
-================================================  =========  ===============
-Term                                              R05        R06
-================================================  =========  ===============
-Loss of the worst slack on the raised tables      0.129 ns   0.281 ns
-Loss at u_splat/spl_ready on the raised tables    no record  0.337 ns
-Largest loss on the 50 worst endpoints, L_rc      0.185 ns   not measured
-Banned cells in clock trees                       0          0
-Largest swap loss on the 1,430 worst, L_swap      0.034 ns   not measured
-Allowance for ECO legalisation, L_eco             0.05 ns    0.05 ns
-================================================  =========  ===============
+================================================  =========  ===============  ===============
+Term                                              R05        R06              R08
+================================================  =========  ===============  ===============
+Loss of the worst slack on the raised tables      0.129 ns   0.281 ns         0.202 ns
+Loss at u_splat/spl_ready on the raised tables    no record  0.337 ns         not measured
+Largest loss on the 50 worst endpoints, L_rc      0.185 ns   not measured     not measured
+Banned cells in clock trees                       0          0                0
+Largest swap loss on the 1,430 worst, L_swap      0.034 ns   not measured     not measured
+Allowance for ECO legalisation, L_eco             0.05 ns    0.05 ns          0.05 ns
+Sign-off slack lost from frozen to ECO database   no ECO     0.282 ns (R07)   0.473 ns (R09)
+================================================  =========  ===============  ===============
 
 On R05, S = 0.185 + 0.034 + 0.05 = 0.27 ns. On R06 the endpoint
 u_splat/spl_ready, the third worst by the flow's extraction at +0.659 ns, falls
@@ -1187,26 +1193,42 @@ the ECO's own changes. It is the flow's figure. The raised tables have not been
 applied to R06 by the sign-off command's extraction, which reads 0.096 ns less
 setup slack than the flow's on the kit's own tables.
 
+The last row is the whole loss as the ECO met it: the frozen database's setup
+slack by sign-off on the kit's tables less the ECO database's on the raised
+tables. On R08 it is 0.473 ns, more than the lower bound of 0.42 ns above, so
+that bound is not a sufficient figure. The ECO of R09 met its worst path on
+the read data of z-buffer bank 1 of set 0, which leaves the macro at the
+falling edge and runs to its capture register over a long net. On the raised
+capacitance the ECO's slew repair put five new buffers on that net, and the
+path fell to +0.150 ns, so most of the loss is ECO repair, which L_eco allowed
+at 0.05 ns. The frozen database of R08 has +0.623 ns, which covers the 0.473
+ns that the ECO took, and the ECO database meets setup. A frozen database
+with less than the measured loss could miss after the ECO; the requirement is
+therefore the measured loss of the last ECO, 0.473 ns, and R08 meets it with
+0.150 ns in hand.
+
 The following table gives what the frozen databases reached, with the repair
 margins that each was built with. Trials A and B are layouts of the netlist of
 run R06 that were timed by the sign-off command's slack, electrical and clocks
 checks alone, and trial A was built from commit 67c8a99. The layout of commit
 7a9028f had the same kind of run. R06 is the whole
 sign-off run of commit 925d6a3, and its layout is byte for byte that of a
-third trial with the same margins. R05 was built from an earlier RTL.
+third trial with the same margins. R05 was built from an earlier RTL. R08 is
+the layout of commit 445cfc9, with the same margins and the clock trunk held
+to its estimated layers (section 8.7).
 
-==========================================  =========  =========  =========  =========  =========
-Figure at ss, func mode                     R05        7a9028f    Trial A    Trial B    R06
-==========================================  =========  =========  =========  =========  =========
-Setup repair margin                         0.10 ns    0.20 ns    0.40 ns    0.55 ns    0.55 ns
-Slew repair margin                          30%        30%        30%        30%        45%
-Setup slack by the flow's extraction        +0.221     +0.212     +0.401     +0.539     +0.603
-Setup slack by sign-off                     +0.240     +0.128     +0.171     +0.467     +0.507
-Sign-off less the flow                      +0.019     -0.084     -0.230     -0.072     -0.096
-Hold slack at ff by sign-off                +0.120     no record  +0.104     +0.108     +0.044
-Setup slack on the raised tables, flow      +0.092     not run    not run    not run    +0.322
-Electrical check by sign-off                pass       pass       pass       fail       pass
-==========================================  =========  =========  =========  =========  =========
+==========================================  =========  =========  =========  =========  =========  =========
+Figure at ss, func mode                     R05        7a9028f    Trial A    Trial B    R06        R08
+==========================================  =========  =========  =========  =========  =========  =========
+Setup repair margin                         0.10 ns    0.20 ns    0.40 ns    0.55 ns    0.55 ns    0.55 ns
+Slew repair margin                          30%        30%        30%        30%        45%        45%
+Setup slack by the flow's extraction        +0.221     +0.212     +0.401     +0.539     +0.603     +0.682
+Setup slack by sign-off                     +0.240     +0.128     +0.171     +0.467     +0.507     +0.623
+Sign-off less the flow                      +0.019     -0.084     -0.230     -0.072     -0.096     -0.059
+Hold slack at ff by sign-off                +0.120     no record  +0.104     +0.108     +0.044     +0.075
+Setup slack on the raised tables, flow      +0.092     not run    not run    not run    +0.322     +0.480
+Electrical check by sign-off                pass       pass       pass       fail       pass       pass
+==========================================  =========  =========  =========  =========  =========  =========
 
 Slack figures are in ns. Trial B failed the electrical check on three pins
 over the 0.75 ns slew limit at ss, the worst being u_splat/load_slew34432/A at
@@ -1226,9 +1248,10 @@ Such paths run from the splat engine's beat buffer over long wires into its
 dispatch to the bank queues (section 4.4).
 
 The flow repairs setup and slew at the tree step and after global routing, on
-estimated parasitics, and the main flow has no repair after detailed routing.
-The margins of the repair must therefore cover the extraction gap as well as
-the losses of the kit update. A setup margin of 0.55 ns is the smallest of the
+estimated parasitics, and once more after detailed routing, on the router's
+own extraction with the kit's rules. None of these repairs reads the sign-off
+command's extraction, so the margins of the repair must cover the extraction
+gap as well as the losses of the kit update. A setup margin of 0.55 ns is the smallest of the
 three tried that gives sign-off setup slack above the required S of both
 runs, 0.27 ns of R05 and the lower bound of 0.42 ns of R06. With that setup
 margin and a slew margin of 30%, trial B failed the slew limit on three pins by
@@ -1257,27 +1280,30 @@ database swaps each banned instance for allowed cells, repairs timing against
 the new tables and routes incrementally.
 
 The ECO must leave no banned instance, move no macro or pin and change at most
-8% of the standard-cell instances, 7,132 of the 89,154 that the routed database
-of run R06 holds. The frozen design is built with the kit's own don't-use list,
-so its trees, repair and hold fix may use the cells that the update bans, and
-replacing them is the ECO's job. The following table gives the banned instances
-of the routed database of run R06, 2,490 in all (2.79% of its standard-cell
-instances), from the kit-update report.
+8% of the standard-cell instances, 7,105 of the 88,814 that the project's ECO
+count finds in the routed database of run R08 (antenna diodes included). The
+frozen design is built with the kit's own don't-use list, so its trees, repair
+and hold fix may use the cells that the update bans, and replacing them is the
+ECO's job. The following table gives the banned instances of the routed
+databases of runs R06 and R08, from the kit-update report, which counts
+standard cells without antenna diodes.
 
-==============================  =========
-Banned cell                     Instances
-==============================  =========
-sky130_fd_sc_hd__clkbuf_1       2,108
-sky130_fd_sc_hd__clkinv_1       91
-sky130_fd_sc_hd__dlygate4sd3_1  270
-sky130_fd_sc_hd__dlygate4sd2_1  18
-sky130_fd_sc_hd__xnor3_1        3
-Other xor3 and xnor3 drives     0
-Total                           2,490
-==============================  =========
+==============================  =========  =========
+Banned cell                     R06        R08
+==============================  =========  =========
+sky130_fd_sc_hd__clkbuf_1       2,108      2,193
+sky130_fd_sc_hd__clkinv_1       91         73
+sky130_fd_sc_hd__dlygate4sd3_1  270        208
+sky130_fd_sc_hd__dlygate4sd2_1  18         6
+sky130_fd_sc_hd__xnor3_1        3          2
+sky130_fd_sc_hd__xor3_1         0          1
+Other xor3 and xnor3 drives     0          0
+Total                           2,490      2,483
+Share of standard cells         2.79%      2.80%
+==============================  =========  =========
 
-None of them is a cell of the clock trees, whose instances the tree builder
-names after their clock.
+None of them is a cell of the clock trees, which are built of clkbuf_4,
+clkbuf_8 and clkbuf_16 alone, also after the routed trees are evened out.
 
 The higher capacitance slows every long path and the banned delay gates can
 only be rebuilt from faster cells, so the frozen design keeps the setup margin
@@ -1287,9 +1313,15 @@ by type and the routed database is timed against the scaled tables.
 In run R07 the ECO on the database of R06 left no banned instance, moved no
 macro or pin and changed 5,429 standard cells (6.09%): 2,302 added, 3,089
 resized and 38 unchanged cells moved by the legalisation of the repair after
-detailed routing. The clock trees and their sinks are held in place through
-that repair. On the raised tables the sign-off command read +0.225 ns of setup
-slack at ss and +0.032 ns of hold slack at ff.
+detailed routing. On the raised tables the sign-off command read +0.225 ns of
+setup slack at ss and +0.032 ns of hold slack at ff.
+
+In run R09 the ECO on the database of R08 left no banned instance, moved no
+macro or pin and changed 5,114 standard cells (5.76%): 2,108 added, 2,997
+resized (836 of them also moved) and 9 unchanged cells moved by the
+legalisation of the repair after detailed routing. The clock trees and their
+sinks are held in place through that repair. On the raised tables the sign-off
+command read +0.150 ns of setup slack at ss and +0.107 ns of hold slack at ff.
 
 12 Model Checking
 =================

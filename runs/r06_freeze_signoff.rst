@@ -40,8 +40,10 @@ timing reads, gave that net 0.252 pF, and the sign-off command's extraction
 of the same DEF gave 0.358 pF. Over the 989 nets above 0.1 pF the median
 ratio of the two is 1.01 and the largest 1.71, so the gap lies on a few long
 nets and not in the totals. The flow repairs at global routing on estimates
-and has no repair on extracted wires, so both repair margins were raised to
-cover the gap.
+and after detailed routing on the router's own extraction, never on the
+sign-off command's (an earlier version of this record said that it had no
+repair on extracted wires, which was wrong), so both repair margins were
+raised to cover the gap.
 
 A trial at 0.55 ns reached +0.467 ns in sign-off but left three pins over
 the 0.75 ns slew limit at ss (u_splat/load_slew34432/A at 0.802 ns), on a

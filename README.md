@@ -7,38 +7,41 @@ disparity, splats every pixel into the second view with a z-test and fills the
 disocclusions with a depth-weighted filter. It is one flat block in sky130hd
 with 13 SRAM macros, clocked at 104 MHz at the slow corner (ss, 1.60 V, 100 C).
 
-![Routed layout of the frozen database, run R06](runs/pictures/r06_final.png)
+![Routed layout of the frozen database, run R08](runs/pictures/r08_final.png)
 
 ## Targets and results
 
 The block comes as two databases with the same outline, pins and macros. The
 frozen database is the routed layout of the RTL freeze on the kit as
 installed. The ECO database is that layout after the kit-update ECO, on the
-updated kit. The table below gives each target of the specification against
-the figures that the sign-off command measured: run R06 for the frozen
-database (commit 925d6a3, rebuilt from an empty build folder, SIGNOFF PASS
-with --record) and run R07 for the ECO database (commit c466f13, release run, SIGNOFF PASS on the updated kit).
-See `runs/` for every run.
+updated kit. Both were built by make from an empty build folder at commit
+445cfc9: run R08 (frozen) and run R09 (ECO). The table below gives each
+target of the specification against the figures that the sign-off command
+measured on them, in runs of its checks with --record (frozen: bench, size,
+placement, routing, power, slack, exceptions, constrained, goals; ECO: the
+same and frozen) and with --only slack, clocks and electrical. The whole
+sign-off of both is the release run below. See `runs/` for every run.
 
-| Target | Specification | Frozen (R06) | ECO (R07) |
+| Target | Specification | Frozen (R08) | ECO (R09) |
 |---|---|---|---|
-| Core clock, setup | 9.615 ns at ss with 5% OCV, slack >= 0 | +0.507 ns | +0.225 ns (raised RC) |
-| Hold | slack >= 0 at every corner | +0.044 ns (ff) | +0.032 ns (ff, raised RC) |
-| Setup margin for the kit update | frozen slack >= 0.42 ns (section 10.7) | +0.507 ns | n/a |
+| Core clock, setup | 9.615 ns at ss with 5% OCV, slack >= 0 | +0.623 ns | +0.150 ns (raised RC) |
+| Hold | slack >= 0 at every corner | +0.075 ns (ff) | +0.107 ns (ff, raised RC) |
+| Setup margin for the kit update | frozen slack above the loss that the ECO takes (section 10.7) | +0.623 ns | loss 0.473 ns (0.238 raised RC, 0.235 ECO) |
 | Throughput | >= 2.8 pixels per clock | 3.91 (workload run) | same RTL |
 | Synthesized cells | 85,000 planned, at most 169,500 | 63,301 (LANES 4) | same netlist |
-| Placed standard cells | no limit | 89,208 | 91,510 |
+| Placed standard cells | no limit | 88,814 | 90,922 |
 | Die area | under 7 mm2 | 6.864 mm2 (3,120 x 2,200 um) | unchanged |
 | Die aspect | at most 1.5 | 1.418 | unchanged |
 | Utilization | 56% at placement | 56.9% final (placed cells) | 57.1% final (placed cells) |
 | Routing layers | signals met1 to met5, grid on met4 and met5 | as required, 0 router violations | as required, 0 router violations |
-| Static IR drop | 3% per rail | 0.12% (2.19 mV), estimate | 0.12% (2.19 mV), estimate |
-| Power | no limit (plan estimate 197 mW) | 256.6 mW at the workload, estimate | 261.7 mW, estimate |
-| DRC, LVS, antennas | clean | clean (SRAMs as the kit's black boxes) | clean (SRAMs as the kit's black boxes) |
-| Banned cells of the kit update | none in the ECO database | 2,490 (2.79%), replaced by the ECO | 0 |
-| ECO changes | at most 8% of standard cells, no macro or pin moved | n/a | 6.09% (2,302 added, 3,089 resized, 38 moved), 0 macros, 0 pins |
-| Coverage | 90% lines and branches | 99.67% / 98.70% | same RTL |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | same RTL |
+| Clock skew | port registers within 0.5 ns (func) | 0.182 ns; 0.491 ns over all registers | 0.179 ns; 0.503 ns over all registers |
+| Static IR drop | 3% per rail | release run | release run |
+| Power | no limit (plan estimate 197 mW) | 256.2 mW at the workload, estimate | 261.2 mW, estimate |
+| DRC, LVS, antennas | clean | release run | release run |
+| Banned cells of the kit update | none in the ECO database | 2,483 (2.80%), replaced by the ECO | 0 |
+| ECO changes | at most 8% of standard cells, no macro or pin moved | n/a | 5.76% (2,108 added, 2,997 resized, 9 moved), 0 macros, 0 pins |
+| Coverage | 90% lines and branches | 99.67% / 98.70% (R06, same RTL) | same RTL |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 (R06, same RTL) | same RTL |
 
 Figures that involve the SRAMs rest on their typical-only Liberty and are
 estimates. The ECO figures are timed with the kit update's raised
@@ -47,26 +50,26 @@ capacitance.
 ## RTL freeze
 
 The RTL is frozen at commit 7a9028f, its last change, and the frozen
-database is the one that make builds from commit 925d6a3 (R06). The freeze
+database is the one that make builds from commit 445cfc9 (R08). The freeze
 of commit 6783109 was lifted for review findings: the reset synchronizers and
 their timing (DR-22), the fold of equal columns in the splat engine for
 receding surfaces (DR-23, DR-24), the text findings DR-25 to DR-30, and
-assertions behind the surviving mutants. Between 7a9028f and 925d6a3 only the
-testbench, the checks and the layout settings changed: the repair margins
-were raised to 0.55 ns of setup and 45% of slew, because the sign-off
-command's extraction reads more capacitance than the router's on some long
-nets (Block Specification, section 10.7).
+assertions behind the surviving mutants. After 7a9028f only the testbench,
+the checks and the layout changed: the repair margins were raised to 0.55 ns
+of setup and 45% of slew, because the sign-off command's extraction reads
+more capacitance than the router's on some long nets (Block Specification,
+section 10.7), and at 445cfc9 the clock trunk nets are held to met3 and met4
+and the routed trees are evened out, because the trunk routed on met1 and met2
+had raised clock skew to 0.728 ns (section 8.7). The frozen database of
+925d6a3 (R06) is replaced by that of 445cfc9 (R08).
 
 ## Release
 
-Release 1.0 is commit c466f13. Both sign-off configurations passed
-`signoff run --release` in a clean clone, with both databases built there by
-make from an empty build folder (at 925d6a3 and 351b6f1, whose layout
-inputs c466f13 keeps, so make found them up to date): the frozen
-configuration with SIGNOFF PASS (30 checks, the R06 layout, its record
-check within 2% of R06) and the ECO configuration with
-SIGNOFF PASS (32 checks, R07). No item stands in `signoff/pending`. Commits
-after c466f13 change only documents and run records.
+Release 1.0 was commit c466f13, with the databases of R06 and R07, which both
+passed `signoff run --release`. The release run of the databases of R08 and
+R09 is running: `make signoff SIGNOFF_FLAGS=--release NUM_CORES=8` in the
+clone that built them. Until it passes, R08 and R09 are measured by the
+partial runs above and are not signed off.
 
 ## Status
 
@@ -84,40 +87,43 @@ Closed:
   0.19, 0.21 and 1/9, and checks 3.86 as the full-rate bound.
 - Every surviving mutant has an assertion of its invariant or a test that
   catches it (the bank tail join, caught since the full-rate bound).
-- The frozen database: whole sign-off from an empty build folder, SIGNOFF PASS
-  (R06), with the project's own checks passing, and the release run at
-  commit c466f13, SIGNOFF PASS.
+- Clock skew: its cause (the trunk routed on met1 and met2, off the layers
+  that the tree builder estimates) and its fix (R08): 0.491 ns by sign-off
+  against 0.728 ns in R06, and 0.182 ns at the core_clk port registers.
 - The kit-update ECO: banned cells and raised rules derived from the kit,
   ECO stage, counts and sign-off configuration (`flow/eco.tcl`,
   `scripts/kit_update.tcl`, `scripts/eco_counts.tcl`, `signoff/dibr_eco.toml`).
-  The ECO database (R07) passes the release run of its configuration
-  at commit c466f13 (SIGNOFF PASS, 32 checks), with 0 banned instances, no
-  macro or pin moved and 6.09% of the standard cells changed.
+  On R08 it leaves 0 banned instances, moves no macro or pin and changes 5.76%
+  of the standard cells (R09).
 - Hand-off views of both databases (`make handoff`), with the ECO database's
-  LEF and Liberty models committed in `views/generated/`.
+  LEF and Liberty models committed in `views/generated/`. The model
+  comparison was seen to fail on a model with a port's arcs removed.
+- Global-route overflow: read by location in R08 (section 4 of its record).
+  It lies at the feet of two channels of z-buffer set 1, where the plan's
+  fixed channels carry the traffic between the central channel and the
+  middle band, and it stays; detailed routing is clean.
 
 Open:
-- Clock skew by sign-off is 0.728 ns on the frozen database (R05: 0.596 ns)
-  and 0.794 ns on the ECO database. The clocks check passes. The tree
-  builder's own estimate did not rise, so the rise comes from routed clock
-  wires, and it was not traced further (R06 record, section 4).
+- The whole sign-off of R08 and R09 (the release run above).
+- The ECO took 0.235 ns of worst setup slack beyond the raised capacitance's
+  0.238 ns, most of it on the read data of z-buffer bank 1 of set 0, whose
+  capture registers the placer put at the foot of the middle band instead of
+  the south channel that the plan gives them. The ECO's slew repair
+  rebuffered that 950 um net. The loss of 0.473 ns exceeds the 0.42 ns that
+  section 10.7 had derived from R06, which is therefore not a sufficient
+  figure.
+- Clock skew over all registers is 0.491 ns, set by gated branches of the
+  hole fill and one gate of z-buffer bank 0 of set 0.
 - The flow's final timing uses the router's extraction, which reads up to
   1.7 times less capacitance than the sign-off command's on a few long nets.
   Raised repair margins cover the gap (Block Specification, section 10.7);
-  no repair runs on sign-off's own extraction.
-- Hold at ff is +0.044 ns (frozen) and +0.032 ns (ECO), on a scan data
-  input in the functional mode.
-- The ECO's routed repair shifts 38 unchanged cells by its own
-  legalisation. They are counted as changes, but not every unchanged cell
-  keeps its place.
-- Global routing ends with 705 gcell edges over their adjusted capacity in
-  R06 (R05: 332), not investigated; detailed routing is clean.
-- The kit-update terms L_rc over the 50 worst endpoints and L_swap were not
-  measured on R06; the frozen slack of +0.507 ns meets the lower bound of
-  0.42 ns that section 10.7 derives.
-- The model comparison leaves out the scan and reset ports, and its failure
-  on a missing arc has not been forced. The hand-off GDS copy gets no DRC or
-  LVS of its own.
+  no repair reads the sign-off command's extraction.
+- The ECO's routed repair shifts 9 unchanged cells by its own legalisation.
+  They are counted as changes.
+- L_swap was not measured on R08; L_rc was (0.292 ns over the 50 worst
+  endpoints, by sign-off).
+- The model comparison leaves out the scan, test and reset ports. The
+  hand-off GDS copy gets no DRC or LVS of its own.
 - The SRAM input gate area of 0.06 um2 is nominal, since the kit states
   none. DRC has not run the density rules, and the SRAMs are the kit's black
   boxes in DRC and LVS.
