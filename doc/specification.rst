@@ -805,6 +805,23 @@ Ring and reset, scan   South end of the east strip, beside their pins
 The read data of u_dw_b_odd, which lies above the east strip, is captured at the
 top of the strip and passed west to the projection.
 
+The flow sets no region for any unit: the table gives where the placer is
+meant to put each one, and it does so for all but parts of the splat. In run
+R08 the read data registers of set 1 lie at the foot of the middle band as
+planned, but those of set 0 do not: bank 2's lie in the south channel, bank
+0's spread from the south channel to the middle band, bank 3's lie in the
+central channel and bank 1's at the foot of the middle band (y about 976 um),
+beside the set select of the read data and the compare stage of bank 1's
+pipeline, which the placer also put there. A trial that held each bank's read
+data registers in a region along its read-port edge (the south channel for
+set 0, a 40 um strip at the foot of the middle band for set 1) raised the
+first global-route overflow from 645 to 900 tracks and left the worst setup
+slack at -0.210 ns after the tree step, against +0.620 ns in R08, because the
+loads of the set 0 read data lie north of the central channel. The placer's
+choice therefore stands, and its cost is a long read-data net of bank 1 of
+set 0, which crosses the macro row of set 1 and which the kit-update ECO
+rebuffered (section 10.7).
+
 8.5 Pins
 --------
 

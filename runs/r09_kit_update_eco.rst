@@ -120,13 +120,14 @@ clock trees as frozen, and 9 unchanged cells moved against 38 in R07.
 * The ECO's own loss (0.235 ns of worst slack, and 2.17 ns on the read data
   path of z-buffer bank 1 of set 0) is far larger than the allowance L_eco of
   0.05 ns. Next, the ECO's slew repair would be kept off nets whose slew it
-  can meet by resizing the driver, and the read data registers of set 0 would
-  be placed in the south channel, as the plan places them (Architecture,
-  section 7), which shortens the net that the ECO rebuffered.
+  can meet by resizing the driver.
 * The read data registers of z-buffer set 0 are not where the plan puts them:
   those of bank 1 lie at the foot of the middle band and those of bank 3 in
-  the central channel. Their nets cross a row of macros, and they add to the
-  vertical traffic in the channels of set 1 (R08 record, section 4).
+  the central channel, beside their loads. A trial that held them along the
+  read-port edge of their macros, as the plan places them, raised the first
+  global-route overflow from 645 to 900 tracks and left setup at -0.210 ns
+  after the tree step (R08: +0.620 ns), and was stopped during routing; the
+  placer's choice stands (Block Specification, section 8.4).
 * IR drop, DRC and LVS of the ECO database come from the release run. Clock
   skew by sign-off on the raised tables is 0.503 ns (R07: 0.794 ns).
 * 9 unchanged cells move by the routed repair's own legalisation and are

@@ -107,11 +107,12 @@ Open:
 - The whole sign-off of R08 and R09 (the release run above).
 - The ECO took 0.235 ns of worst setup slack beyond the raised capacitance's
   0.238 ns, most of it on the read data of z-buffer bank 1 of set 0, whose
-  capture registers the placer put at the foot of the middle band instead of
-  the south channel that the plan gives them. The ECO's slew repair
-  rebuffered that 950 um net. The loss of 0.473 ns exceeds the 0.42 ns that
-  section 10.7 had derived from R06, which is therefore not a sufficient
-  figure.
+  capture registers the placer put beside their loads at the foot of the
+  middle band, some 950 um from the macro. The ECO's slew repair rebuffered
+  that net. The loss of 0.473 ns exceeds the 0.42 ns that section 10.7 had
+  derived from R06, which is therefore not a sufficient figure. Placing the
+  registers along the macro's read port, as the plan's region table said,
+  was tried and made overflow and timing worse (section 8.4).
 - Clock skew over all registers is 0.491 ns, set by gated branches of the
   hole fill and one gate of z-buffer bank 0 of set 0.
 - The flow's final timing uses the router's extraction, which reads up to
