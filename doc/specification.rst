@@ -1192,9 +1192,9 @@ Term                                              R05        R06              R0
 ================================================  =========  ===============  ===============
 Loss of the worst slack on the raised tables      0.129 ns   0.281 ns         0.202 ns
 Loss at u_splat/spl_ready on the raised tables    no record  0.337 ns         not measured
-Largest loss on the 50 worst endpoints, L_rc      0.185 ns   not measured     not measured
+Largest loss on the 50 worst endpoints, L_rc      0.185 ns   not measured     0.292 ns
 Banned cells in clock trees                       0          0                0
-Largest swap loss on the 1,430 worst, L_swap      0.034 ns   not measured     not measured
+Largest swap loss on the 1,430 worst, L_swap      0.034 ns   not measured     0.074 ns
 Allowance for ECO legalisation, L_eco             0.05 ns    0.05 ns          0.05 ns
 Sign-off slack lost from frozen to ECO database   no ECO     0.282 ns (R07)   0.473 ns (R09)
 ================================================  =========  ===============  ===============
@@ -1209,6 +1209,17 @@ raised-table slack itself, +0.322 ns, which is what is left for the swaps and
 the ECO's own changes. It is the flow's figure. The raised tables have not been
 applied to R06 by the sign-off command's extraction, which reads 0.096 ns less
 setup slack than the flow's on the kit's own tables.
+
+On R08, L_rc comes from the sign-off command: its slack check timed the final
+database once on the kit's tables and once on the raised ones (the ECO
+configuration's corners), and the 50 endpoints with the least slack on the
+kit's tables lost at most 0.292 ns (median 0.069 ns). L_swap comes from
+``make swap-loss``, which times the same database on the raised tables by the
+flow's extraction, swaps the 2,480 banned instances that have a one-cell
+replacement in place, keeps the wires, and times the 1,430 worst endpoints
+again: the largest loss is 0.074 ns, at an entry word of bank 1's queue, and
+the median 0. The three three-input cells, which need two cells each, are
+left out of it. With these terms S >= 0.292 + 0.074 + 0.05 = 0.42 ns on R08.
 
 The last row is the whole loss as the ECO met it: the frozen database's setup
 slack by sign-off on the kit's tables less the ECO database's on the raised

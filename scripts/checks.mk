@@ -106,3 +106,23 @@ run-summary: $(KIT_VIEWS)
 	    || { grep -E '^(clock_report|Error)' $(RESULTS)/final/run_summary_$$corner.log; rm -f $(RUN_SUMMARY_FILE); exit 1; }; \
 	done
 	cat $(RUN_SUMMARY_FILE)
+
+# -----------------------------------------------------------------------------
+# Swap loss of the kit update
+# -----------------------------------------------------------------------------
+
+# Setup slack that the update's one-cell swaps alone take from the worst
+# endpoints of the frozen database on the raised tables (L_swap of the Block
+# Specification, section 10.7). It reads the kit-update report's parasitics
+# and writes nothing back.
+SWAP_LOSS_ENDPOINTS ?= 1430
+SWAP_LOSS_REPORT     = $(RESULTS)/kit_update/swap_loss.txt
+
+.PHONY: swap-loss
+
+swap-loss: kit-update-report
+	rm -f $(SWAP_LOSS_REPORT)
+	SWAP_LOSS_ENDPOINTS=$(SWAP_LOSS_ENDPOINTS) SWAP_LOSS_REPORT=$(SWAP_LOSS_REPORT) \
+	  $(PNR_RUN) scripts/swap_loss.tcl > $(RESULTS)/kit_update/swap_loss.log 2>&1 \
+	  || { grep -E '^(swap_loss|Error)' $(RESULTS)/kit_update/swap_loss.log; rm -f $(SWAP_LOSS_REPORT); exit 1; }
+	cat $(SWAP_LOSS_REPORT)

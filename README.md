@@ -121,8 +121,10 @@ Open:
   no repair reads the sign-off command's extraction.
 - The ECO's routed repair shifts 9 unchanged cells by its own legalisation.
   They are counted as changes.
-- L_swap was not measured on R08; L_rc was (0.292 ns over the 50 worst
-  endpoints, by sign-off).
+- The terms of the kit-update margin were measured on R08 (L_rc 0.292 ns by
+  sign-off over the 50 worst endpoints, L_swap 0.074 ns by `make swap-loss`
+  over the 1,430 worst), but L_swap leaves out the three three-input cells,
+  and the allowance L_eco of 0.05 ns was far below what the ECO took.
 - The model comparison leaves out the scan, test and reset ports. The
   hand-off GDS copy gets no DRC or LVS of its own.
 - The SRAM input gate area of 0.06 um2 is nominal, since the kit states
@@ -146,6 +148,7 @@ kit-update ECO with its counts and the ECO configuration's frozen and slack
 checks. Other targets: `make gds`, `make eco`, `make eco-counts`,
 `make handoff` (views of both databases into `build/handoff/`),
 `make handoff-views`, `make unit`, `make checks`, `make kit-update-report`,
+`make swap-loss` (the swap loss of the kit update on the frozen database),
 `make signoff` (both databases to GDS and both sign-off configurations with
 the project's own checks, about two and a half hours at 8 threads and 30 GB; pass
 `SIGNOFF_FLAGS=--record` or `--release`), and `make model` (the Murphi
