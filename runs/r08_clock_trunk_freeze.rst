@@ -185,6 +185,6 @@ Detailed routing resolves it with 0 violations, as in every run since R03.
   reads the sign-off command's.
 * L_rc and L_swap were measured after this record's runs: L_rc 0.292 ns by
   the sign-off command over the 50 worst endpoints (R09 record), and L_swap
-  0.074 ns over the 1,430 worst by ``make swap-loss`` at commit of this
-  change, which leaves out the three three-input cells (Block
-  Specification, section 10.7).
+  0.074 ns over the 1,430 worst by ``make swap-loss`` (added at commit
+  34e01fa and run on this build), which leaves out the three three-input
+  cells (Block Specification, section 10.7).
