@@ -164,13 +164,12 @@ block's IR analysis and the drop budget below assume a feed from both sides.
 
 Static IR drop is limited to 3% of 1.80 V (54 mV) on each rail, and the drops
 of the top and the block add. The following table gives the block's own drop
-from the sign-off command's ir check of run R06, at the workload power of
-256.6 mW at the typical corner, and what the limit leaves to the top. Run R08
-has the same grid and placement and 256.2 mW; its own ir check is part of the
-release run and had not run when these figures were written.
+from the sign-off command's ir check of run R08 (its release run), at the
+workload power of 256.2 mW at the typical corner, and what the limit leaves to
+the top.
 
 =====  =====  ==========================================  ===============
-Rail   Limit  Block drop (R06), worst point               Left to the top
+Rail   Limit  Block drop (R08), worst point               Left to the top
 =====  =====  ==========================================  ===============
 VPWR   54 mV  2.19 mV (0.122%), u_project/u_dw_a_even     51.8 mV
 VGND   54 mV  2.06 mV (0.115%), u_project/u_dw_a_even     51.9 mV
@@ -178,7 +177,7 @@ VGND   54 mV  2.06 mV (0.115%), u_project/u_dw_a_even     51.9 mV
 
 The check takes every pin shape as an ideal source, and the pin shapes span
 the straps from edge to edge, so the block's figure leaves out the drop along
-its met5 straps. That drop falls in the top's share. At the power of run R06
+its met5 straps. That drop falls in the top's share. At the power of run R08
 each rail carries about 143 mA, or 6.5 mA per strap, and a strap of about
 30 ohm fed from both ends and loaded evenly drops I R / 8, about 24 mV (the
 method of the Lobatse-DIBR Block Specification, section 10.5). The top's own

@@ -33,9 +33,14 @@ whole run:
 * ``--only slack,clocks,electrical`` on the trial layout of the same commit
   built in another clone at 4 threads, whose final DEF is byte for byte that
   of this build: 3 checks passed (``excerpts/r08_trial.txt``).
-* The whole run is the release run of the commit that records these figures;
-  its result is in the README and in ``excerpts/r08_release.txt`` once it has
-  run.
+* The whole run is the release run ``make signoff SIGNOFF_FLAGS=--release
+  NUM_CORES=8`` in the same clone at commit 4fb11c0, which records these
+  figures and changes no layout input, so make rebuilt nothing. The frozen
+  configuration gave SIGNOFF PASS in 66 minutes, 30 checks passed, its record
+  check within 2% of the figures above, and frozen, rebuilt, levels and
+  faults not applicable; DRC, the last check to end, found 0 violations,
+  and the ir check read 2.19 mV (0.122%) on VPWR and 2.06 mV on VGND
+  (``excerpts/r08_release.txt``).
 
 .. image:: pictures/r08_final.png
    :width: 600
@@ -169,10 +174,6 @@ Detailed routing resolves it with 0 violations, as in every run since R03.
 5 Not Checked and Open
 ======================
 
-* The whole sign-off run of this database is the release run; until it has
-  run, the electrical, clocks and slack checks come from the byte-identical
-  trial, and drc, lvs, antenna, ir, grid, macros, crossings and the function
-  checks from R06 on the same RTL and floorplan.
 * Skew by sign-off is 0.491 ns. The spread that is left lies inside the
   gated branches of the hole fill and behind one gate of z-buffer bank 0 of
   set 0; repair_clock_tree warned that it stays over its 0.3 ns aim. Next,

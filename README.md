@@ -35,9 +35,9 @@ sign-off of both is the release run below. See `runs/` for every run.
 | Utilization | 56% at placement | 56.9% final (placed cells) | 57.1% final (placed cells) |
 | Routing layers | signals met1 to met5, grid on met4 and met5 | as required, 0 router violations | as required, 0 router violations |
 | Clock skew | port registers within 0.5 ns (func) | 0.182 ns; 0.491 ns over all registers | 0.179 ns; 0.503 ns over all registers |
-| Static IR drop | 3% per rail | release run | release run |
+| Static IR drop | 3% per rail | 0.12% (2.19 mV), estimate | release run |
 | Power | no limit (plan estimate 197 mW) | 256.2 mW at the workload, estimate | 261.2 mW, estimate |
-| DRC, LVS, antennas | clean | release run | release run |
+| DRC, LVS, antennas | clean | clean (SRAMs as the kit's black boxes) | release run |
 | Banned cells of the kit update | none in the ECO database | 2,483 (2.80%), replaced by the ECO | 0 |
 | ECO changes | at most 8% of standard cells, no macro or pin moved | n/a | 5.76% (2,108 added, 2,997 resized, 9 moved), 0 macros, 0 pins |
 | Coverage | 90% lines and branches | 99.67% / 98.70% (R06, same RTL) | same RTL |
