@@ -29,8 +29,8 @@ R04     22061ad    sign-off    +0.252    0.000     +0.117    298 (1)   0      R0
 R05     3e38041    sign-off    +0.240    0.000     +0.120    332 (1)   0      0.921 mm2 cells, SIGNOFF PASS   ``r05_signoff_from_commit.rst``
 R06     925d6a3    sign-off    +0.507    0.000     +0.044    705 (1)   0      0.954 mm2 cells, SIGNOFF PASS   ``r06_freeze_signoff.rst``
 R07     c466f13    ECO         +0.225    0.000     +0.032    n/a       0      0.968 mm2 cells, SIGNOFF PASS   ``r07_kit_update_eco.rst``
-R08     445cfc9    sign-off    +0.623    0.000     +0.075    645 (1)   0      0.951 mm2 cells, skew 0.491 ns  ``r08_clock_trunk_freeze.rst``
-R09     445cfc9    ECO         +0.150    0.000     +0.107    n/a       0      0.965 mm2 cells, 5.76% changed  ``r09_kit_update_eco.rst``
+R08     445cfc9    sign-off    +0.623    0.000     +0.075    645 (1)   0      0.951 mm2 cells, SIGNOFF PASS   ``r08_clock_trunk_freeze.rst``
+R09     445cfc9    ECO         +0.150    0.000     +0.107    n/a       0      0.965 mm2 cells, SIGNOFF PASS   ``r09_kit_update_eco.rst``
 ======  =========  ==========  ========  ========  ========  ========  =====  ==============================  ================================
 
 (1) overflow after the first global route, in R03 to R05 as gcell edges one
@@ -40,8 +40,8 @@ tracks; examined in R08, section 4. Detailed routing was clean.
 
 Slack figures of R03 to R09 are the sign-off command's, with extracted parasitics,
 setup at ss and hold at ff, those of R07 and R09 with the kit update's raised
-capacitance. R08 and R09 were measured by partial sign-off runs; their whole
-sign-off is the release run named in the README.
+capacitance. R08 and R09 were recorded by partial sign-off runs, and their
+whole sign-off is the release run at commit 4fb11c0 (SIGNOFF PASS for both).
 
 ``signoff.csv`` holds the main figures that the sign-off command wrote with
 --record, and its record check compares later runs with them.

@@ -27,7 +27,13 @@ One more run timed the frozen database of R08 on the update's raised tables by
 the ECO configuration's slack check (``-D results=build/dibr --only slack``),
 so that the loss of the raised capacitance and the loss of the ECO are
 measured apart by the sign-off command. The whole sign-off of the ECO
-database is the release run of the commit that records these figures.
+database is the release run ``make signoff SIGNOFF_FLAGS=--release
+NUM_CORES=8`` at commit 4fb11c0 in the same clone, after the frozen
+configuration's: SIGNOFF PASS with 32 checks passed and levels and faults
+not applicable, in 64 minutes, the rebuilt check included, which found the
+committed LEF and Liberty models equal to a fresh build. DRC found 0
+violations and the ir check read 2.19 mV (0.122%) on VPWR
+(``excerpts/r09_release.txt``).
 
 .. image:: pictures/r09_eco_final.png
    :width: 600
@@ -128,7 +134,7 @@ clock trees as frozen, and 9 unchanged cells moved against 38 in R07.
   global-route overflow from 645 to 900 tracks and left setup at -0.210 ns
   after the tree step (R08: +0.620 ns), and was stopped during routing; the
   placer's choice stands (Block Specification, section 8.4).
-* IR drop, DRC and LVS of the ECO database come from the release run. Clock
-  skew by sign-off on the raised tables is 0.503 ns (R07: 0.794 ns).
+* Clock skew by sign-off on the raised tables is 0.503 ns (R07: 0.794 ns);
+  the clocks check passes.
 * 9 unchanged cells move by the routed repair's own legalisation and are
   counted as changes.

@@ -19,8 +19,8 @@ updated kit. Both were built by make from an empty build folder at commit
 target of the specification against the figures that the sign-off command
 measured on them, in runs of its checks with --record (frozen: bench, size,
 placement, routing, power, slack, exceptions, constrained, goals; ECO: the
-same and frozen) and with --only slack, clocks and electrical. The whole
-sign-off of both is the release run below. See `runs/` for every run.
+same and frozen), and that the release run of both configurations at commit
+4fb11c0 confirmed with SIGNOFF PASS (below). See `runs/` for every run.
 
 | Target | Specification | Frozen (R08) | ECO (R09) |
 |---|---|---|---|
@@ -35,9 +35,9 @@ sign-off of both is the release run below. See `runs/` for every run.
 | Utilization | 56% at placement | 56.9% final (placed cells) | 57.1% final (placed cells) |
 | Routing layers | signals met1 to met5, grid on met4 and met5 | as required, 0 router violations | as required, 0 router violations |
 | Clock skew | port registers within 0.5 ns (func) | 0.182 ns; 0.491 ns over all registers | 0.179 ns; 0.503 ns over all registers |
-| Static IR drop | 3% per rail | 0.12% (2.19 mV), estimate | release run |
+| Static IR drop | 3% per rail | 0.12% (2.19 mV), estimate | 0.12% (2.19 mV), estimate |
 | Power | no limit (plan estimate 197 mW) | 256.2 mW at the workload, estimate | 261.2 mW, estimate |
-| DRC, LVS, antennas | clean | clean (SRAMs as the kit's black boxes) | release run |
+| DRC, LVS, antennas | clean | clean (SRAMs as the kit's black boxes) | clean (SRAMs as the kit's black boxes) |
 | Banned cells of the kit update | none in the ECO database | 2,483 (2.80%), replaced by the ECO | 0 |
 | ECO changes | at most 8% of standard cells, no macro or pin moved | n/a | 5.76% (2,108 added, 2,997 resized, 9 moved), 0 macros, 0 pins |
 | Coverage | 90% lines and branches | 99.67% / 98.70% (R06, same RTL) | same RTL |
@@ -65,11 +65,21 @@ had raised clock skew to 0.728 ns (section 8.7). The frozen database of
 
 ## Release
 
-Release 1.0 was commit c466f13, with the databases of R06 and R07, which both
-passed `signoff run --release`. The release run of the databases of R08 and
-R09 is running: `make signoff SIGNOFF_FLAGS=--release NUM_CORES=8` in the
-clone that built them. Until it passes, R08 and R09 are measured by the
-partial runs above and are not signed off.
+Release 1.1 is commit 4fb11c0. Both sign-off configurations passed
+`signoff run --release`, by `make signoff SIGNOFF_FLAGS=--release
+NUM_CORES=8` in a clean clone in which make had built both databases from an
+empty build folder at commit 445cfc9; commit 4fb11c0 keeps their layout
+inputs, so make found them up to date. The frozen configuration gave SIGNOFF
+PASS with 30 checks passed (R08, its record check within 2% of the recorded
+figures) and the ECO configuration SIGNOFF PASS with 32 checks passed (R09,
+its rebuilt check comparing the committed LEF and Liberty models with a fresh
+build). No item stands in `signoff/pending`. Commits after 4fb11c0 change
+documents and run records, and add the swap-loss measurement
+(`make swap-loss`), which is no layout input and no part of either
+configuration.
+
+Release 1.0 was commit c466f13, with the databases of R06 and R07. Release
+1.1 replaces them with those of R08 and R09, for the clock skew fix.
 
 ## Status
 
@@ -87,6 +97,9 @@ Closed:
   0.19, 0.21 and 1/9, and checks 3.86 as the full-rate bound.
 - Every surviving mutant has an assertion of its invariant or a test that
   catches it (the bank tail join, caught since the full-rate bound).
+- Both databases of release 1.1: the release runs of both configurations,
+  SIGNOFF PASS (R08: 30 checks, R09: 32 checks), with the project's own
+  checks passing in the same make call.
 - Clock skew: its cause (the trunk routed on met1 and met2, off the layers
   that the tree builder estimates) and its fix (R08): 0.491 ns by sign-off
   against 0.728 ns in R06, and 0.182 ns at the core_clk port registers.
@@ -104,7 +117,6 @@ Closed:
   middle band, and it stays; detailed routing is clean.
 
 Open:
-- The whole sign-off of R08 and R09 (the release run above).
 - The ECO took 0.235 ns of worst setup slack beyond the raised capacitance's
   0.238 ns, most of it on the read data of z-buffer bank 1 of set 0, whose
   capture registers the placer put beside their loads at the foot of the
