@@ -40,8 +40,8 @@ same and frozen), and that the release run of both configurations at commit
 | DRC, LVS, antennas | clean | clean (SRAMs as the kit's black boxes) | clean (SRAMs as the kit's black boxes) |
 | Banned cells of the kit update | none in the ECO database | 2,483 (2.80%), replaced by the ECO | 0 |
 | ECO changes | at most 8% of standard cells, no macro or pin moved | n/a | 5.76% (2,108 added, 2,997 resized, 9 moved), 0 macros, 0 pins |
-| Coverage | 90% lines and branches | 99.67% / 98.70% (R06, same RTL) | same RTL |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 (R06, same RTL) | same RTL |
+| Coverage | 90% lines and branches | 99.67% / 98.70% (release run of R08) | same RTL |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 (release run of R08) | same RTL |
 
 Figures that involve the SRAMs rest on their typical-only Liberty and are
 estimates. The ECO figures are timed with the kit update's raised
