@@ -229,6 +229,9 @@ Lines     99.673% (1,220 of 1,224)    99.7% (1,220 of 1,224)
 Branches  98.701% (456 of 462)        98.7% (456 of 462)
 ========  ==========================  ==========================
 
+The release run of R08 (commit 4fb11c0, the same RTL, rebuilt from an empty
+build folder) measured the same: 99.673% of lines and 98.701% of branches.
+
 The lines not reached are the default items of the stream state machines in
 dibr_input and dibr_fabric_stream, which no input reaches. In R06 the check
 left out three points in constant functions or in code that constants switch
@@ -250,8 +253,10 @@ All modules (bar 26)    27 of 30 (90%)        27 of 30
 Control logic (bar 14)  19 of 20 (95%)        18 of 20
 ======================  ====================  ==========================
 
-The survivors of R06 are mutants 2, 7 and 21 of the all-module draw and
-mutant 99 of the control draw, with mutant 107 set aside, the same as in the
+The release run of R08 (commit 4fb11c0) drew the same mutants and got the
+same counts and survivors. The survivors of R06 are mutants 2, 7 and 21 of
+the all-module draw and mutant 99 of the control draw, with mutant 107 set
+aside, the same as in the
 rerun on commit 67c8a99 (section 3.1). The merge mutant 94 was caught by the
 receding run. In the pre-freeze run on commit 7a9028f there were five
 survivors. Four of them are those of the table below (the BACKGROUND
@@ -468,8 +473,8 @@ testbench does.
 The following were not run for this record.
 
 * Gate-level simulation of the testbench before the freeze. The freeze run
-  R06 ran the twelve runs on the synthesized and the final netlist, and all
-  passed.
+  R06 and the release runs of R08 and R09 ran the twelve runs on the
+  synthesized and the final netlist, and all passed.
 * The unit testbenches with seeds other than 1, and with LANES = 2.
 * A frame of 1,080 lines. The testbench's frames are 16 to 32 lines per
   stripe.
