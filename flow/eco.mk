@@ -17,7 +17,15 @@ KIT_UPDATE_FILES   = $(addprefix $(KIT_UPDATE_DIR)/,banned_cells.txt dont_use.tx
 ECO_INPUTS         = flow/eco.tcl $(STAGE_SCRIPTS) $(MODE_SDC) flow/config.mk tools/tools.mk \
                      $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(TECH_LEF) $(SC_LEF) \
                      $(ECO_SRAM_LIB_FILES) $(ECO_SRAM_LEF_FILES) $(KIT_UPDATE_FILES)
-ECO_SETTINGS       = ECO_SETUP_SLACK_MARGIN ECO_HOLD_SLACK_MARGIN SLEW_MARGIN DROUTE_END_ITER
+ECO_SETTINGS       = ECO_SETUP_SLACK_MARGIN ECO_HOLD_SLACK_MARGIN ECO_SLEW_MARGIN DROUTE_END_ITER
+
+# Slew margin of the ECO's repairs, in percent of the limit. On the frozen
+# database of R08 under the raised capacitance, sign-off's extraction read at
+# most 1.22 times the slew of the flow's (median 1.00) at the pins above
+# 0.41 ns, so a repair to 80% of the limit keeps sign-off under it. With the
+# frozen flow's 45 the ECO of R09 rebuffered 673 nets that sign-off had
+# within the limit, and lost setup slack on them.
+ECO_SLEW_MARGIN    = 20
 
 # The ECO runs on the frozen database's kit views, and its estimates,
 # extraction and routed repair take the update's raised RC rules.
@@ -25,7 +33,8 @@ ECO_ENV = RESULTS=$(ECO_RESULTS) FROZEN_RESULTS=$(FROZEN_RESULTS) \
           SRAM_LIB_FILES="$(ECO_SRAM_LIB_FILES)" SRAM_LEF_FILES="$(ECO_SRAM_LEF_FILES)" \
           RCX_RULES_MAX=$(KIT_UPDATE_DIR)/rules.openrcx.sky130A.max.calibre \
           RCX_RULES_MIN=$(KIT_UPDATE_DIR)/rules.openrcx.sky130A.min.calibre \
-          SETUP_SLACK_MARGIN=$(ECO_SETUP_SLACK_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_SLACK_MARGIN)
+          SETUP_SLACK_MARGIN=$(ECO_SETUP_SLACK_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_SLACK_MARGIN) \
+          SLEW_MARGIN=$(ECO_SLEW_MARGIN)
 
 .PHONY: eco eco-counts signoff-eco
 

@@ -9,8 +9,10 @@
 # raised rules. The worst endpoints are noted, every banned instance with a
 # one-cell replacement is swapped in place, and the same endpoints are timed
 # again with the same wires. Three-input XOR and XNOR cells need two cells
-# and new wires, so they are left as they are and counted. Nothing is
-# written back to the database.
+# and new wires, so they are left as they are, counted, and the worst setup
+# slack through each is reported beside the slack of the last measured
+# endpoint: a kept cell with more slack than that lies on no worst path of
+# a measured endpoint. Nothing is written back to the database.
 
 proc swap_loss_fail {message} {
   puts stderr "swap_loss: $message"
@@ -77,6 +79,27 @@ if {[llength $banned] == 0} {
   swap_loss_fail "empty banned cell list"
 }
 
+# Slack through each three-input cell, before any swap
+set kept_slacks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni $banned || ![dict exists $replacements $master]} {
+    continue
+  }
+  if {[llength [dict get $replacements $master]] == 1} {
+    continue
+  }
+  set out_pin [sta::find_pin [$inst getName]/X]
+  if {$out_pin eq "" || $out_pin eq "NULL"} {
+    swap_loss_fail "no output pin X on [$inst getName]"
+  }
+  set through [get_property $out_pin slack_max]
+  if {$through eq "" || ![string is double -strict $through]} {
+    swap_loss_fail "no slack through [$inst getName]"
+  }
+  lappend kept_slacks [list $through [$inst getName]]
+}
+
 set swapped 0
 set kept 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -98,6 +121,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 if {$swapped == 0} {
   swap_loss_fail "no banned instance was swapped"
+}
+if {[llength $kept_slacks] != $kept} {
+  swap_loss_fail "[llength $kept_slacks] slacks for $kept kept cells"
 }
 
 # -----------------------------------------------------------------------------
@@ -125,10 +151,24 @@ set losses [lsort -real -index 0 $losses]
 set largest [lindex $losses end]
 set median  [lindex $losses [expr {[llength $losses] / 2}] 0]
 
+# Slack of the last measured endpoint, against which the kept cells count
+set last_measured [lindex $worst_pins end]
+set kept_on_paths 0
+foreach item $kept_slacks {
+  if {[lindex $item 0] <= $last_measured} {
+    incr kept_on_paths
+  }
+}
+
 set file [open $output w]
 puts $file "Swap loss at ss, func mode, raised extraction tables, slack in ns"
 puts $file [format "%-34s %8d" swapped_instances $swapped]
 puts $file [format "%-34s %8d" three_input_cells_kept $kept]
+puts $file [format "%-34s %8.3f" last_measured_slack $last_measured]
+puts $file [format "%-34s %8d" kept_at_or_below_last_measured $kept_on_paths]
+foreach item [lsort -real -index 0 $kept_slacks] {
+  puts $file [format "kept %-48s %8.3f" [lindex $item 1] [lindex $item 0]]
+}
 puts $file [format "%-34s %8d" endpoints $count]
 puts $file [format "%-34s %8.3f" worst_slack_before [lindex $worst_pins 1]]
 puts $file [format "%-34s %8.3f" largest_loss [lindex $largest 0]]
