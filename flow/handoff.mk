@@ -48,9 +48,10 @@ handoff-$(1): $(HANDOFF_DIR)/$(1)/$(DESIGN_NAME).gds $$(HANDOFF_$(1)_VIEWS) \
               $$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(DESIGN_NAME)_$$(corner).lib) \
               $$(foreach corner,$(HANDOFF_COMPARE_CORNERS),$(HANDOFF_DIR)/$(1)/compare_$$(corner).txt)
 
-$(HANDOFF_DIR)/$(1)/$(DESIGN_NAME).gds: $(2)/final/$(DESIGN_NAME).gds flow/handoff_gds.py
+# The signed-off GDS, which already draws its pins in metal
+$(HANDOFF_DIR)/$(1)/$(DESIGN_NAME).gds: $(2)/final/$(DESIGN_NAME).gds
 	@mkdir -p $$(@D)
-	$(KLAYOUT) -zz -r flow/handoff_gds.py -rd gds_in=$$< -rd gds_out=$$@ > $(HANDOFF_DIR)/$(1)/gds.log 2>&1
+	cp $$< $$@
 
 $(HANDOFF_DIR)/$(1)/$(DESIGN_NAME)_pin_order.cfg: $(PIN_ORDER_CFG)
 	@mkdir -p $$(@D)

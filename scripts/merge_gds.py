@@ -55,5 +55,30 @@ for cell in [layout.cell(index) for index in layout.each_top_cell()]:
     if cell.cell_index() != top.cell_index():
         cell.prune_cell()
 
+# -----------------------------------------------------------------------------
+# Pins in metal
+# -----------------------------------------------------------------------------
+
+# A pin shape that the router covered only in part leaves a stub of pin type
+# alone at the die edge, where a top wire that ends there would stop short of
+# metal. Each pin shape of the top cell is drawn in metal too, so that the
+# GDS that sign-off checks is the one that the top takes.
+METAL_LAYERS = [67, 68, 69, 70, 71, 72]  # li1, met1 to met5
+PIN_TYPE = 16
+DRAWING_TYPE = 20
+
+copied = 0
+for number in METAL_LAYERS:
+    pin_layer = layout.find_layer(number, PIN_TYPE)
+    if pin_layer is None:
+        continue
+    drawing_layer = layout.layer(number, DRAWING_TYPE)
+    for shape in top.shapes(pin_layer).each():
+        top.shapes(drawing_layer).insert(shape)
+        copied += 1
+if copied == 0:
+    sys.exit("merge_gds: no pin shapes in " + def_file)
+
 layout.write(out)
-print(f"merge_gds: wrote {out}, top cell {top.name}, {len(list(top.each_inst()))} instances")
+print(f"merge_gds: wrote {out}, top cell {top.name}, {len(list(top.each_inst()))} instances, "
+      f"{copied} pin shapes drawn in metal")
