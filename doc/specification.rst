@@ -1179,8 +1179,10 @@ dlygate4sd1_1. None of the banned clock buffers or inverters lies in a clock
 tree, because the trees are built of clkbuf_4, clkbuf_8 and clkbuf_16 alone, so
 the swaps leave every clock arrival unchanged and act only on data paths. Their
 loss was measured by swapping the cells in the timing session on the raised
-tables and comparing the 1,430 worst endpoints. L_eco is an allowance for the
-ECO's legalisation and incremental routing, and it is not a measured figure.
+tables and comparing the 1,430 worst endpoints. L_eco is the loss of the
+ECO's own repairs, legalisation and incremental routing. Up to R09 it was an
+allowance, not a measured figure; from R10 on it is measured together with
+L_swap, on the ECO database itself.
 The following table gives the terms as far as they were measured on runs R05
 and R06. On R06 the raised tables were applied to the final database by the
 flow's own extraction (the kit-update report), which gives the worst slack and
@@ -1196,7 +1198,10 @@ Largest loss on the 50 worst endpoints, L_rc      0.185 ns   not measured     0.
 Banned cells in clock trees                       0          0                0
 Largest swap loss on the 1,430 worst, L_swap      0.034 ns   not measured     0.074 ns
 Allowance for ECO legalisation, L_eco             0.05 ns    0.05 ns          0.05 ns
+Swaps and ECO changes, 50 worst, L_swap + L_eco   no ECO     not measured     0.370 ns (R09)
+                                                                              0.089 ns (R10)
 Sign-off slack lost from frozen to ECO database   no ECO     0.282 ns (R07)   0.473 ns (R09)
+                                                                              0.244 ns (R10)
 ================================================  =========  ===============  ===============
 
 On R05, S = 0.185 + 0.034 + 0.05 = 0.27 ns. On R06 the endpoint
@@ -1223,17 +1228,31 @@ left out of it. With these terms S >= 0.292 + 0.074 + 0.05 = 0.42 ns on R08.
 
 The last row is the whole loss as the ECO met it: the frozen database's setup
 slack by sign-off on the kit's tables less the ECO database's on the raised
-tables. On R08 it is 0.473 ns, more than the lower bound of 0.42 ns above, so
-that bound is not a sufficient figure. The ECO of R09 met its worst path on
-the read data of z-buffer bank 1 of set 0, which leaves the macro at the
-falling edge and runs to its capture register over a long net. On the raised
-capacitance the ECO's slew repair put five new buffers on that net, and the
-path fell to +0.150 ns, so most of the loss is ECO repair, which L_eco allowed
-at 0.05 ns. The frozen database of R08 has +0.623 ns, which covers the 0.473
-ns that the ECO took, and the ECO database meets setup. A frozen database
-with less than the measured loss could miss after the ECO; the requirement is
-therefore the measured loss of the last ECO, 0.473 ns, and R08 meets it with
-0.150 ns in hand.
+tables. In R09 it was 0.473 ns, more than the bound of 0.42 ns above, so that
+bound was not sufficient. The worst path of R09 was the read data of z-buffer
+bank 1 of set 0, which leaves the macro at the falling edge and runs to its
+capture register over a long net. The ECO's slew repair, at the frozen flow's
+margin of 45%, buffered that net and 672 others, although the sign-off
+command had only three standard-cell pins over the slew limit, and the new
+buffers took detours: the path fell from +2.322 to +0.150 ns. The allowance L_eco of 0.05 ns did not hold.
+
+From R10 on the ECO repairs slew to 80% of the limit (section 11), since on
+the frozen database under the raised tables the sign-off command's extraction
+read at most 1.22 times the slew of the flow's. The swaps and the ECO's own
+changes are then measured together, endpoint by endpoint, by the sign-off
+command, against the frozen database on the raised tables: over the 50
+endpoints with the least slack there, the largest loss is 0.089 ns (median
+0.040 ns). The requirement on the frozen database is therefore
+
+S >= L_rc + (L_swap + L_eco) = 0.292 + 0.089 = 0.381 ns
+
+on R08. As a check of the bound, the whole loss from the frozen database on
+the kit's tables to the ECO database on the raised ones, taken endpoint by
+endpoint, is at most 0.339 ns over the same 50 worst endpoints and 0.341 ns
+over the 1,430 worst, and the worst slack fell by 0.244 ns, all below 0.381
+ns. R08 has +0.623 ns, 0.242 ns above the requirement, and the ECO database
+of R10 meets setup at +0.379 ns. The terms are measured on one ECO of one
+frozen database; a new frozen database needs them measured again.
 
 The following table gives what the frozen databases reached, with the repair
 margins that each was built with. Trials A and B are layouts of the netlist of
@@ -1350,6 +1369,19 @@ resized (836 of them also moved) and 9 unchanged cells moved by the
 legalisation of the repair after detailed routing. The clock trees and their
 sinks are held in place through that repair. On the raised tables the sign-off
 command read +0.150 ns of setup slack at ss and +0.107 ns of hold slack at ff.
+
+The ECO's repairs keep the frozen flow's setup and hold aims on the raised
+tables, but not its slew margin: they repair slew to 80% of the 0.75 ns limit
+where the frozen flow repairs to 55%. The frozen flow's margin covers the gap
+between the flow's estimates and extraction and the sign-off command's
+extraction before the layout exists; on the routed frozen database under the
+raised tables that gap was measured, at most 1.22 times in slew, and the ECO
+needs only to repair what would cross the limit. In run R10, the ECO of that rule on the
+database of R08, the slew repair touched 18 nets in place of 673, and the ECO
+left no banned instance, moved no macro or pin and changed 3,845 standard
+cells (4.33%): 1,339 added, 2,506 resized (789 of them also moved) and no
+unchanged cell moved. On the raised tables the sign-off command read +0.379 ns
+of setup slack at ss and +0.109 ns of hold slack at ff.
 
 12 Model Checking
 =================
