@@ -1224,7 +1224,11 @@ flow's extraction, swaps the 2,480 banned instances that have a one-cell
 replacement in place, keeps the wires, and times the 1,430 worst endpoints
 again: the largest loss is 0.074 ns, at an entry word of bank 1's queue, and
 the median 0. The three three-input cells, which need two cells each, are
-left out of it. With these terms S >= 0.292 + 0.074 + 0.05 = 0.42 ns on R08.
+left out of it; it reports the worst setup slack through each on the raised
+tables, 0.976, 1.469 and 1.584 ns, against 1.036 ns at the last of the 1,430
+measured endpoints, so one of them (u_holefill/remap35422) lies within the
+slack of the measured endpoints. The measurement on the ECO database below
+includes all three. With these terms S >= 0.292 + 0.074 + 0.05 = 0.42 ns on R08.
 
 The last row is the whole loss as the ECO met it: the frozen database's setup
 slack by sign-off on the kit's tables less the ECO database's on the raised
