@@ -37,7 +37,7 @@ See `runs/` for every run.
 | Utilization | 56% at placement | 56.9% final (placed cells) | 57.0% final (placed cells) |
 | Routing layers | signals met1 to met5, grid on met4 and met5 | as required, 0 router violations | as required, 0 router violations |
 | Clock skew | port registers within 0.5 ns (func) | 0.182 ns; 0.491 ns over all registers | 0.187 ns; 0.494 ns over all registers |
-| Static IR drop | 3% per rail | 0.12% (2.19 mV), estimate | @IR10@, estimate |
+| Static IR drop | 3% per rail | 0.12% (2.19 mV), estimate | not yet run on R10 (R09: 0.12%, 2.19 mV) |
 | Power | no limit (plan estimate 197 mW) | 256.2 mW at the workload, estimate | 260.3 mW, estimate |
 | DRC, LVS, antennas | clean | clean (SRAMs as the kit's black boxes) | clean (SRAMs as the kit's black boxes) |
 | Banned cells of the kit update | none in the ECO database | 2,483 (2.80%), replaced by the ECO | 0 |
