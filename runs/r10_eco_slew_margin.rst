@@ -27,6 +27,16 @@ ran on the ECO database in two parts, none of them a whole run:
   constrained,frozen,goals``, which wrote the ECO rows of
   ``runs/signoff.csv`` (``excerpts/r10_record.txt``).
 
+One more partial run, of the frozen configuration, checked the hand-off GDS
+of R08's frozen database as release 1.1 built it, with the pin shapes drawn
+in metal on a copy of the signed-off GDS: ``--only drc,lvs`` with that GDS
+in place of the signed-off one (``-D results`` pointing to a folder that
+holds it beside R08's DEF, netlist and macro views). Both passed, DRC in 62
+minutes and LVS in 30, with the SRAMs as the kit's black boxes and density
+not checked (``excerpts/r08_handoff_gds.txt``). KLayout's layout comparison
+finds that GDS equal to the one that the GDS merge writes from commit 8bfd430
+on, which draws the pins in metal itself.
+
 .. image:: pictures/r10_eco_final.png
    :width: 600
 
@@ -188,5 +198,22 @@ the slew margin (section 2).
 * The ECO's repairs read the flow's extraction with the raised rules, not
   the sign-off command's; the slew and setup margins cover the gap, as
   section 2 measured it on this database.
-* Next: the whole sign-off of the ECO database is the release run of the
-  commit that records this run (README, section Release).
+* Next: a replacement of each banned delay gate by a chain of allowed ones
+  (above), then a tree that balances the gated branches of the hole fill.
+
+7 Whole Sign-Off
+================
+
+The whole sign-off of the ECO database is the release run of release 1.2,
+``make signoff SIGNOFF_FLAGS=--release NUM_CORES=8`` at commit 805aac7 in
+the clone that built R08 and R10, after the frozen configuration's, which
+passed again with 30 checks (``excerpts/r08_release_1_2.txt``). Make found
+both databases up to date and wrote both GDS again with the pins in metal.
+The ECO configuration gave SIGNOFF PASS with 32 checks passed and levels and
+faults not applicable, DRC the longest check at 65 minutes: DRC found 0
+violations on 236 rules,
+LVS passed with the SRAMs as the kit's black boxes, the ir check read 2.19
+mV (0.122%) on VPWR, the record check found the figures within 2% of the
+rows of this run, and the rebuilt check found the committed LEF and Liberty
+models equal to a fresh build (``excerpts/r10_release.txt``). The project's
+own checks in the same make call passed, the ECO counts among them (4.33%).

@@ -37,7 +37,7 @@ See `runs/` for every run.
 | Utilization | 56% at placement | 56.9% final (placed cells) | 57.0% final (placed cells) |
 | Routing layers | signals met1 to met5, grid on met4 and met5 | as required, 0 router violations | as required, 0 router violations |
 | Clock skew | port registers within 0.5 ns (func) | 0.182 ns; 0.491 ns over all registers | 0.187 ns; 0.494 ns over all registers |
-| Static IR drop | 3% per rail | 0.12% (2.19 mV), estimate | not yet run on R10 (R09: 0.12%, 2.19 mV) |
+| Static IR drop | 3% per rail | 0.12% (2.19 mV), estimate | 0.12% (2.19 mV), estimate |
 | Power | no limit (plan estimate 197 mW) | 256.2 mW at the workload, estimate | 260.3 mW, estimate |
 | DRC, LVS, antennas | clean | clean (SRAMs as the kit's black boxes) | clean (SRAMs as the kit's black boxes) |
 | Banned cells of the kit update | none in the ECO database | 2,483 (2.80%), replaced by the ECO | 0 |
@@ -72,13 +72,19 @@ databases that sign-off checks is the one that the chip top takes.
 
 ## Release
 
-Release 1.2 is to be commit 805aac7, which keeps the frozen database of R08
-and takes the ECO database of R10 and the GDS with its pins in metal. Its
-release runs, `make signoff SIGNOFF_FLAGS=--release NUM_CORES=8` in the
-clean clone that built R08 and R10, have not finished at this commit, so
-release 1.2 is not yet named, and release 1.1 stands.
+Release 1.2 is commit 805aac7. Both sign-off configurations passed
+`signoff run --release`, by `make signoff SIGNOFF_FLAGS=--release
+NUM_CORES=8` in the clean clone in which make had built the frozen database
+from an empty build folder at commit 445cfc9 and the ECO database at commit
+f5a1bed; at 805aac7 make found both databases up to date and wrote their GDS
+again, with the pins in metal. The frozen configuration gave SIGNOFF PASS
+with 30 checks passed (R08, its record check within 2% of the recorded
+figures) and the ECO configuration SIGNOFF PASS with 32 checks passed
+(R10, its rebuilt check comparing the committed LEF and Liberty models with
+a fresh build). No item stands in `signoff/pending`. Commits after 805aac7
+change documents and run records only.
 
-Release 1.1 is commit 4fb11c0. Both sign-off configurations passed
+Release 1.1 was commit 4fb11c0. Both sign-off configurations passed
 `signoff run --release`, by `make signoff SIGNOFF_FLAGS=--release
 NUM_CORES=8` in a clean clone in which make had built both databases from an
 empty build folder at commit 445cfc9; commit 4fb11c0 keeps their layout
@@ -89,7 +95,9 @@ its rebuilt check comparing the committed LEF and Liberty models with a fresh
 build). No item stands in `signoff/pending`.
 
 Release 1.0 was commit c466f13, with the databases of R06 and R07. Release
-1.1 replaced them with those of R08 and R09, for the clock skew fix.
+1.1 replaced them with those of R08 and R09, for the clock skew fix, and
+release 1.2 replaces the ECO database of R09 by that of R10, for the ECO's
+setup loss, and signs off the GDS with its pins in metal.
 
 ## Status
 
@@ -107,9 +115,12 @@ Closed:
   0.19, 0.21 and 1/9, and checks 3.86 as the full-rate bound.
 - Every surviving mutant has an assertion of its invariant or a test that
   catches it (the bank tail join, caught since the full-rate bound).
-- Both databases of release 1.1: the release runs of both configurations,
-  SIGNOFF PASS (R08: 30 checks, R09: 32 checks), with the project's own
+- Both databases of release 1.2: the release runs of both configurations,
+  SIGNOFF PASS (R08: 30 checks, R10: 32 checks), with the project's own
   checks passing in the same make call.
+- The hand-off GDS is the GDS that sign-off checks, with every pin shape
+  drawn in metal (commit 8bfd430); the hand-off GDS of release 1.1, equal to
+  it, also passed the sign-off DRC and LVS in a partial run.
 - Clock skew: its cause (the trunk routed on met1 and met2, off the layers
   that the tree builder estimates) and its fix (R08): 0.491 ns by sign-off
   against 0.728 ns in R06, and 0.182 ns at the core_clk port registers.
@@ -156,8 +167,6 @@ Open:
   are written in the functional mode, where scan_en and test_mode are held by
   case analysis, and the resets are timed through a max-delay exception that
   the comparison does not load. There is no model of the shift mode.
-- The GDS with its pins in metal (commit 8bfd430) has not yet been through
-  the sign-off DRC and LVS in a release run.
 - The SRAM input gate area of 0.06 um2 is nominal, since the kit states
   none. DRC has not run the density rules, and the SRAMs are the kit's black
   boxes in DRC and LVS.
