@@ -189,6 +189,7 @@ clean:
 	rm -rf $(RESULTS)
 
 # Kit-update ECO
+include tools/eco.mk
 include flow/eco.mk
 
 # Views for the chip top

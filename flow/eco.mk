@@ -14,7 +14,7 @@ ECO_FINAL          = $(ECO_RESULTS)/final/$(DESIGN_NAME)
 
 KIT_UPDATE_FILES   = $(addprefix $(KIT_UPDATE_DIR)/,banned_cells.txt dont_use.txt replacements.txt \
                        rules.openrcx.sky130A.max.calibre rules.openrcx.sky130A.min.calibre)
-ECO_INPUTS         = flow/eco.tcl $(STAGE_SCRIPTS) $(MODE_SDC) flow/config.mk tools/tools.mk \
+ECO_INPUTS         = flow/eco.tcl flow/delay_chain.tcl $(ECO_HOLD_REPAIR_TCL) tools/eco.mk $(STAGE_SCRIPTS) $(MODE_SDC) flow/config.mk tools/tools.mk \
                      $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(TECH_LEF) $(SC_LEF) \
                      $(ECO_SRAM_LIB_FILES) $(ECO_SRAM_LEF_FILES) $(KIT_UPDATE_FILES)
 ECO_SETTINGS       = ECO_SETUP_SLACK_MARGIN ECO_HOLD_SLACK_MARGIN ECO_SLEW_MARGIN DROUTE_END_ITER

@@ -128,8 +128,10 @@ if {$step eq "swap"} {
     }
   }
 
+  source flow/delay_chain.tcl
   set swapped [dict create]
   set rebuilt 0
+  set chained 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {$master ni $banned} {
@@ -145,6 +147,10 @@ if {$step eq "swap"} {
       $inst setDoNotTouch 0
       replace_cell $name [lindex $cells 0]
       $inst setDoNotTouch $kept
+      continue
+    }
+    if {[signal_inputs [$inst getMaster]] == 1} {
+      incr chained [delay_chain $block $inst $cells]
       continue
     }
 
@@ -193,6 +199,7 @@ if {$step eq "swap"} {
     puts [format "eco: %-34s %6d replaced" $master $count]
   }
   puts "eco: $rebuilt three-input cells rebuilt from two-input ones"
+  puts "eco: $chained delay gates added in chains"
 
   # ---------------------------------------------------------------------------
   # Repair under the update
@@ -220,7 +227,11 @@ if {$step eq "swap"} {
   # what they change.
   repair_design -slew_margin $::env(SLEW_MARGIN)
   repair_timing -setup -setup_margin $::env(ECO_SETUP_SLACK_MARGIN)
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN)
+  if {[info exists ::env(ECO_HOLD_REPAIR_TCL)]} {
+    source $::env(ECO_HOLD_REPAIR_TCL)
+  } else {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN)
+  }
   repair_design -slew_margin $::env(SLEW_MARGIN)
 
   # ---------------------------------------------------------------------------

@@ -262,13 +262,21 @@ if {$allowed_delay eq ""} {
   fail "no allowed delay gate left"
 }
 
-# A banned delay gate becomes the slowest allowed one, and hold repair pads
-# what is still missing.
-foreach entry [lrange $delays 0 1] {
-  lappend banned [lindex $entry 0]
-  lappend replacements [list [lindex $entry 0] $allowed_delay]
+# A banned delay gate becomes a chain of the slowest allowed one, as many as
+# fit within its delay, so that no path gets slower and hold repair pads only
+# the rest.
+foreach entry $delays {
+  dict set delay_of [lindex $entry 0] [lindex $entry 1]
 }
-note "kit_update: slowest delay gates [lindex $delays 0 0] and [lindex $delays 1 0], replaced by $allowed_delay"
+foreach entry [lrange $delays 0 1] {
+  lassign $entry name delay
+  set length [expr {max(1, int(floor($delay / [dict get $delay_of $allowed_delay])))}]
+  lappend banned $name
+  lappend replacements [list $name {*}[lrepeat $length $allowed_delay]]
+  note [format "kit_update: delay gate %s (%.4f ns) replaced by %d x %s (%.4f ns)" $name $delay $length \
+          $allowed_delay [expr {$length * [dict get $delay_of $allowed_delay]}]]
+}
+note "kit_update: slowest delay gates [lindex $delays 0 0] and [lindex $delays 1 0]"
 
 # -----------------------------------------------------------------------------
 # Don't-use list: the kit's own and the banned cells

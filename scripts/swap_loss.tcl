@@ -7,8 +7,9 @@
 # The frozen final database is timed at the slow corner in the functional
 # mode with the parasitics that the kit-update report extracted with the
 # raised rules. The worst endpoints are noted, every banned instance with a
-# one-cell replacement is swapped in place, and the same endpoints are timed
-# again with the same wires. Three-input XOR and XNOR cells need two cells
+# one-cell replacement is swapped in place, a banned delay gate becomes its
+# chain (new nets between the chain's cells have no wire), and the same
+# endpoints are timed again with the same wires. Three-input XOR and XNOR cells need two cells
 # and new wires, so they are left as they are, counted, and the worst setup
 # slack through each is reported beside the slack of the last measured
 # endpoint: a kept cell with more slack than that lies on no worst path of
@@ -79,6 +80,8 @@ if {[llength $banned] == 0} {
   swap_loss_fail "empty banned cell list"
 }
 
+source flow/delay_chain.tcl
+
 # Slack through each three-input cell, before any swap
 set kept_slacks {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -86,7 +89,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {$master ni $banned || ![dict exists $replacements $master]} {
     continue
   }
-  if {[llength [dict get $replacements $master]] == 1} {
+  if {[llength [dict get $replacements $master]] == 1 || [signal_inputs [$inst getMaster]] == 1} {
     continue
   }
   set out_pin [sta::find_pin [$inst getName]/X]
@@ -102,6 +105,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 set swapped 0
 set kept 0
+set chained 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
   if {$master ni $banned} {
@@ -111,6 +115,11 @@ foreach inst [[ord::get_db_block] getInsts] {
     swap_loss_fail "no replacement for $master"
   }
   set cells [dict get $replacements $master]
+  if {[llength $cells] != 1 && [signal_inputs [$inst getMaster]] == 1} {
+    incr chained [delay_chain [ord::get_db_block] $inst $cells]
+    incr swapped
+    continue
+  }
   if {[llength $cells] != 1} {
     incr kept
     continue
@@ -163,6 +172,7 @@ foreach item $kept_slacks {
 set file [open $output w]
 puts $file "Swap loss at ss, func mode, raised extraction tables, slack in ns"
 puts $file [format "%-34s %8d" swapped_instances $swapped]
+puts $file [format "%-34s %8d" chained_delay_gates_added $chained]
 puts $file [format "%-34s %8d" three_input_cells_kept $kept]
 puts $file [format "%-34s %8.3f" last_measured_slack $last_measured]
 puts $file [format "%-34s %8d" kept_at_or_below_last_measured $kept_on_paths]
