@@ -27,6 +27,15 @@ ECO_SETTINGS       = ECO_SETUP_SLACK_MARGIN ECO_HOLD_SLACK_MARGIN ECO_SLEW_MARGI
 # within the limit, and lost setup slack on them.
 ECO_SLEW_MARGIN    = 20
 
+# Hold slack that the ECO's repair aims for, in place of the 0.05 ns of
+# flow/config.mk (which the frozen stages hash, so it stays). With both
+# corners loaded the flow reads the hold of the input ports about 0.04 ns
+# above what one corner alone gives, as sign-off times it: on the first ECO
+# with chained delay gates, sign-off read +0.020 ns at up_data[77], where
+# the two-corner session read at least +0.069 ns. Repaired ends get that
+# much more.
+ECO_HOLD_SLACK_MARGIN = 0.10
+
 # The ECO runs on the frozen database's kit views, and its estimates,
 # extraction and routed repair take the update's raised RC rules.
 ECO_ENV = RESULTS=$(ECO_RESULTS) FROZEN_RESULTS=$(FROZEN_RESULTS) \
