@@ -318,9 +318,9 @@ slightly pessimistic there, and agree within 2 ps at the fast corner. The
 negative hold slack of the inputs is the block's clock insertion delay: with
 no delay outside, an input must be held that long after the edge at the clock
 pin, and the budgets of section 7.1, which count from the mean arrival at the
-registers, already allow for it. The ECO database of run R10, compared in the
+registers, already allow for it. The ECO database of run R11, compared in the
 same way with the update's raised extraction rules, gives the same bounds: at
-most 10 ps at ss and 2 ps at ff (R09 gave the same).
+most 10 ps at ss and 2 ps at ff (R09 and R10 gave the same).
 
 8 Resets and Order
 ==================
@@ -363,35 +363,36 @@ raised rules and routes incrementally. It may move no macro or pin and change
 at most 8% of the standard-cell instances.
 
 The following table compares the two databases. The figures of the ECO
-database come from run R10, with the kit update's raised capacitance, and
+database come from run R11, with the kit update's raised capacitance, and
 those of the frozen database from run R08.
 
 ==============================  ====================================  ================================
 Figure                          Frozen database                       ECO database
 ==============================  ====================================  ================================
-Banned instances                2,483 in R08 (2,193 clkbuf_1, 73      0 in R10
+Banned instances                2,483 in R08 (2,193 clkbuf_1, 73      0 in R11
                                 clkinv_1, 208 dlygate4sd3_1, 6
                                 dlygate4sd2_1, 2 xnor3_1, 1 xor3_1),
                                 2.80% of 88,753
-Changed standard-cell           none                                  3,845 in R10 (4.33% of 88,814):
-instances                                                             1,339 added, 2,506 resized, 0
+Changed standard-cell           none                                  2,913 in R11 (3.28% of 88,814):
+instances                                                             418 added, 2,495 resized, 0
                                                                       moved, 0 removed
-Setup slack, ss, raised RC      +0.385 ns in R08, sign-off            +0.379 ns, sign-off
-Setup slack, ss, sign-off       +0.623 ns in R08, kit's own RC        +0.379 ns, raised RC
-Hold slack, ff, sign-off        +0.075 ns in R08, kit's own RC        +0.109 ns, raised RC
-Clock skew, sign-off            0.491 ns in R08                       0.494 ns, raised RC
-Power at the workload           256.2 mW in R08                       260.3 mW
-IR drop, VPWR                   2.19 mV (0.122%) in R08               2.19 mV (0.122%)
+Setup slack, ss, raised RC      +0.385 ns in R08, sign-off            +0.367 ns, sign-off
+Setup slack, ss, sign-off       +0.623 ns in R08, kit's own RC        +0.367 ns, raised RC
+Hold slack, ff, sign-off        +0.075 ns in R08, kit's own RC        +0.067 ns, raised RC
+Clock skew, sign-off            0.491 ns in R08                       0.498 ns, raised RC
+Power at the workload           256.2 mW in R08                       260.2 mW
+IR drop, VPWR                   2.19 mV (0.122%) in R08               @IR
 Largest model difference        10 ps at ss, 2 ps at ff (R08 build)   10 ps at ss, 2 ps at ff
 Outline, macros, pins           as placed in the frozen build         unchanged
 ==============================  ====================================  ================================
 
 The ECO replaced clkbuf_1 and clkinv_1 by the next drive of the same
-function, both banned delay gates by dlygate4sd1_1 and each xnor3_1 and
+function, each banned delay gate by a chain of dlygate4sd1_1 that is no
+slower (two for dlygate4sd3_1, one for dlygate4sd2_1) and each xnor3_1 and
 xor3_1 by two-input cells. The clock trees are the cells of the frozen
 database, but the raised capacitance slows their wires: the sign-off
-command's clocks check of run R10 measures the mean core_clk arrival at the
-port registers at 4.412 ns at ss, against 4.303 ns on the frozen database,
+command's clocks check of run R11 measures the mean core_clk arrival at the
+port registers at 4.411 ns at ss, against 4.303 ns on the frozen database,
 and 2.941 ns for ring_clk against 2.880 ns. A top on the updated kit
 balances to the ECO database's models, which hold these delays.
 

@@ -1173,9 +1173,9 @@ S >= L_rc + L_swap + L_eco
 L_rc is the loss of the worst paths when the same layout is extracted with
 capacitance raised by 12% on li1, met1 and met2 and by 6% on met3 to met5. It
 was measured endpoint by endpoint, on the same final database timed with both
-tables. L_swap is the loss from replacing each banned cell by an allowed one:
-clkbuf_1 by clkbuf_2, clkinv_1 by clkinv_2, and the two banned delay gates by
-dlygate4sd1_1. None of the banned clock buffers or inverters lies in a clock
+tables. L_swap is the loss from replacing each banned cell by allowed ones:
+clkbuf_1 by clkbuf_2, clkinv_1 by clkinv_2, and each of the two banned delay
+gates by a chain of dlygate4sd1_1 that is no slower than the gate (section 11). None of the banned clock buffers or inverters lies in a clock
 tree, because the trees are built of clkbuf_4, clkbuf_8 and clkbuf_16 alone, so
 the swaps leave every clock arrival unchanged and act only on data paths. Their
 loss was measured by swapping the cells in the timing session on the raised
@@ -1200,8 +1200,10 @@ Largest swap loss on the 1,430 worst, L_swap      0.034 ns   not measured     0.
 Allowance for ECO legalisation, L_eco             0.05 ns    0.05 ns          0.05 ns
 Swaps and ECO changes, 50 worst, L_swap + L_eco   no ECO     not measured     0.370 ns (R09)
                                                                               0.089 ns (R10)
+                                                                              0.119 ns (R11)
 Sign-off slack lost from frozen to ECO database   no ECO     0.282 ns (R07)   0.473 ns (R09)
                                                                               0.244 ns (R10)
+                                                                              0.256 ns (R11)
 ================================================  =========  ===============  ===============
 
 On R05, S = 0.185 + 0.034 + 0.05 = 0.27 ns. On R06 the endpoint
@@ -1223,7 +1225,9 @@ kit's tables lost at most 0.292 ns (median 0.069 ns). L_swap comes from
 flow's extraction, swaps the 2,480 banned instances that have a one-cell
 replacement in place, keeps the wires, and times the 1,430 worst endpoints
 again: the largest loss is 0.074 ns, at an entry word of bank 1's queue, and
-the median 0. The three three-input cells, which need two cells each, are
+the median 0. From commit b15b79a on it builds the delay gates' chains as
+well (208 cells added, the nets between them without wire), and gives the
+same figures. The three three-input cells, which need two cells each, are
 left out of it; it reports the worst setup slack through each on the raised
 tables, 0.976, 1.469 and 1.584 ns, against 1.036 ns at the last of the 1,430
 measured endpoints, so one of them (u_holefill/remap35422) lies within the
@@ -1255,8 +1259,22 @@ the kit's tables to the ECO database on the raised ones, taken endpoint by
 endpoint, is at most 0.339 ns over the same 50 worst endpoints and 0.341 ns
 over the 1,430 worst, and the worst slack fell by 0.244 ns, all below 0.381
 ns. R08 has +0.623 ns, 0.242 ns above the requirement, and the ECO database
-of R10 meets setup at +0.379 ns. The terms are measured on one ECO of one
-frozen database; a new frozen database needs them measured again.
+of R10 meets setup at +0.379 ns.
+
+R11 is the ECO with chained delay gates and a hold repair of the missed ends
+only (section 11). Measured in the same way, its swaps and own changes take
+at most 0.119 ns over the 50 worst endpoints on the raised tables (median
+0.039 ns), so on R08 the requirement for that ECO is
+
+S >= 0.292 + 0.119 = 0.411 ns
+
+and R08 has 0.212 ns above it. The whole loss from the frozen database on
+the kit's tables is at most 0.326 ns over the 50 worst endpoints and 0.332 ns
+over the 1,430 worst, and the worst slack fell by 0.256 ns to +0.367 ns.
+The largest loss is at u_splat/g_bank[1].u_bank.entry_word[0][2] (D), which
+lost 0.090 ns in R10 and 0.030 ns more in R11. The cause of that difference
+was not traced. The terms are measured on two ECOs of one frozen database; a new
+frozen database needs them measured again.
 
 The following table gives what the frozen databases reached, with the repair
 margins that each was built with. Trials A and B are layouts of the netlist of
@@ -1312,7 +1330,7 @@ check. Between trial B and R06 the sign-off hold slack at ff fell from
 ends on the scan data input of a depth stream entry in the fabric unit
 (u_fabric/u_depth_stream.entry_q[3][61]).
 
-The swap of the delay gates for faster ones costs hold, not setup, and the ECO
+The replacement of the delay gates costs hold, not setup, and the ECO
 repairs that hold with allowed cells. Since the frozen design keeps the kit's
 own don't-use list, repair may use the banned cells freely. The routed
 database of run R06 holds 2,490 banned instances (section 11), against 4,067 on
@@ -1374,9 +1392,9 @@ legalisation of the repair after detailed routing. The clock trees and their
 sinks are held in place through that repair. On the raised tables the sign-off
 command read +0.150 ns of setup slack at ss and +0.107 ns of hold slack at ff.
 
-The ECO's repairs keep the frozen flow's setup and hold aims on the raised
-tables, but not its slew margin: they repair slew to 80% of the 0.75 ns limit
-where the frozen flow repairs to 55%. The frozen flow's margin covers the gap
+The ECO's repairs have aims of their own on the raised tables (setup
+0.12 ns, hold below) and a slew margin of their own: they repair slew to 80%
+of the 0.75 ns limit where the frozen flow repairs to 55%. The frozen flow's margin covers the gap
 between the flow's estimates and extraction and the sign-off command's
 extraction before the layout exists; on the routed frozen database under the
 raised tables that gap was measured, at most 1.22 times in slew, and the ECO
@@ -1386,6 +1404,32 @@ left no banned instance, moved no macro or pin and changed 3,845 standard
 cells (4.33%): 1,339 added, 2,506 resized (789 of them also moved) and no
 unchanged cell moved. On the raised tables the sign-off command read +0.379 ns
 of setup slack at ss and +0.109 ns of hold slack at ff.
+
+Each banned delay gate is replaced by a chain of the slowest allowed delay
+gate, as many as fit within its delay at the stated slew and load, so that
+no path through it gets slower. The following table gives the chains that
+the build script derives from the installed kit (mean of rise and fall at
+0.10 ns input slew and 0.005 pF load, slow corner).
+
+==============================  ===========  ========================  ===========
+Banned delay gate               Delay        Replacement               Delay
+==============================  ===========  ========================  ===========
+sky130_fd_sc_hd__dlygate4sd3_1  1.128 ns     2 x dlygate4sd1_1         0.915 ns
+sky130_fd_sc_hd__dlygate4sd2_1  0.495 ns     1 x dlygate4sd1_1         0.458 ns
+==============================  ===========  ========================  ===========
+
+The ECO's hold repair aims at 0.10 ns and pads only the ends under that aim.
+The router's repair otherwise also pads ends that already meet it, which on
+the database of R08 put about 1,300 buffers on scan shift paths that needed
+none. The aim is 0.05 ns above the ECO's former aim of 0.05 ns, because the flow, with both corners
+loaded, reads the hold of the input ports about 0.04 ns higher than sign-off,
+which times one corner at a time. In run R11, the ECO of these rules on the
+database of R08, the ECO left no banned instance, moved no macro or pin and
+changed 2,913 standard cells (3.28%): 418 added (208 of them chain cells),
+2,495 resized (769 of them also moved) and no unchanged cell moved. On the
+raised tables the sign-off command read +0.367 ns of setup slack at ss and
++0.067 ns of hold slack at ff, the latter at the input ports of the upstream
+interface.
 
 12 Model Checking
 =================

@@ -15,18 +15,18 @@ dibr,synth_cells,63301
 dibr,timed_endpoints,69463
 dibr,wire_length_um,5.09514e+06
 dibr_eco,bench_pixels_per_clock,3.91
-dibr_eco,cell_area_um2,959962
+dibr_eco,cell_area_um2,956630
 dibr_eco,core_area_um2,6.80032e+06
 dibr_eco,die_area_um2,6.864e+06
 dibr_eco,die_aspect,1.41818
-dibr_eco,eco_changed_cells_pct,5.21528
+dibr_eco,eco_changed_cells_pct,4.14574
 dibr_eco,excepted_endpoints,1420
 dibr_eco,exceptions,14
-dibr_eco,hold_slack_ns,0.109155
+dibr_eco,hold_slack_ns,0.066808
 dibr_eco,max_delays_ns,49.615
 dibr_eco,period_ns,9.615
-dibr_eco,power_mw,260.294
-dibr_eco,setup_slack_ns,0.378776
+dibr_eco,power_mw,260.188
+dibr_eco,setup_slack_ns,0.366777
 dibr_eco,synth_cells,63301
 dibr_eco,timed_endpoints,69463
-dibr_eco,wire_length_um,5.09887e+06
+dibr_eco,wire_length_um,5.09531e+06

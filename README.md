@@ -16,32 +16,32 @@ frozen database is the routed layout of the RTL freeze on the kit as
 installed. The ECO database is that layout after the kit-update ECO, on the
 updated kit. The frozen database was built by make from an empty build
 folder at commit 445cfc9 (run R08). The ECO database was built by make at
-commit f5a1bed in the same build folder, where make found the frozen
-database up to date (run R10). The table below gives each target of the
+commit 05cb980 in a copy of that build folder, where make found the frozen
+database up to date (run R11). The table below gives each target of the
 specification against the figures that the sign-off command measured on
 them, in runs of its checks with --record (frozen: bench, size, placement,
 routing, power, slack, exceptions, constrained, goals; ECO: the same and
 frozen), and that the release runs of both configurations confirm (below).
 See `runs/` for every run.
 
-| Target | Specification | Frozen (R08) | ECO (R10) |
+| Target | Specification | Frozen (R08) | ECO (R11) |
 |---|---|---|---|
-| Core clock, setup | 9.615 ns at ss with 5% OCV, slack >= 0 | +0.623 ns | +0.379 ns (raised RC) |
-| Hold | slack >= 0 at every corner | +0.075 ns (ff) | +0.109 ns (ff, raised RC) |
-| Setup margin for the kit update | frozen slack above the loss that the ECO takes (section 10.7) | +0.623 ns, 0.381 ns required | loss 0.244 ns (0.238 raised RC, 0.006 ECO) |
+| Core clock, setup | 9.615 ns at ss with 5% OCV, slack >= 0 | +0.623 ns | +0.367 ns (raised RC) |
+| Hold | slack >= 0 at every corner | +0.075 ns (ff) | +0.067 ns (ff, raised RC) |
+| Setup margin for the kit update | frozen slack above the loss that the ECO takes (section 10.7) | +0.623 ns, 0.411 ns required | loss 0.256 ns (0.238 raised RC, 0.018 ECO) |
 | Throughput | >= 2.8 pixels per clock | 3.91 (workload run) | same RTL |
 | Synthesized cells | 85,000 planned, at most 169,500 | 63,301 (LANES 4) | same netlist |
-| Placed standard cells | no limit | 88,814 | 90,153 |
+| Placed standard cells | no limit | 88,814 | 89,232 |
 | Die area | under 7 mm2 | 6.864 mm2 (3,120 x 2,200 um) | unchanged |
 | Die aspect | at most 1.5 | 1.418 | unchanged |
 | Utilization | 56% at placement | 56.9% final (placed cells) | 57.0% final (placed cells) |
 | Routing layers | signals met1 to met5, grid on met4 and met5 | as required, 0 router violations | as required, 0 router violations |
-| Clock skew | port registers within 0.5 ns (func) | 0.182 ns; 0.491 ns over all registers | 0.187 ns; 0.494 ns over all registers |
-| Static IR drop | 3% per rail | 0.12% (2.19 mV), estimate | 0.12% (2.19 mV), estimate |
-| Power | no limit (plan estimate 197 mW) | 256.2 mW at the workload, estimate | 260.3 mW, estimate |
-| DRC, LVS, antennas | clean | clean (SRAMs as the kit's black boxes) | clean (SRAMs as the kit's black boxes) |
+| Clock skew | port registers within 0.5 ns (func) | 0.182 ns; 0.491 ns over all registers | 0.188 ns; 0.498 ns over all registers |
+| Static IR drop | 3% per rail | 0.12% (2.19 mV), estimate | not yet measured (R10: 0.12%, 2.19 mV) |
+| Power | no limit (plan estimate 197 mW) | 256.2 mW at the workload, estimate | 260.2 mW, estimate |
+| DRC, LVS, antennas | clean | clean (SRAMs as the kit's black boxes) | routing clean; DRC and LVS not yet run (R10: clean) |
 | Banned cells of the kit update | none in the ECO database | 2,483 (2.80%), replaced by the ECO | 0 |
-| ECO changes | at most 8% of standard cells, no macro or pin moved | n/a | 4.33% (1,339 added, 2,506 resized, 0 moved); 5.22% by the sign-off goal; 0 macros, 0 pins |
+| ECO changes | at most 8% of standard cells, no macro or pin moved | n/a | 3.28% (418 added, 2,495 resized, 0 moved); 4.15% by the sign-off goal; 0 macros, 0 pins |
 | Coverage | 90% lines and branches | 99.67% / 98.70% (release run of R08) | same RTL |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 (release run of R08) | same RTL |
 
@@ -63,14 +63,22 @@ more capacitance than the router's on some long nets (Block Specification,
 section 10.7), and at 445cfc9 the clock trunk nets are held to met3 and met4
 and the routed trees are evened out, because the trunk routed on met1 and met2
 had raised clock skew to 0.728 ns (section 8.7). The frozen database of
-925d6a3 (R06) is replaced by that of 445cfc9 (R08). Two later commits change
+925d6a3 (R06) is replaced by that of 445cfc9 (R08). Later commits change
 what make builds around it, not the database itself: at f5a1bed the ECO
 repairs slew to 80% of the limit instead of the frozen flow's 55% (Block
-Specification, section 11), which gives the ECO database of R10, and at
+Specification, section 11), which gives the ECO database of R10, at
 8bfd430 the GDS merge draws the pin shapes in metal, so that the GDS of both
-databases that sign-off checks is the one that the chip top takes.
+databases that sign-off checks is the one that the chip top takes, and from
+39736e8 to 05cb980 the ECO replaces each banned delay gate by a chain of
+allowed ones and repairs hold only where it is missed, at an aim of 0.10 ns,
+which gives the ECO database of R11.
 
 ## Release
+
+The ECO database of R11 (commit 05cb980) was recorded by a partial run of
+the sign-off command (12 checks passed, `runs/r11_eco_delay_chains.rst`).
+Its whole sign-off has not run yet, so the current release is 1.2, with the
+ECO database of R10.
 
 Release 1.2 is commit 805aac7. Both sign-off configurations passed
 `signoff run --release`, by `make signoff SIGNOFF_FLAGS=--release
@@ -127,18 +135,23 @@ Closed:
 - The kit-update ECO: banned cells and raised rules derived from the kit,
   ECO stage, counts and sign-off configuration (`flow/eco.tcl`,
   `scripts/kit_update.tcl`, `scripts/eco_counts.tcl`, `signoff/dibr_eco.toml`).
-  On R08 it leaves 0 banned instances, moves no macro or pin and changes 4.33%
-  of the standard cells, none of them an unchanged cell moved (R10).
+  On R08 it leaves 0 banned instances, moves no macro or pin and changes 3.28%
+  of the standard cells, none of them an unchanged cell moved (R11).
+- The ECO's hold buffers: R10's 1,315 came from the router's hold repair
+  padding ends that already met its aim, mostly scan shift paths. With each
+  banned delay gate replaced by a chain of allowed ones and only missed ends
+  repaired, R11 adds 418 cells in all (Block Specification, section 11).
 - The ECO's own setup loss: R09 lost 0.235 ns of worst slack beyond the
   raised capacitance's 0.238 ns, because its slew repair, at the frozen
   flow's margin, rebuffered 673 nets that sign-off had within the limit and
-  sent the new buffers on detours. With its own slew margin (R10) the ECO
-  takes 0.006 ns, and the ECO database has +0.379 ns of setup slack.
+  sent the new buffers on detours. With its own slew margin the ECO takes
+  0.006 ns (R10) and 0.018 ns (R11), and the ECO database of R11 has
+  +0.367 ns of setup slack.
 - The setup margin for the kit update (Block Specification, section 10.7):
-  on R08 and R10 the raised capacitance (L_rc, 0.292 ns) and the swaps with
-  the ECO's own changes (0.089 ns) were measured endpoint by endpoint by the
-  sign-off command over the 50 worst endpoints, which asks for 0.381 ns; the
-  whole loss was at most 0.341 ns on any of the 1,430 worst endpoints, and
+  on R08 and R11 the raised capacitance (L_rc, 0.292 ns) and the swaps with
+  the ECO's own changes (0.119 ns) were measured endpoint by endpoint by the
+  sign-off command over the 50 worst endpoints, which asks for 0.411 ns; the
+  whole loss was at most 0.332 ns on any of the 1,430 worst endpoints, and
   R08 has +0.623 ns.
 - Hand-off views of both databases (`make handoff`), with the ECO database's
   LEF and Liberty models committed in `views/generated/`. The model
@@ -149,20 +162,24 @@ Closed:
   middle band, and it stays; detailed routing is clean.
 
 Open:
+- The ECO database of R11 has had no whole sign-off yet: DRC, LVS, IR drop
+  and the rebuilt models were last checked on R10.
 - Clock skew over all registers is 0.491 ns, set by gated branches of the
   hole fill and one gate of z-buffer bank 0 of set 0.
 - The flow's final timing uses the router's extraction, which reads up to
   1.7 times less capacitance than the sign-off command's on a few long nets.
   Raised repair margins cover the gap (Block Specification, section 10.7);
   no repair reads the sign-off command's extraction.
-- The margin terms come from one ECO of one frozen database, and a new
-  frozen database needs them measured again. `make swap-loss` alone leaves
+- The margin terms come from two ECOs (R10, R11) of one frozen database,
+  and a new frozen database needs them measured again. `make swap-loss` alone leaves
   out the three three-input cells, one of which (0.976 ns through it) lies
   within the slack of the measured endpoints; the figure measured on the ECO
   database includes them.
-- The ECO's hold repair adds 1,315 buffers behind the faster delay gates, a
-  third of its changed cells; a replacement of each banned delay gate by a
-  chain of allowed ones was not tried.
+- The ECO's hold aim of 0.10 ns holds 0.05 ns for the flow's misreading of
+  the input ports' hold with both corners loaded, measured on one database.
+  A hold repair with the fast corner alone was not tried. Hold on the ECO
+  database is +0.067 ns, at the upstream input ports, against +0.075 ns on
+  the frozen database.
 - The model comparison leaves out the scan, test and reset ports: the models
   are written in the functional mode, where scan_en and test_mode are held by
   case analysis, and the resets are timed through a max-delay exception that
