@@ -37,7 +37,7 @@ LAYOUT_INPUTS     = flow/config.mk flow/libraries.tcl tools/tools.mk $(KIT_VIEWS
 SYNTH_SETTINGS    = DESIGN_NAME RTL_FILES DONT_USE_CELLS SYNTH_RESET_INPUTS SYNTH_KEEP_MODULES
 
 .PHONY: synth floorplan place scan cts route final gds report picture model bench early \
-        check-floorplan kit-update-report signoff signoff-frozen ci clean FORCE
+        check-floorplan kit-update-report signoff signoff-frozen ci clean prove FORCE
 
 synth:     $(SYNTH_NETLIST)
 floorplan: $(RESULTS)/floorplan/$(DESIGN_NAME).odb
@@ -184,6 +184,12 @@ ci:
 
 model:
 	$(MAKE) -C formal
+
+# Unbounded proofs of the RTL invariants, outside CI
+PROVE_BUILD ?= $(CURDIR)/build/proofs
+
+prove:
+	$(MAKE) -C formal/proofs BUILD=$(PROVE_BUILD)
 
 clean:
 	rm -rf $(RESULTS)

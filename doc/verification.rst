@@ -396,6 +396,141 @@ check on the same tree passed all twelve runs and gave
 ``bench_pixels_per_clock`` 3.91. The four remaining survivors are those of the
 table in section 3.
 
+3.2 Proofs of the Invariants
+----------------------------
+
+The invariants of section 3 are also proved without bound by SymbiYosys, on
+the RTL as it stands. ``make prove`` runs every proof in ``formal/proofs`` and
+fails unless each one ends PASS within 1,200 seconds. The whole set takes
+about 1.5 minutes on one thread and runs outside CI.
+
+Each proof reads the top level dibr with every unit outside the proof cut
+away, so the outputs of a cut unit are free at every solver step. The
+SystemVerilog reader of the proofs takes no concurrent assertion, so the RTL
+is read with its assertion statements removed, and a checker bound into the
+unit restates each one with immediate assertions and explicit past values.
+The core clock turns at every solver step, so one core cycle is two steps.
+ring_clk is free, so the ring domain may take an edge at any step. Clock
+gates use a latch model of the kit cell, and the SRAM macros are cut.
+
+The following assumptions hold in every proof. Each comes from a document
+that the block must meet.
+
+======================================  ==============================================
+Assumption                              Source
+======================================  ==============================================
+test_mode and scan_en low               Block Specification, section 6.3 (functional
+                                        mode)
+All reset synchronizer stages low at    Interface Specification, section 8.3 (both
+the start                               resets low together at power-up)
+======================================  ==============================================
+
+Where a proof needs a fact about a unit that it cuts away, the fact is written
+as a contract in ``formal/proofs/contracts.sv``. It is assumed in the proof of
+the unit that reads it and asserted in the proof of the unit that drives it,
+on the same nets of dibr, so no contract is left unproved. The following
+table gives them.
+
+==========================  ===================================  ==================  ====================
+Contract                    Statement                            Proved on           Assumed by
+==========================  ===================================  ==================  ====================
+First pixel beat            The first pix transfer after reset   dibr_input          dibr_disparity
+                            carries pix_sof
+First splat beat            The first spl transfer after reset   dibr_disparity      dibr_splat
+                            carries spl_sof
+First line offered          Until the first rdo_line_done after  dibr_splat          dibr_holefill_readout
+                            reset, rdo_line_valid implies
+                            rdo_line_sof
+Initial clear               clear_busy is high in reset and      dibr_splat          fabric and projection
+                            never rises outside it                                   proofs
+==========================  ===================================  ==================  ====================
+
+The following table gives the result of each proof in the run above. All are
+unbounded. The k-induction proofs use yices through smtbmc with a depth of 8
+steps, and the others use the PDR engine of abc.
+
+====================  =================================  ===============  ===========  ====
+Proof                 Proves                             Units kept       Engine       Time
+====================  =================================  ===============  ===========  ====
+input_stripe          stripe_turns_at_stripe_end,        dibr_input       k-induction  2 s
+                      stripe_holds_within_stripe
+input_first_beat      First pixel beat                   dibr_input       PDR          1 s
+disparity_first_beat  First splat beat                   dibr_disparity   PDR          1 s
+                                                         without lanes
+splat_first_line      First line offered, initial clear  dibr_splat       PDR          81 s
+                                                         without banks
+readout_first_line    first_line_starts_frame            dibr_holefill    PDR          1 s
+                                                         readout only
+held_reset            held_reset_needs_both              Reset            PDR          1 s
+                                                         synchronizers
+fabric_epoch          depth_writer_ahead_of_epoch,       dibr_input,      k-induction  2 s
+                      vec_writer_ahead_of_epoch          dibr_fabric,
+                                                         dibr_project
+                                                         control,
+                                                         dibr_ring core
+params_hold           params_hold_in_stripe_0 with the   As above         k-induction  2 s
+                      fabric_epoch set
+====================  =================================  ===============  ===========  ====
+
+The time of splat_first_line varied from 14 s to 81 s between runs. The
+fabric and projection proofs are inductive only with 34 further invariants,
+each proved with them. They relate the row and vector row counts to the
+writer positions, the fetch and issue points of the projection to its vector
+credits, the last block of a stripe to its drain, and the line counts of the
+fabric and the projection to the captured LINES register. held_reset starts
+from a pin history that is low, as the power-up reset leaves it.
+
+Each proof was seen to fail once. The RTL was copied outside the repository,
+changed as the following table gives, and the proof was run on the copy.
+PDR and the base case of k-induction give a trace from reset. A change that
+shows only after a full stripe of several thousand cycles is beyond a trace
+from reset, and there the proof ends at its induction step with the failing
+assertion named and no PASS, so ``make prove`` fails.
+
+====================  ================================================  =============================
+Proof                 Change in the copy                                Result
+====================  ================================================  =============================
+input_stripe          ``stripe_q`` toggled on every beat that is not    FAIL at step 17 on
+                      a line end                                        stripe_holds_within_stripe
+input_first_beat      ``beat_q`` reset to 1                             FAIL, trace at step 19
+disparity_first_beat  spl_sof taken from the eol bit                    FAIL, trace at step 17
+splat_first_line      Every line handed over without its frame-start    FAIL, trace at step 523
+                      flag
+readout_first_line    ``issued_q`` never set                            FAIL, trace at step 665
+held_reset            Held-bank reset from either pin                   FAIL, trace at step 5
+fabric_epoch          Projection epoch turned back one cycle after      Induction fails on both
+                      each stripe drain                                 assertions
+params_hold           Confidence scale at the projection passed         Induction fails on
+                      through an XOR with sv_valid                      params_hold_in_stripe_0
+====================  ================================================  =============================
+
+The following table gives what each survivor of section 3 now rests on.
+
+============================  =================================================================
+Survivor                      Status
+============================  =================================================================
+``stripe_q`` of the input     Both assertions proved on dibr_input with every input free. That
+stage                         ``stripe_q`` is read only at the first beat of line 0 and the last
+                              beat of the last line is taken from the code, not proved
+Projection ``beat_first`` at  params_hold_in_stripe_0 proved. The column count is not proved:
+every line of stripe 0        it needs the first flag and the beat count carried through the
+                              19 stages and the 24-entry output buffer of the projection and
+                              the skid buffer of the disparity unit, and it still rests on the
+                              widths alone. The gain, zero parallax and disparity limit that
+                              the disparity unit copies are not covered, as section 3 gives
+Hole-fill BACKGROUND copy     first_line_starts_frame proved, through the contracts from the
+                              input stage to the readout. That the window loads the copy with
+                              the first beat it takes is not proved, because the readout
+                              buffer takes rdo_rd_data_valid from the splat engine, which the
+                              proof cuts
+Fabric depth write epoch      Both assertions proved, with the stripe taller than the window
+match                         included, since read_row is free in the proof
+============================  =================================================================
+
+held_reset_needs_both, whose survivor is no longer drawn, is proved too. No
+mutant was proved equivalent by these proofs. They prove the invariants of
+the design, which the sign-off command does not read.
+
 4 Unit Testbenches
 ==================
 

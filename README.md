@@ -188,7 +188,12 @@ Open:
   none. DRC has not run the density rules, and the SRAMs are the kit's black
   boxes in DRC and LVS.
 - Four mutants survive the sign-off draws (2, 7, 21 and 99). Each has an
-  assertion of its invariant, and none is proved equivalent by a tool.
+  assertion of its invariant, and none is proved equivalent by a tool. The
+  assertions themselves are proved without bound (`make prove`, eight
+  proofs, section 3.2 of the verification record), but three steps of the
+  arguments are not: the column count of the projection's line start, the
+  hole fill's load of its BACKGROUND copy from the first beat, and the two
+  beats at which the input stage reads its stripe flag.
 
 ## Use
 
@@ -206,7 +211,8 @@ checks. Other targets: `make gds`, `make eco`, `make eco-counts`,
 `make handoff` (views of both databases into `build/handoff/`),
 `make handoff-views`, `make unit`, `make checks`, `make kit-update-report`,
 `make swap-loss` (the swap loss of the kit update on the frozen database),
-`make signoff` (both databases to GDS and both sign-off configurations with
+`make prove` (unbounded proofs of the RTL invariants, outside CI, about a
+minute), `make signoff` (both databases to GDS and both sign-off configurations with
 the project's own checks, about two and a half hours at 8 threads and 30 GB; pass
 `SIGNOFF_FLAGS=--record` or `--release`), and `make model` (the Murphi
 models, outside CI; needs the `rumur` package).
@@ -218,3 +224,5 @@ sign-off, and only its SIGNOFF PASS signs the block off. The flow also needs a
 synthesis tool, a place-and-route tool, a simulator and an equivalence
 checker; `tools/README.rst` names them with their versions and the step each
 one runs. OpenROAD draws the layout pictures and KLayout merges the GDS.
+`make prove` needs SymbiYosys (SBY v0.68) with Yosys and its built-in
+SystemVerilog reader, Yices and ABC, and `make model` needs rumur.
