@@ -381,7 +381,7 @@ Setup slack, ss, sign-off       +0.623 ns in R08, kit's own RC        +0.367 ns,
 Hold slack, ff, sign-off        +0.075 ns in R08, kit's own RC        +0.067 ns, raised RC
 Clock skew, sign-off            0.491 ns in R08                       0.498 ns, raised RC
 Power at the workload           256.2 mW in R08                       260.2 mW
-IR drop, VPWR                   2.19 mV (0.122%) in R08               not yet measured (R10: 2.19 mV)
+IR drop, VPWR                   2.19 mV (0.122%) in R08               2.19 mV (0.122%)
 Largest model difference        10 ps at ss, 2 ps at ff (R08 build)   10 ps at ss, 2 ps at ff
 Outline, macros, pins           as placed in the frozen build         unchanged
 ==============================  ====================================  ================================

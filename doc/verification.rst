@@ -608,7 +608,7 @@ testbench does.
 The following were not run for this record.
 
 * Gate-level simulation of the testbench before the freeze. The freeze run
-  R06 and the release runs of R08, R09 and R10 ran the twelve runs on the
+  R06 and the release runs of R08, R09, R10 and R11 ran the twelve runs on the
   synthesized and the final netlist, and all passed.
 * The unit testbenches with seeds other than 1, and with LANES = 2.
 * A frame of 1,080 lines. The testbench's frames are 16 to 32 lines per

@@ -32,7 +32,7 @@ R07     c466f13    ECO         +0.225    0.000     +0.032    n/a       0      0.
 R08     445cfc9    sign-off    +0.623    0.000     +0.075    645 (1)   0      0.951 mm2 cells, SIGNOFF PASS   ``r08_clock_trunk_freeze.rst``
 R09     445cfc9    ECO         +0.150    0.000     +0.107    n/a       0      0.965 mm2 cells, SIGNOFF PASS   ``r09_kit_update_eco.rst``
 R10     f5a1bed    ECO         +0.379    0.000     +0.109    n/a       0      0.960 mm2 cells, SIGNOFF PASS   ``r10_eco_slew_margin.rst``
-R11     05cb980    ECO         +0.367    0.000     +0.067    n/a       n/a    0.957 mm2 cells, partial run    ``r11_eco_delay_chains.rst``
+R11     05cb980    ECO         +0.367    0.000     +0.067    n/a       0      0.957 mm2 cells, SIGNOFF PASS   ``r11_eco_delay_chains.rst``
 ======  =========  ==========  ========  ========  ========  ========  =====  ==============================  ================================
 
 (1) overflow after the first global route, in R03 to R05 as gcell edges one
@@ -47,7 +47,9 @@ their whole sign-off is the release run at commit 4fb11c0 (SIGNOFF PASS for
 both). R10 was recorded by a partial sign-off run, and its whole sign-off is
 the release run of release 1.2 at commit 805aac7 (SIGNOFF PASS), in which
 the frozen configuration passed again on R08. R11 was recorded by a partial sign-off
-run (12 checks, DRC and LVS not among them).
+run (12 checks), and its whole sign-off is the release run of release 1.3 at
+commit 1c937f7 (SIGNOFF PASS), in which the frozen configuration passed
+again on R08.
 
 ``signoff.csv`` holds the main figures that the sign-off command wrote with
 --record, and its record check compares later runs with them.

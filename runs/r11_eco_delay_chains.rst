@@ -195,3 +195,21 @@ the aim to 0.10 ns gave +0.067 ns, for 181 more cells.
   the sign-off command's.
 * Next: hold repair with the fast corner alone, then a tree that balances
   the gated branches of the hole fill.
+
+7 Whole Sign-Off
+================
+
+The whole sign-off of the ECO database is the release run of release 1.3,
+``make signoff SIGNOFF_FLAGS=--release NUM_CORES=8`` at commit 1c937f7 in
+the clone that built R08 from an empty build folder. Make found the frozen
+database up to date and built the ECO database again, with the same counts
+(2,913 changed, 3.28%). The frozen configuration passed again with 30 checks
+(``excerpts/r08_release_1_3.txt``). The ECO configuration gave SIGNOFF PASS
+with 32 checks passed and levels and faults not applicable
+(``excerpts/r11_release.txt``): DRC found 0 violations on 236 rules in 55
+minutes, LVS passed with the SRAMs as the kit's black boxes, the ir check
+read 2.19 mV (0.122%) on VPWR and 2.06 mV (0.115%) on VGND, the record
+check found every figure equal to the rows of this run, and the rebuilt
+check found the committed LEF and Liberty models equal to a fresh build.
+The project's own checks in the same make call passed, the ECO counts among
+them. The make call took 113 minutes.

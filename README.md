@@ -37,9 +37,9 @@ See `runs/` for every run.
 | Utilization | 56% at placement | 56.9% final (placed cells) | 57.0% final (placed cells) |
 | Routing layers | signals met1 to met5, grid on met4 and met5 | as required, 0 router violations | as required, 0 router violations |
 | Clock skew | port registers within 0.5 ns (func) | 0.182 ns; 0.491 ns over all registers | 0.188 ns; 0.498 ns over all registers |
-| Static IR drop | 3% per rail | 0.12% (2.19 mV), estimate | not yet measured (R10: 0.12%, 2.19 mV) |
+| Static IR drop | 3% per rail | 0.12% (2.19 mV), estimate | 0.12% (2.19 mV), estimate |
 | Power | no limit (plan estimate 197 mW) | 256.2 mW at the workload, estimate | 260.2 mW, estimate |
-| DRC, LVS, antennas | clean | clean (SRAMs as the kit's black boxes) | routing clean; DRC and LVS not yet run (R10: clean) |
+| DRC, LVS, antennas | clean | clean (SRAMs as the kit's black boxes) | clean (SRAMs as the kit's black boxes) |
 | Banned cells of the kit update | none in the ECO database | 2,483 (2.80%), replaced by the ECO | 0 |
 | ECO changes | at most 8% of standard cells, no macro or pin moved | n/a | 3.28% (418 added, 2,495 resized, 0 moved); 4.15% by the sign-off goal; 0 macros, 0 pins |
 | Coverage | 90% lines and branches | 99.67% / 98.70% (release run of R08) | same RTL |
@@ -75,12 +75,20 @@ which gives the ECO database of R11.
 
 ## Release
 
-The ECO database of R11 (commit 05cb980) was recorded by a partial run of
-the sign-off command (12 checks passed, `runs/r11_eco_delay_chains.rst`).
-Its whole sign-off has not run yet, so the current release is 1.2, with the
-ECO database of R10.
+Release 1.3 is commit 1c937f7. Both sign-off configurations passed
+`signoff run --release`, by `make signoff SIGNOFF_FLAGS=--release
+NUM_CORES=8` in the clean clone in which make had built the frozen database
+from an empty build folder at commit 445cfc9; at 1c937f7 make found it up to
+date and built the ECO database of R11 again, with the same counts. The
+frozen configuration gave SIGNOFF PASS with 30 checks passed (R08, its record
+check within 2% of the recorded figures) and the ECO configuration SIGNOFF
+PASS with 32 checks passed (R11, its record check equal to the recorded
+figures and its rebuilt check comparing the committed LEF and Liberty models
+with a fresh build). No item stands in `signoff/pending`. Commits after
+1c937f7 change documents, run records and the proofs of `make prove`, none of
+which make reads to build either database.
 
-Release 1.2 is commit 805aac7. Both sign-off configurations passed
+Release 1.2 was commit 805aac7. Both sign-off configurations passed
 `signoff run --release`, by `make signoff SIGNOFF_FLAGS=--release
 NUM_CORES=8` in the clean clone in which make had built the frozen database
 from an empty build folder at commit 445cfc9 and the ECO database at commit
@@ -89,8 +97,7 @@ again, with the pins in metal. The frozen configuration gave SIGNOFF PASS
 with 30 checks passed (R08, its record check within 2% of the recorded
 figures) and the ECO configuration SIGNOFF PASS with 32 checks passed
 (R10, its rebuilt check comparing the committed LEF and Liberty models with
-a fresh build). No item stands in `signoff/pending`. Commits after 805aac7
-change documents and run records only.
+a fresh build).
 
 Release 1.1 was commit 4fb11c0. Both sign-off configurations passed
 `signoff run --release`, by `make signoff SIGNOFF_FLAGS=--release
@@ -104,8 +111,10 @@ build). No item stands in `signoff/pending`.
 
 Release 1.0 was commit c466f13, with the databases of R06 and R07. Release
 1.1 replaced them with those of R08 and R09, for the clock skew fix, and
-release 1.2 replaces the ECO database of R09 by that of R10, for the ECO's
-setup loss, and signs off the GDS with its pins in metal.
+release 1.2 replaced the ECO database of R09 by that of R10, for the ECO's
+setup loss, and signed off the GDS with its pins in metal. Release 1.3
+replaces the ECO database of R10 by that of R11, which changes 3.28% of the
+standard cells in place of 4.33%.
 
 ## Status
 
@@ -123,8 +132,8 @@ Closed:
   0.19, 0.21 and 1/9, and checks 3.86 as the full-rate bound.
 - Every surviving mutant has an assertion of its invariant or a test that
   catches it (the bank tail join, caught since the full-rate bound).
-- Both databases of release 1.2: the release runs of both configurations,
-  SIGNOFF PASS (R08: 30 checks, R10: 32 checks), with the project's own
+- Both databases of release 1.3: the release runs of both configurations,
+  SIGNOFF PASS (R08: 30 checks, R11: 32 checks), with the project's own
   checks passing in the same make call.
 - The hand-off GDS is the GDS that sign-off checks, with every pin shape
   drawn in metal (commit 8bfd430); the hand-off GDS of release 1.1, equal to
@@ -162,8 +171,6 @@ Closed:
   middle band, and it stays; detailed routing is clean.
 
 Open:
-- The ECO database of R11 has had no whole sign-off yet: DRC, LVS, IR drop
-  and the rebuilt models were last checked on R10.
 - Clock skew over all registers is 0.491 ns, set by gated branches of the
   hole fill and one gate of z-buffer bank 0 of set 0.
 - The flow's final timing uses the router's extraction, which reads up to
