@@ -22,8 +22,7 @@ and DR-20 and DR-21 are faults found by the implementation runs. A further
 review of the plan found DR-22, on reset assertion, and DR-23, on receding
 surfaces. DR-24 to DR-30 come from a fresh review of the changes of DR-18,
 DR-19, DR-22 and DR-23 and of their boundaries, which read only the
-requirements, the Block Specification and the Interface Specification. DR-24 to DR-30 were found by a fresh review of DR-18, DR-19 and
-the fixes of DR-22 and DR-23.
+requirements, the Block Specification and the Interface Specification.
 
 Severity is high where the design would fail or miss a target, medium where
 rework was likely, and low where the plan was unclear. Section references point
