@@ -44,6 +44,7 @@ GDS      dibr.gds                  Routed layout with cell and SRAM layouts merg
 LEF      dibr.lef                  Outline, signal pins, VPWR and VGND straps, antenna  Placement and routing
                                    figures of each pin, every layer blocked
 Liberty  dibr_CORNER.lib           Timing model of the functional mode at one corner    Chip timing
+         dibr_shift_CORNER.lib     Timing model of the shift mode at one corner         Chip timing in shift
 Netlist  dibr.v, dibr.pg.v         Flat Verilog with scan chains and macros as          Chip netlist,
                                    instances, without and with supply pins              equivalence, LVS
 SPEF     dibr_CORNER.spef          Parasitics of every net at one corner                Flat timing of the chip
@@ -75,7 +76,7 @@ The views are made as follows, and the top must allow for it:
 
 * Each timing model is written in a session that holds only its own corner's
   cells, because with several corners loaded every model takes the slow
-  clock-to-output. The SDC of the models is the functional one without its
+  clock-to-output. The SDC of each model is that of its mode without its
   set_driving_cell line, which would otherwise be counted into every arc from
   the clock port.
 
@@ -88,9 +89,15 @@ The views are made as follows, and the top must allow for it:
   the block within 10 ps (section 7.2). Without the derate the outputs read up
   to 0.31 ns more setup slack at ss than the block has.
 
-* The models cover the functional mode. Shift mode is timed flat from the
-  netlist, the SPEF and the shift SDC. Bounds between core_clk and ring_clk end
-  inside the block and are left out of the models, which affects no port arc.
+* The functional models hold scan_en and test_mode at 0 and the shift models
+  hold both at 1, so each model is read in its own mode only. In the shift
+  models the data inputs of the functional interfaces reach no register and
+  have no arc; scan_in, scan_out, the resets and the outputs have theirs.
+  Both liberty names end in the corner, and the shift models carry ``shift``
+  before it, with the cell named dibr in all six.
+
+* Bounds between core_clk and ring_clk end inside the block and are left out
+  of the models, which affects no port arc.
 
 * The written SDC counts each port budget from one register clock pin of the
   block (``-reference_pin``), the one nearest the mean clock arrival at the
@@ -283,8 +290,12 @@ propagated clocks. The script stops with an error when a port has no arc on
 either side or an input cannot be read. It was seen to stop on a block figure
 that did not parse, and on a copy of the slow model of run R08 from which the
 timing groups of up_ready had been removed ("model has no max arc at
-up_ready"). The comparison covers the ports of the table below and leaves out
-the scan, test and reset ports.
+up_ready"). In the functional mode the comparison covers the ports of the
+table below. The scan and test ports have no arc there, and the resets,
+which are asynchronous, are bounded to one core_clk period to the first
+synchronizer stage by a max-delay exception that the comparison does not
+read, so they are left out. The shift mode is compared in the same way with the written
+shift SDC, at the scan ports, the resets and three outputs.
 
 The following table gives the result for the frozen database of run R08, from
 ``make handoff`` in the build of that run, with setup at the slow corner and
@@ -321,6 +332,33 @@ pin, and the budgets of section 7.1, which count from the mean arrival at the
 registers, already allow for it. The ECO database of run R11, compared in the
 same way with the update's raised extraction rules, gives the same bounds: at
 most 10 ps at ss and 2 ps at ff (R09 and R10 gave the same).
+
+The following table gives the shift mode for the frozen database of run R08,
+from ``make handoff`` on the database of that run, in the same form. Chain 0 and the ring
+ports are timed against ring_clk, the rest against core_clk.
+
+==================  ===  ===============  ==========  ==============  ==========
+Port                Dir  Setup slack, ss  Model - ss  Hold slack, ff  Model - ff
+==================  ===  ===============  ==========  ==============  ==========
+scan_in[0]          in   40.457 ns        0 ps        -0.662 ns       0 ps
+scan_in[1]          in   42.150 ns        0 ps        -1.249 ns       0 ps
+scan_in[15]         in   40.541 ns        0 ps        -0.805 ns       0 ps
+scan_out[0]         out  34.561 ns        0 ps        1.538 ns        0 ps
+scan_out[1]         out  32.045 ns        -7 ps       2.348 ns        0 ps
+scan_out[15]        out  31.465 ns        -6 ps       2.603 ns        -1 ps
+core_rst_n          in   35.945 ns        0 ps        -1.279 ns       0 ps
+ring_rst_n          in   34.467 ns        -1 ps       -0.616 ns       0 ps
+up_ready            out  33.519 ns        -10 ps      1.937 ns        0 ps
+fab_vec_ready       out  32.172 ns        -6 ps       2.308 ns        -1 ps
+sv_valid            out  33.951 ns        -9 ps       1.802 ns        0 ps
+ring_out_valid      out  35.776 ns        -1 ps       1.210 ns        -1 ps
+==================  ===  ===============  ==========  ==============  ==========
+
+The shift models agree with the block as closely as the functional ones, at
+most 10 ps at ss and 2 ps at ff, and so do those of the ECO database of run
+R11. The comparison was seen to stop on a copy of the ECO database's slow
+shift model from which the timing groups of scan_out[1] had been removed
+("model has no max arc at scan_out[1]").
 
 8 Resets and Order
 ==================
@@ -412,7 +450,7 @@ SPEF and Liberty models        The kit's minimum, nominal and      The update's 
                                maximum extraction rules            three corners (``build/kit_update``)
 Cell timing of the models      The kit's ss, tt and ff Liberty     The same Liberty files
 SRAM timing of the models      The kit's typical view              The same typical view
-Committed to the repository    Nothing                             LEF and the three Liberty models in
+Committed to the repository    Nothing                             LEF and the six Liberty models in
                                                                    ``views/generated``
 =============================  ==================================  =====================================
 

@@ -15,9 +15,9 @@ HANDOFF_KIT_RULES        = $(PDK_ROOT)/sky130A/libs.tech/openlane
 HANDOFF_SRAM_LIBS        = $(foreach macro,$(SRAM_MACROS),$(FROZEN_RESULTS)/kit/$(macro).lib)
 HANDOFF_MODES            = func shift
 
-# The models are written from the functional SDC without its driving cell,
+# The models are written from each mode's SDC without its driving cell,
 # which would otherwise be counted into every arc from the clock port.
-HANDOFF_MODEL_SDC        = $(HANDOFF_DIR)/model_func.sdc
+HANDOFF_MODEL_SDC        = $(HANDOFF_DIR)/model_$(1).sdc
 
 VIEWS_DIR                = views/generated
 
@@ -25,7 +25,7 @@ VIEWS_DIR                = views/generated
 
 handoff: handoff-frozen handoff-eco
 
-$(HANDOFF_MODEL_SDC): constraints/func.sdc
+$(HANDOFF_DIR)/model_%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	sed '/^ *set_driving_cell/d' $< > $@
 	! grep -q set_driving_cell $@
@@ -46,7 +46,9 @@ handoff-$(1): $(HANDOFF_DIR)/$(1)/$(DESIGN_NAME).gds $$(HANDOFF_$(1)_VIEWS) \
               $(HANDOFF_DIR)/$(1)/$(DESIGN_NAME)_pin_order.cfg \
               $$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(DESIGN_NAME)_$$(mode).sdc) \
               $$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(DESIGN_NAME)_$$(corner).lib) \
-              $$(foreach corner,$(HANDOFF_COMPARE_CORNERS),$(HANDOFF_DIR)/$(1)/compare_$$(corner).txt)
+              $$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(DESIGN_NAME)_shift_$$(corner).lib) \
+              $$(foreach corner,$(HANDOFF_COMPARE_CORNERS),$(HANDOFF_DIR)/$(1)/compare_$$(corner).txt) \
+              $$(foreach corner,$(HANDOFF_COMPARE_CORNERS),$(HANDOFF_DIR)/$(1)/compare_shift_$$(corner).txt)
 
 # The signed-off GDS, which already draws its pins in metal
 $(HANDOFF_DIR)/$(1)/$(DESIGN_NAME).gds: $(2)/final/$(DESIGN_NAME).gds
@@ -66,19 +68,26 @@ $(HANDOFF_DIR)/$(1)/$(DESIGN_NAME)_%.sdc: constraints/%.sdc $(HANDOFF_DIR)/$(1)/
 	$$(HANDOFF_$(1)_ENV) HANDOFF_STEP=sdc HANDOFF_MODE=$$* $(PNR_RUN) flow/handoff.tcl \
 	  > $(HANDOFF_DIR)/$(1)/sdc_$$*.log 2>&1
 
-$(HANDOFF_DIR)/$(1)/$(DESIGN_NAME)_%.lib: $(2)/final/$(DESIGN_NAME).odb $(HANDOFF_DIR)/$(1)/$(DESIGN_NAME)_%.spef \
-                                          $(HANDOFF_MODEL_SDC) flow/handoff_model.tcl $(HANDOFF_SRAM_LIBS)
-	$$(HANDOFF_$(1)_ENV) HANDOFF_CORNER=$$* HANDOFF_MODEL_SDC=$(HANDOFF_MODEL_SDC) \
-	  HANDOFF_CELL_LIB=$(HANDOFF_CELL_LIB_DIR)/sky130_fd_sc_hd__$$*.lib \
-	  $(PNR_RUN) flow/handoff_model.tcl > $(HANDOFF_DIR)/$(1)/model_$$*.log 2>&1
+$(call handoff_mode,$(1),$(2),func,)
+$(call handoff_mode,$(1),$(2),shift,shift_)
+endef
 
-$(HANDOFF_DIR)/$(1)/compare_%.txt: $(HANDOFF_DIR)/$(1)/$(DESIGN_NAME)_%.lib $(HANDOFF_DIR)/$(1)/$(DESIGN_NAME)_%.spef \
-                                   $(HANDOFF_DIR)/$(1)/$(DESIGN_NAME)_func.sdc $(HANDOFF_DIR)/$(1)/$(DESIGN_NAME).lef \
-                                   flow/handoff_compare.tcl
-	$$(HANDOFF_$(1)_ENV) HANDOFF_CORNER=$$* HANDOFF_CELL_LIB=$(HANDOFF_CELL_LIB_DIR)/sky130_fd_sc_hd__$$*.lib \
-	  HANDOFF_COMPARE_SIDE=block $(PNR_RUN) flow/handoff_compare.tcl > $(HANDOFF_DIR)/$(1)/compare_block_$$*.log 2>&1
-	$$(HANDOFF_$(1)_ENV) HANDOFF_CORNER=$$* HANDOFF_COMPARE_SIDE=model \
-	  $(PNR_RUN) flow/handoff_compare.tcl > $(HANDOFF_DIR)/$(1)/compare_model_$$*.log 2>&1
+# Timing models and their comparison in one mode
+# $(1) name, $(2) database folder, $(3) mode, $(4) prefix of its file names
+define handoff_mode
+$(HANDOFF_DIR)/$(1)/$(DESIGN_NAME)_$(4)%.lib: $(2)/final/$(DESIGN_NAME).odb $(HANDOFF_DIR)/$(1)/$(DESIGN_NAME)_%.spef \
+                                              $(call HANDOFF_MODEL_SDC,$(3)) flow/handoff_model.tcl $(HANDOFF_SRAM_LIBS)
+	$$(HANDOFF_$(1)_ENV) HANDOFF_CORNER=$$* HANDOFF_MODE=$(3) HANDOFF_MODEL_SDC=$(call HANDOFF_MODEL_SDC,$(3)) \
+	  HANDOFF_CELL_LIB=$(HANDOFF_CELL_LIB_DIR)/sky130_fd_sc_hd__$$*.lib \
+	  $(PNR_RUN) flow/handoff_model.tcl > $(HANDOFF_DIR)/$(1)/model_$(4)$$*.log 2>&1
+
+$(HANDOFF_DIR)/$(1)/compare_$(4)%.txt: $(HANDOFF_DIR)/$(1)/$(DESIGN_NAME)_$(4)%.lib $(HANDOFF_DIR)/$(1)/$(DESIGN_NAME)_%.spef \
+                                       $(HANDOFF_DIR)/$(1)/$(DESIGN_NAME)_$(3).sdc $(HANDOFF_DIR)/$(1)/$(DESIGN_NAME).lef \
+                                       flow/handoff_compare.tcl
+	$$(HANDOFF_$(1)_ENV) HANDOFF_CORNER=$$* HANDOFF_MODE=$(3) HANDOFF_CELL_LIB=$(HANDOFF_CELL_LIB_DIR)/sky130_fd_sc_hd__$$*.lib \
+	  HANDOFF_COMPARE_SIDE=block $(PNR_RUN) flow/handoff_compare.tcl > $(HANDOFF_DIR)/$(1)/compare_block_$(4)$$*.log 2>&1
+	$$(HANDOFF_$(1)_ENV) HANDOFF_CORNER=$$* HANDOFF_MODE=$(3) HANDOFF_COMPARE_SIDE=model \
+	  $(PNR_RUN) flow/handoff_compare.tcl > $(HANDOFF_DIR)/$(1)/compare_model_$(4)$$*.log 2>&1
 	cat $$@
 endef
 
@@ -92,6 +101,7 @@ $(eval $(call handoff_rules,eco,$(ECO_RESULTS),$(KIT_UPDATE_DIR),$(KIT_UPDATE_DI
 # The chip top reads the ECO database's abstract and timing models from the
 # repository, and the ECO sign-off compares them with a fresh build.
 handoff-views: $(HANDOFF_DIR)/eco/$(DESIGN_NAME).lef \
-               $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/eco/$(DESIGN_NAME)_$(corner).lib)
+               $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/eco/$(DESIGN_NAME)_$(corner).lib) \
+               $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/eco/$(DESIGN_NAME)_shift_$(corner).lib)
 	@mkdir -p $(VIEWS_DIR)
 	cp $^ $(VIEWS_DIR)/

@@ -7,6 +7,7 @@ set design  $::env(DESIGN_NAME)
 set handoff $::env(HANDOFF_DIR)
 set corner  $::env(HANDOFF_CORNER)
 set side    $::env(HANDOFF_COMPARE_SIDE)
+set mode    $::env(HANDOFF_MODE)
 
 proc fail {message} {
   puts stderr "handoff_compare: $message"
@@ -19,23 +20,39 @@ proc need_file {path} {
   }
 }
 
-# A few ports of each interface, inputs and outputs
-set ports {
-  up   {up_data[0] up_data[95] up_valid up_ready}
-  fab  {fab_depth_data[0] fab_depth_valid fab_depth_ready fab_vec_data[31] fab_vec_ready}
-  sv   {sv_data[0] sv_data[95] sv_valid sv_ready}
-  ring {ring_in_data[0] ring_in_valid ring_out_data[31] ring_out_valid}
+# A few ports of each interface, inputs and outputs. In shift mode the data
+# inputs reach no flop, so the scan ports, the resets and some outputs stand
+# for the interfaces. Chain 0 shifts on ring_clk.
+if {$mode eq "func"} {
+  set ports {
+    up   {up_data[0] up_data[95] up_valid up_ready}
+    fab  {fab_depth_data[0] fab_depth_valid fab_depth_ready fab_vec_data[31] fab_vec_ready}
+    sv   {sv_data[0] sv_data[95] sv_valid sv_ready}
+    ring {ring_in_data[0] ring_in_valid ring_out_data[31] ring_out_valid}
+  }
+  set suffix $corner
+  set library ${design}_$corner
+} elseif {$mode eq "shift"} {
+  set ports {
+    scan {scan_in[1] scan_in[15] scan_out[1] scan_out[15]}
+    core {core_rst_n up_ready fab_vec_ready sv_valid}
+    ring {scan_in[0] scan_out[0] ring_rst_n ring_out_valid}
+  }
+  set suffix shift_$corner
+  set library ${design}_shift_$corner
+} else {
+  fail "unknown mode $mode"
 }
 
 # -----------------------------------------------------------------------------
 # Constraints
 # -----------------------------------------------------------------------------
 
-# Both sides take the clocks, case analysis, loads and derates of the written
-# functional SDC, and no port budget. The model's input checks already hold
+# Both sides take the clocks, case analysis, loads and derates of the mode's
+# written SDC, and no port budget. The model's input checks already hold
 # the derates, which a check arc does not take again, and its clock-to-output
 # arcs hold none, so the model side derates them as a top would.
-set sdc $handoff/${design}_func.sdc
+set sdc $handoff/${design}_$mode.sdc
 need_file $sdc
 set kept {create_clock set_clock_uncertainty set_propagated_clock set_case_analysis set_load set_timing_derate}
 set file [open $sdc r]
@@ -81,7 +98,7 @@ if {$side eq "block"} {
     dict set directions $name [string tolower [$term getIoType]]
     dict lappend bits $name $index
   }
-  set file [open $handoff/compare_top.v w]
+  set file [open $handoff/compare_top_$suffix.v w]
   puts $file "module ${design}_model_top ([join [dict keys $directions] {, }]);"
   dict for {name direction} $directions {
     set indices [dict get $bits $name]
@@ -97,14 +114,14 @@ if {$side eq "block"} {
   puts $file "endmodule"
   close $file
 } elseif {$side eq "model"} {
-  need_file $handoff/${design}_$corner.lib
+  need_file $handoff/$library.lib
   need_file $handoff/${design}.lef
-  need_file $handoff/compare_top.v
-  need_file $handoff/compare_block_$corner.txt
+  need_file $handoff/compare_top_$suffix.v
+  need_file $handoff/compare_block_$suffix.txt
   read_lef $::env(TECH_LEF)
   read_lef $handoff/${design}.lef
-  read_liberty $handoff/${design}_$corner.lib
-  read_verilog $handoff/compare_top.v
+  read_liberty $handoff/$library.lib
+  read_verilog $handoff/compare_top_$suffix.v
   link_design ${design}_model_top
 } else {
   fail "unknown side $side"
@@ -167,7 +184,7 @@ foreach {interface names} $ports {
 }
 
 if {$side eq "block"} {
-  set file [open $handoff/compare_block_$corner.txt w]
+  set file [open $handoff/compare_block_$suffix.txt w]
   dict for {port values} $slacks {
     puts $file [list $port [dict get $values max] [dict get $values min]]
   }
@@ -180,17 +197,17 @@ if {$side eq "block"} {
 # -----------------------------------------------------------------------------
 
 set block_slacks [dict create]
-set file [open $handoff/compare_block_$corner.txt r]
+set file [open $handoff/compare_block_$suffix.txt r]
 foreach line [split [string trim [read $file]] "\n"] {
   if {[llength $line] != 3 || ![string is double -strict [lindex $line 1]] || ![string is double -strict [lindex $line 2]]} {
-    fail "unreadable line in compare_block_$corner.txt: $line"
+    fail "unreadable line in compare_block_$suffix.txt: $line"
   }
   dict set block_slacks [lindex $line 0] [lrange $line 1 2]
 }
 close $file
 
-set file [open $handoff/compare_$corner.txt w]
-puts $file "corner $corner, slack in ns with 0 ns outside each port, difference = model - block"
+set file [open $handoff/compare_$suffix.txt w]
+puts $file "corner $corner, mode $mode, slack in ns with 0 ns outside each port, difference = model - block"
 puts $file [format "%-9s %-18s %-6s %9s %9s %9s" interface port check block model difference]
 set largest 0.0
 foreach {interface names} $ports {
@@ -209,4 +226,4 @@ foreach {interface names} $ports {
 }
 puts $file [format "largest difference %.3f ns" $largest]
 close $file
-puts "handoff_compare: $corner, largest difference [format %.3f $largest] ns"
+puts "handoff_compare: $corner $mode, largest difference [format %.3f $largest] ns"

@@ -1,11 +1,12 @@
 # =============================================================================
 # handoff_model.tcl
-# Liberty timing model of the block at one corner
+# Liberty timing model of the block at one corner and mode
 # =============================================================================
 
 set design  $::env(DESIGN_NAME)
 set handoff $::env(HANDOFF_DIR)
 set corner  $::env(HANDOFF_CORNER)
+set mode    $::env(HANDOFF_MODE)
 
 # Only this corner's cells are loaded. With several corners in one session
 # every model would take the slow corner's clock-to-output.
@@ -21,8 +22,18 @@ set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_MODEL_SDC)
 read_spef $handoff/${design}_$corner.spef
 
-set model $handoff/${design}_$corner.lib
-write_timing_model -library_name ${design}_$corner -cell_name $design $model
+# The functional model keeps the plain name, which the chip top reads by
+# default. The shift model is named for its mode.
+if {$mode eq "func"} {
+  set library ${design}_$corner
+} elseif {$mode eq "shift"} {
+  set library ${design}_shift_$corner
+} else {
+  puts stderr "handoff_model: unknown mode $mode"
+  exit 1
+}
+set model $handoff/$library.lib
+write_timing_model -library_name $library -cell_name $design $model
 
 # The model is committed, so its stamp names the target instead of the tool
 set file [open $model r]

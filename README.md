@@ -85,8 +85,9 @@ check within 2% of the recorded figures) and the ECO configuration SIGNOFF
 PASS with 32 checks passed (R11, its record check equal to the recorded
 figures and its rebuilt check comparing the committed LEF and Liberty models
 with a fresh build). No item stands in `signoff/pending`. Commits after
-1c937f7 change documents, run records and the proofs of `make prove`, none of
-which make reads to build either database.
+1c937f7 change documents, run records, the proofs of `make prove` and the
+hand-off views, to which timing models of the shift mode were added. None of
+them changes what make reads to build either database.
 
 Release 1.2 was commit 805aac7. Both sign-off configurations passed
 `signoff run --release`, by `make signoff SIGNOFF_FLAGS=--release
@@ -163,8 +164,10 @@ Closed:
   whole loss was at most 0.332 ns on any of the 1,430 worst endpoints, and
   R08 has +0.623 ns.
 - Hand-off views of both databases (`make handoff`), with the ECO database's
-  LEF and Liberty models committed in `views/generated/`. The model
-  comparison was seen to fail on a model with a port's arcs removed.
+  LEF and Liberty models of both modes committed in `views/generated/`. The
+  models agree with the block within 10 ps at the compared ports of each
+  interface in both modes, and the comparison was seen to fail on a model
+  with a port's arcs removed.
 - Global-route overflow: read by location in R08 (section 4 of its record).
   It lies at the feet of two channels of z-buffer set 1, where the plan's
   fixed channels carry the traffic between the central channel and the
@@ -187,10 +190,9 @@ Open:
   A hold repair with the fast corner alone was not tried. Hold on the ECO
   database is +0.067 ns, at the upstream input ports, against +0.075 ns on
   the frozen database.
-- The model comparison leaves out the scan, test and reset ports: the models
-  are written in the functional mode, where scan_en and test_mode are held by
-  case analysis, and the resets are timed through a max-delay exception that
-  the comparison does not load. There is no model of the shift mode.
+- The functional mode's model comparison leaves out the reset ports, which
+  are timed through a max-delay exception that the comparison does not load.
+  The shift mode's comparison covers them.
 - The SRAM input gate area of 0.06 um2 is nominal, since the kit states
   none. DRC has not run the density rules, and the SRAMs are the kit's black
   boxes in DRC and LVS.
