@@ -316,7 +316,7 @@ list it as a miss. Utilization is measured by a script of the project, and the
 outline that it gives joins the limits as a die-area goal at RTL freeze. At
 LANES = 4 the flow's synthesis in run R06 (commit 925d6a3) gives 63,301
 standard cells, and its routed database holds 89,154 standard-cell instances
-(Block Specification, section 4.1).
+(run R06; 88,814 in run R08, Block Specification, section 4.1).
 
 DR-15 follows from normalizing the mean over the non-empty taps alone. At column
 117 the taps 114 to 116 were empty and dropped, and only column 120 remained.

@@ -330,8 +330,10 @@ negative hold slack of the inputs is the block's clock insertion delay: with
 no delay outside, an input must be held that long after the edge at the clock
 pin, and the budgets of section 7.1, which count from the mean arrival at the
 registers, already allow for it. The ECO database of run R11, compared in the
-same way with the update's raised extraction rules, gives the same bounds: at
-most 10 ps at ss and 2 ps at ff (R09 and R10 gave the same).
+same way with the update's raised extraction rules by ``make handoff`` with
+the scripts of commit bdd5185, gives the same bounds: at most 10 ps at ss and
+2 ps at ff. The comparisons of the ECO databases of R09 and R10 were not
+recorded.
 
 The following table gives the shift mode for the frozen database of run R08,
 from ``make handoff`` on the database of that run, in the same form. Chain 0 and the ring
@@ -414,13 +416,14 @@ Banned instances                2,483 in R08 (2,193 clkbuf_1, 73      0 in R11
 Changed standard-cell           none                                  2,913 in R11 (3.28% of 88,814):
 instances                                                             418 added, 2,495 resized, 0
                                                                       moved, 0 removed
-Setup slack, ss, raised RC      +0.385 ns in R08, sign-off            +0.367 ns, sign-off
+Setup slack, ss, raised RC      +0.385 ns, R08 timed so in run R09    +0.367 ns, sign-off
 Setup slack, ss, sign-off       +0.623 ns in R08, kit's own RC        +0.367 ns, raised RC
 Hold slack, ff, sign-off        +0.075 ns in R08, kit's own RC        +0.067 ns, raised RC
 Clock skew, sign-off            0.491 ns in R08                       0.498 ns, raised RC
 Power at the workload           256.2 mW in R08                       260.2 mW
 IR drop, VPWR                   2.19 mV (0.122%) in R08               2.19 mV (0.122%)
-Largest model difference        10 ps at ss, 2 ps at ff (R08 build)   10 ps at ss, 2 ps at ff
+Largest model difference        10 ps at ss, 2 ps at ff, both modes   10 ps at ss, 2 ps at ff, both
+                                                                      modes
 Outline, macros, pins           as placed in the frozen build         unchanged
 ==============================  ====================================  ================================
 

@@ -221,10 +221,10 @@ by these rules:
 Rules 2 and 3 may act as soon as two streams hold a beat. While the sources stay
 within one frame of each other, the first frame to start is the earliest that
 all three deliver, whichever stream comes first. For example, after a core
-reset at a frame boundary, a west stream that starts with frame 6 and a depth
-stream that starts with frame 7 lose frame 6 on the west side, and the block
-starts with frame 7. A west stream at 8 and a depth stream at 7 lose frame 7 on
-the depth side, and the block starts with frame 8.
+reset at a frame boundary, a west stream that starts with frame number 2 and
+a depth stream that starts with number 3 lose frame 2 on the west side, and
+the block starts with frame 3. A west stream at 0 and a depth stream at 3
+lose frame 3 on the depth side, and the block starts with frame 0.
 
 4.3 Framing Errors
 ------------------

@@ -20,9 +20,9 @@ background. The second view leaves the block at the rate at which the frame
 arrived.
 
 The block is implemented flat in sky130hd. It contains 13 SRAM macros and
-63,301 synthesized standard cells, about 89,200 standard-cell instances once
-placed, clocked, repaired and routed (section 4.1), and closes at 104 MHz at
-the slow corner (ss, 1.60 V, 100 C). Pixels enter on the west edge, four 24-bit pixels to a beat, and the
+63,301 synthesized standard cells, about 88,800 standard-cell instances once
+placed, clocked, repaired and routed (88,814 in run R08, section 4.1), and
+closes at 104 MHz at the slow corner (ss, 1.60 V, 100 C). Pixels enter on the west edge, four 24-bit pixels to a beat, and the
 second view leaves on the east edge in the same format. Depth samples and block
 vectors come from the memory fabric on the north edge. The view parameters are
 written over a register ring on the south edge.
@@ -618,7 +618,7 @@ reset of at least one cycle.
 =========  ==========================  ========================================
 Reset      Pin low for at least        In the func mode
 =========  ==========================  ========================================
-Core       2 core_clk periods          19.3 ns
+Core       2 core_clk periods          19.23 ns
 Ring       2 ring_clk periods          100 ns
 Held bank  2 ring_clk periods, with    100 ns with both pins low
            both pins low together
@@ -774,6 +774,15 @@ u_zb_s1_bk   68.5 + 539.8 k  557.5    N       Write and read-address pins face t
                                               read data the middle band
 ===========  ==============  =======  ======  ======================================================
 
+The kit's SRAM LEFs give their input pins no gate area, so an antenna check
+that reads them cannot judge the wires to those pins. The flow therefore
+reads run-time copies of the LEFs in which every SRAM input has a nominal
+gate area of 0.06 um2, which the antenna repair and the sign-off antenna
+check both read. An SRAM input whose driving flop is placed beyond the far
+edge of the macro would be routed across it on met5, and the via down to the
+pin would break the cut ratio with no room for a diode beside the macro. Such
+a pin gets a buffer (buf_4) of its own just outside the halo.
+
 8.3 Channels
 ------------
 
@@ -798,7 +807,7 @@ Projection             Middle band under the windows (y from 955 to 1,733.5, x u
 Disparity              Lower part of the middle band, between the projection and the splat
 Splat bank slices      Central channel (y from 447.5 to 557.5), each under its bank column
 Z-buffer read capture  South channel for set 0, foot of the middle band for set 1
-Hole fill and output   East strip (x above 2,228, y below 1,733.5), 827 um wide and 1.43 mm2
+Hole fill and output   East strip (x above 2,228, y below 1,733.5), 887 um wide and about 1.53 mm2
 Ring and reset, scan   South end of the east strip, beside their pins
 =====================  ===========================================================================
 
@@ -1144,9 +1153,9 @@ for each 512x32 and 3 mW for each 256x32, 4 x 5 + 9 x 3 = 47 mW in all, and the
 logic is estimated at 150 mW. Each rail then carries about 110 mA.
 
 The met5 straps bring the current in from the west and east edges. A strap of
-3.0 um across the 3,050 um core has about 0.0285 x 3,050 / 3 = 29 ohm, and each
+3.0 um across the 3,110 um core has about 0.0285 x 3,110 / 3 = 30 ohm, and each
 of the 22 straps of one net carries about 5 mA. Fed from both ends and loaded
-evenly, a strap drops I R / 8, about 18 mV, or a third of the limit. The met4
+evenly, a strap drops I R / 8, about 19 mV, or a third of the limit. The met4
 straps and met1 rails add little at a pitch of 100 um, and the rest of the
 budget covers uneven load, vias and the macros. The sign-off figure uses the
 power of the workload run in place of the logic estimate.
@@ -1155,7 +1164,7 @@ power of the workload run in place of the logic estimate.
 ----------------------------
 
 In shift mode both clocks run at 40 ns. All inputs and outputs, scan_in and
-scan_out included, gets 40% of the period outside the block (16 ns) against the
+scan_out included, get 40% of the period outside the block (16 ns) against the
 clock of the register that it meets, leaving 40 - 16 - 0.29 = 23.71 ns inside.
 scan_en and test_mode are constant in each mode and carry no budget. The
 minimum outside delay is 0, as in the functional mode.
@@ -1192,7 +1201,8 @@ were not timed.
 ================================================  =========  ===============  ===============
 Term                                              R05        R06              R08
 ================================================  =========  ===============  ===============
-Loss of the worst slack on the raised tables      0.129 ns   0.281 ns         0.202 ns
+Loss of the worst slack on the raised tables,     0.129 ns   0.281 ns         0.202 ns
+flow's extraction
 Loss at u_splat/spl_ready on the raised tables    no record  0.337 ns         not measured
 Largest loss on the 50 worst endpoints, L_rc      0.185 ns   not measured     0.292 ns
 Banned cells in clock trees                       0          0                0
@@ -1206,7 +1216,9 @@ Sign-off slack lost from frozen to ECO database   no ECO     0.282 ns (R07)   0.
                                                                               0.256 ns (R11)
 ================================================  =========  ===============  ===============
 
-On R05, S = 0.185 + 0.034 + 0.05 = 0.27 ns. On R06 the endpoint
+By the sign-off command's extraction the worst slack of R08 falls by 0.238 ns
+on the raised tables, from +0.623 ns to +0.385 ns (R09 record). On R05,
+S = 0.185 + 0.034 + 0.05 = 0.27 ns. On R06 the endpoint
 u_splat/spl_ready, the third worst by the flow's extraction at +0.659 ns, falls
 to +0.322 ns on the raised tables and becomes the worst, so L_rc of R06 is at
 least 0.337 ns. With the swap loss of R05 this gives S >= 0.337 + 0.034 + 0.05
@@ -1272,7 +1284,7 @@ and R08 has 0.212 ns above it. The whole loss from the frozen database on
 the kit's tables is at most 0.326 ns over the 50 worst endpoints and 0.332 ns
 over the 1,430 worst, and the worst slack fell by 0.256 ns to +0.367 ns.
 The largest loss is at u_splat/g_bank[1].u_bank.entry_word[0][2] (D), which
-lost 0.090 ns in R10 and 0.030 ns more in R11. The cause of that difference
+lost 0.089 ns in R10 and 0.030 ns more in R11. The cause of that difference
 was not traced. The terms are measured on two ECOs of one frozen database; a new
 frozen database needs them measured again.
 
@@ -1420,10 +1432,11 @@ sky130_fd_sc_hd__dlygate4sd2_1  0.495 ns     1 x dlygate4sd1_1         0.458 ns
 
 The ECO's hold repair aims at 0.10 ns and pads only the ends under that aim.
 The router's repair otherwise also pads ends that already meet it, which on
-the database of R08 put about 1,300 buffers on scan shift paths that needed
-none. The aim is 0.05 ns above the ECO's former aim of 0.05 ns, because the flow, with both corners
-loaded, reads the hold of the input ports about 0.04 ns higher than sign-off,
-which times one corner at a time. In run R11, the ECO of these rules on the
+the database of R08 added 1,437 hold buffers, 953 of them on nets into scan
+data inputs, at ends that already met the aim. The aim is 0.10 ns, raised
+from 0.05 ns, because the flow, with both corners loaded, reads the hold of
+the input ports about 0.04 ns higher than sign-off, which times one corner at
+a time. In run R11, the ECO of these rules on the
 database of R08, the ECO left no banned instance, moved no macro or pin and
 changed 2,913 standard cells (3.28%): 418 added (208 of them chain cells),
 2,495 resized (769 of them also moved) and no unchanged cell moved. On the

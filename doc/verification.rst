@@ -576,9 +576,9 @@ ring               defaults                        Reset values, read back, unus
 Every slope run passes ``+slope_min=3.8``. The make variable UNIT_SLOPE_MIN
 changes it, and with 4.5 the slope run at 1/5 failed with ``slope rate below
 4.50 pixels per clock`` and make stopped with an error. The following table
-gives the figures of one whole ``make unit`` on commit 67c8a99, whose unit
-testbenches and RTL were as committed. All fifteen runs passed, in 13 s
-together.
+gives the figures of one whole ``make unit`` on commit 351de2a, whose unit
+testbenches and RTL are those of commit 67c8a99. All fifteen runs passed, in
+13 s together.
 
 =================  ==========================================================
 Run                Figures

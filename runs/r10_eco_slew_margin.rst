@@ -80,6 +80,8 @@ repairs then did the following:
   5 cells resized);
 * hold against the 0.05 ns margin: 112 endpoints, 317 cells resized and
   1,315 buffers (R09: 316 and 1,316), the cost of the faster delay gates.
+  The R11 record, section 2, traced them to the hold repair padding ends
+  that already met its aim.
 
 The legalisation locked 86,308 unchanged cells and moved new and resized
 cells by at most 15.6 um. After detailed routing the routed repair read
@@ -108,7 +110,7 @@ Share of the frozen cells (at most 8%) 5.76%       4.33%
 The sign-off command's frozen check counts 1,337 cells added (two fewer than
 the project's count, whose added cells include two antenna diodes), 2,506
 resized and 789 moved; its goal on changed cells, which
-counts a cell that is both resized and moved twice, gives 5.21% (R09:
+counts a cell that is both resized and moved twice, gives 5.22% (R09:
 6.70%), under the 8% bound.
 
 4 Timing Before and After
@@ -192,7 +194,8 @@ the slew margin (section 2).
 * The hold repair puts 1,315 buffers behind the faster delay gates, a third
   of the changed cells. A replacement of each dlygate4sd3_1 by a chain of
   allowed delay gates of about its delay would take fewer cells; it was not
-  tried.
+  tried. R11 tried it, and traced most of the buffers to the hold repair
+  padding ends that already met its aim (R11 record, section 2).
 * Clock skew over all registers is 0.494 ns, from the frozen trees (R08
   record, section 5).
 * The ECO's repairs read the flow's extraction with the raised rules, not

@@ -20,15 +20,15 @@ commit 05cb980 in a copy of that build folder, where make found the frozen
 database up to date (run R11). The table below gives each target of the
 specification against the figures that the sign-off command measured on
 them, in runs of its checks with --record (frozen: bench, size, placement,
-routing, power, slack, exceptions, constrained, goals; ECO: the same and
-frozen), and that the release runs of both configurations confirm (below).
+routing, power, slack, exceptions, constrained, goals; ECO: the same,
+frozen, electrical and clocks), and that the release runs of both configurations confirm (below).
 See `runs/` for every run.
 
 | Target | Specification | Frozen (R08) | ECO (R11) |
 |---|---|---|---|
 | Core clock, setup | 9.615 ns at ss with 5% OCV, slack >= 0 | +0.623 ns | +0.367 ns (raised RC) |
 | Hold | slack >= 0 at every corner | +0.075 ns (ff) | +0.067 ns (ff, raised RC) |
-| Setup margin for the kit update | frozen slack above the loss that the ECO takes (section 10.7) | +0.623 ns, 0.411 ns required | loss 0.256 ns (0.238 raised RC, 0.018 ECO) |
+| Setup margin for the kit update | frozen slack above the loss that the ECO takes (Block Specification, section 10.7) | +0.623 ns, 0.411 ns required | loss 0.256 ns (0.238 raised RC, 0.018 ECO) |
 | Throughput | >= 2.8 pixels per clock | 3.91 (workload run) | same RTL |
 | Synthesized cells | 85,000 planned, at most 169,500 | 63,301 (LANES 4) | same netlist |
 | Placed standard cells | no limit | 88,814 | 89,232 |
@@ -62,7 +62,7 @@ of setup and 45% of slew, because the sign-off command's extraction reads
 more capacitance than the router's on some long nets (Block Specification,
 section 10.7), and at 445cfc9 the clock trunk nets are held to met3 and met4
 and the routed trees are evened out, because the trunk routed on met1 and met2
-had raised clock skew to 0.728 ns (section 8.7). The frozen database of
+had raised clock skew to 0.728 ns (Block Specification, section 8.7). The frozen database of
 925d6a3 (R06) is replaced by that of 445cfc9 (R08). Later commits change
 what make builds around it, not the database itself: at f5a1bed the ECO
 repairs slew to 80% of the limit instead of the frozen flow's 55% (Block
@@ -85,9 +85,11 @@ check within 2% of the recorded figures) and the ECO configuration SIGNOFF
 PASS with 32 checks passed (R11, its record check equal to the recorded
 figures and its rebuilt check comparing the committed LEF and Liberty models
 with a fresh build). No item stands in `signoff/pending`. Commits after
-1c937f7 change documents, run records, the proofs of `make prove` and the
-hand-off views, to which timing models of the shift mode were added. None of
-them changes what make reads to build either database.
+1c937f7 change documents, run records, the proofs of `make prove` with the
+Makefile's `prove` target, and the hand-off views, to which timing models of
+the shift mode were added. None of them changes what make reads to build
+either database. The integration notes of 1c937f7 still give the IR drop of
+R11 as not measured, and commit 044c087 gives it.
 
 Release 1.2 was commit 805aac7. Both sign-off configurations passed
 `signoff run --release`, by `make signoff SIGNOFF_FLAGS=--release
@@ -221,7 +223,7 @@ checks. Other targets: `make gds`, `make eco`, `make eco-counts`,
 `make handoff-views`, `make unit`, `make checks`, `make kit-update-report`,
 `make swap-loss` (the swap loss of the kit update on the frozen database),
 `make prove` (unbounded proofs of the RTL invariants, outside CI, about a
-minute), `make signoff` (both databases to GDS and both sign-off configurations with
+minute and a half), `make signoff` (both databases to GDS and both sign-off configurations with
 the project's own checks, about two and a half hours at 8 threads and 30 GB; pass
 `SIGNOFF_FLAGS=--record` or `--release`), and `make model` (the Murphi
 models, outside CI; needs the `rumur` package).
@@ -231,7 +233,7 @@ models, outside CI; needs the `rumur` package).
 The sign-off command `signoff` (1.6d) is required: it is the project's
 sign-off, and only its SIGNOFF PASS signs the block off. The flow also needs a
 synthesis tool, a place-and-route tool, a simulator and an equivalence
-checker; `tools/README.rst` names them with their versions and the step each
-one runs. OpenROAD draws the layout pictures and KLayout merges the GDS.
+checker; Lobatse-DIBR Flow Tools, section 1 (in `tools/`), names them with
+their versions and the step each one runs. OpenROAD draws the layout pictures and KLayout merges the GDS.
 `make prove` needs SymbiYosys (SBY v0.68) with Yosys and its built-in
 SystemVerilog reader, Yices and ABC, and `make model` needs rumur.
