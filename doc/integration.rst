@@ -21,10 +21,10 @@ the Lobatse-DIBR Interface Specification.
 The block comes from two databases. The frozen database is the routed layout
 that make builds from the frozen RTL and scripts on the kit as installed, and
 the figures below that name no other run come from run R08, its build at
-commit 445cfc9 from an empty build folder. The ECO database is the same layout after the kit-update ECO
-(section 10). Both have the same outline, pins
-and macros, so the top places the block once and takes the views of the
-database that matches its own kit (section 11).
+commit 445cfc9 from an empty build folder. The ECO database is the same layout
+after the kit-update ECO (section 10). Both have the same outline, pins and
+macros, so the top places the block once and takes the views of the database
+that matches its own kit (section 11).
 
 2 Views
 =======
@@ -33,8 +33,8 @@ database that matches its own kit (section 11).
 ``build/handoff/frozen`` for the frozen database and ``build/handoff/eco`` for
 the ECO database. The make variables FROZEN_RESULTS and ECO_RESULTS name other
 database folders, and HANDOFF_DIR another output folder. A database that is
-missing or out of date is built first. The following table lists the views and what the top takes
-from each.
+missing or out of date is built first. The following table lists the views and
+what the top takes from each.
 
 =======  ========================  ===================================================  ========================
 View     Files                     Content                                              Use at the top
@@ -283,19 +283,19 @@ keep to their share of the period:
 ``make handoff`` compares the timing model with the routed block at the slow
 and the fast corner (flow/handoff_compare.tcl). Both sides read the clocks,
 case analysis, loads and derates of the written functional SDC and none of its
-port budgets, and each compared port is given an outside delay of 0 against the
-ideal edge of its clock at the block's clock pin. One side times the routed
-block with its SPEF, the other a top that holds only the model, with
+port budgets, and each compared port is given an outside delay of 0 against
+the ideal edge of its clock at the block's clock pin. One side times the
+routed block with its SPEF, the other a top that holds only the model, with
 propagated clocks. The script stops with an error when a port has no arc on
 either side or an input cannot be read. It was seen to stop on a block figure
 that did not parse, and on a copy of the slow model of run R08 from which the
 timing groups of up_ready had been removed ("model has no max arc at
 up_ready"). In the functional mode the comparison covers the ports of the
-table below. The scan and test ports have no arc there, and the resets,
-which are asynchronous, are bounded to one core_clk period to the first
-synchronizer stage by a max-delay exception that the comparison does not
-read, so they are left out. The shift mode is compared in the same way with the written
-shift SDC, at the scan ports, the resets and three outputs.
+table below. The scan and test ports have no arc there, and the resets, which
+are asynchronous, are bounded to one core_clk period to the first synchronizer
+stage by a max-delay exception that the comparison does not read, so they are
+left out. The shift mode is compared in the same way with the written shift
+SDC, at the scan ports, the resets and three outputs.
 
 The following table gives the result for the frozen database of run R08, from
 ``make handoff`` in the build of that run, with setup at the slow corner and
@@ -336,8 +336,8 @@ the scripts of commit bdd5185, gives the same bounds: at most 10 ps at ss and
 recorded.
 
 The following table gives the shift mode for the frozen database of run R08,
-from ``make handoff`` on the database of that run, in the same form. Chain 0 and the ring
-ports are timed against ring_clk, the rest against core_clk.
+from ``make handoff`` on the database of that run, in the same form. Chain 0
+and the ring ports are timed against ring_clk, the rest against core_clk.
 
 ==================  ===  ===============  ==========  ==============  ==========
 Port                Dir  Setup slack, ss  Model - ss  Hold slack, ff  Model - ff

@@ -204,8 +204,8 @@ stream takes beats whose sof flag is low and drops them. When it takes a beat
 whose sof flag is high, it holds that beat and stalls. Its ready falls within
 the cycles that its skid buffer covers, and any beat taken meanwhile is kept
 behind the held beat. At most four beats of a frame, the sof beat included,
-are taken before the frame starts. The block compares the frame numbers of the held beats
-by these rules:
+are taken before the frame starts. The block compares the frame numbers of the
+held beats by these rules:
 
 1. When all three streams hold a sof beat and the numbers are equal, the frame
    starts. FRAME_COUNT counts up, a pending parameter transfer is captured
@@ -422,16 +422,16 @@ Both resets are active low and act only at rising edges of their own clock
 low time of each pin). Edge 1 is the first rising edge of the domain's clock
 at which the reset synchronizer takes the low pin. The pins are asynchronous,
 so a pin that falls or rises inside the setup and hold window of an edge is
-taken at that edge or at the next one, and every edge below is counted from the
-one at which the pin is taken. The domain works as usual at edges 1 and 2 and is cleared
-just after edge 2. A transfer at edge 1 or 2 is therefore taken by the block,
-and the state that it changed is then cleared with the rest of the domain, as
-sections 8.1 and 8.2 give for each port. From edge 2 until the reset ends,
-the domain's readies and valids are 0 and it takes no transfer. A reset ends at
-the second rising edge of its clock after the pin rises, and the logic acts
-from the next edge. Every output, during a reset too, changes only within
-the clock-to-output time after a rising edge of its own clock, so a neighbour
-that is not in reset sees no change between its edges.
+taken at that edge or at the next one, and every edge below is counted from
+the one at which the pin is taken. The domain works as usual at edges 1 and 2
+and is cleared just after edge 2. A transfer at edge 1 or 2 is therefore taken
+by the block, and the state that it changed is then cleared with the rest of
+the domain, as sections 8.1 and 8.2 give for each port. From edge 2 until the
+reset ends, the domain's readies and valids are 0 and it takes no transfer. A
+reset ends at the second rising edge of its clock after the pin rises, and the
+logic acts from the next edge. Every output, during a reset too, changes only
+within the clock-to-output time after a rising edge of its own clock, so a
+neighbour that is not in reset sees no change between its edges.
 
 The following table gives what a running neighbour sees at the ports of the
 domain in reset, with R1 and R2 the first two rising edges after the pin
@@ -493,15 +493,16 @@ counted on core_clk.
 The output formatter must accept a frame that stops short at a core reset. The
 next frame on the east port begins with sv_sof.
 
-The core asks for the held bank as soon as its reset ends and keeps asking until
-it has captured a transfer. The ring answers if a commit has been accepted
-since the held bank was last reset, which happens only while both pins are low
-together (section 8.3). Otherwise the held bank holds the reset values that the
-core already has, and no resend is made. The resend takes about 0.3 us, well within the 256 cycles (2.5
-us) of the initial clear, so the core captures it before the first frame and
-that frame uses the last committed parameters. If the ring is itself in reset at
-that time, the ring sends the held bank when its reset ends, and the core
-captures it at the next frame start.
+The core asks for the held bank as soon as its reset ends and keeps asking
+until it has captured a transfer. The ring answers if a commit has been
+accepted since the held bank was last reset, which happens only while both
+pins are low together (section 8.3). Otherwise the held bank holds the reset
+values that the core already has, and no resend is made. The resend takes
+about 0.3 us, well within the 256 cycles (2.5 us) of the initial clear, so the
+core captures it before the first frame and that frame uses the last committed
+parameters. If the ring is itself in reset at that time, the ring sends the
+held bank when its reset ends, and the core captures it at the next frame
+start.
 
 A host commit can meet the resend. A commit at a ring_clk edge at which no
 transfer is busy is accepted, and its transfer serves as the resend, so the

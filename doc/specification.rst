@@ -22,10 +22,11 @@ arrived.
 The block is implemented flat in sky130hd. It contains 13 SRAM macros and
 63,301 synthesized standard cells, about 88,800 standard-cell instances once
 placed, clocked, repaired and routed (88,814 in run R08, section 4.1), and
-closes at 104 MHz at the slow corner (ss, 1.60 V, 100 C). Pixels enter on the west edge, four 24-bit pixels to a beat, and the
-second view leaves on the east edge in the same format. Depth samples and block
-vectors come from the memory fabric on the north edge. The view parameters are
-written over a register ring on the south edge.
+closes at 104 MHz at the slow corner (ss, 1.60 V, 100 C). Pixels enter on the
+west edge, four 24-bit pixels to a beat, and the second view leaves on the
+east edge in the same format. Depth samples and block vectors come from the
+memory fabric on the north edge. The view parameters are written over a
+register ring on the south edge.
 
 The block must sustain 2.8 pixels per clock, which is enough for a 1080p second
 view at 120 Hz (section 10.4). The parameter LANES sets how many pixels per
@@ -268,13 +269,14 @@ dibr (top)              134     Reset synchronizers
 Total           13      63,301
 ==============  ======  ======  =================================================================
 
-The plan assumed about 85,000 synthesized cells. The routed database of run R08
-holds 88,753 standard-cell instances, counted as the kit-update report counts
-them (section 11): every sky130_fd_sc_hd instance except tap, decap, fill and
-antenna diode cells, with the clock trees, the repair buffers and the scan logic
-included. The flow's final timing report counts 88,814, because it includes the
-antenna diodes. Run R08 synthesized the same netlist as R06, byte for byte. The gap between the synthesized and the routed figures is the
-clock trees, timing repair and scan, and none of it is padding.
+The plan assumed about 85,000 synthesized cells. The routed database of run
+R08 holds 88,753 standard-cell instances, counted as the kit-update report
+counts them (section 11): every sky130_fd_sc_hd instance except tap, decap,
+fill and antenna diode cells, with the clock trees, the repair buffers and the
+scan logic included. The flow's final timing report counts 88,814, because it
+includes the antenna diodes. Run R08 synthesized the same netlist as R06, byte
+for byte. The gap between the synthesized and the routed figures is the clock
+trees, timing repair and scan, and none of it is padding.
 
 The input stage delays the colors of each beat to meet their depths at the
 splat, and color does not pass through the projection.
@@ -1059,18 +1061,18 @@ approaching one g < 0.
 Where 0 < g < 2, the step s is less than one column, so consecutive pixels
 share columns. Below g = 1 one column receives two pixels about every 1 / g
 pixels, and from g = 1 runs of about 1 / (g - 1) pixels share a column. Where
-1 / g is 4k + 1 pixels, the target advances by exactly 4k columns in that span, so
-the doubled column always falls in the same bank, which then receives
-(k + 1) / (4k + 1) of the requests. Without merging the splat would take
-4 (4k + 1) / (4k + 4) pixels per clock, 2.5 at g = 0.2 and 3.0 at g = 1/9.
-With the fold and the join of section 4.4, each bank receives one request per
-distinct column. The distinct columns are consecutive and rotate through the
-four banks, so no bank receives more than one request per cycle on average,
-and these surfaces run at full rate. A join that finds its queue empty is
-queued as a request of its own, which costs nothing while its bank is idle.
-The receding run of the top-level testbench checks that each of its surfaces
-runs at no less than the peak less the line swap drain and window fill
-losses, 4 x (1 - 0.034) = 3.86 pixels per clock.
+1 / g is 4k + 1 pixels, the target advances by exactly 4k columns in that
+span, so the doubled column always falls in the same bank, which then receives
+(k + 1) / (4k + 1) of the requests. Without merging the splat would take 4 (4k
++ 1) / (4k + 4) pixels per clock, 2.5 at g = 0.2 and 3.0 at g = 1/9. With the
+fold and the join of section 4.4, each bank receives one request per distinct
+column. The distinct columns are consecutive and rotate through the four
+banks, so no bank receives more than one request per cycle on average, and
+these surfaces run at full rate. A join that finds its queue empty is queued
+as a request of its own, which costs nothing while its bank is idle. The
+receding run of the top-level testbench checks that each of its surfaces runs
+at no less than the peak less the line swap drain and window fill losses, 4 x
+(1 - 0.034) = 3.86 pixels per clock.
 
 Where s is one column or more in either direction (g <= 0 or g >= 2), every
 pixel has a column of its own and nothing merges. The rate then falls where
@@ -1106,8 +1108,9 @@ a repeated surface that turns toward the viewer at g = -3, which runs at 1.0
 pixel per clock for the whole line (1.03 measured). Lines made mostly of
 approaching ramps at other steps run between 2.0 and 2.8, for example 2.66 at
 g = -0.6 and 2.68 at g = -1 across a whole line. The workload of the bench
-holds approaching surfaces only down to g = -0.2, which run at 3.45. Removing them would take a bank mapping other than
-column mod 4, which the readout of section 4.5 relies on, and it is not done.
+holds approaching surfaces only down to g = -0.2, which run at 3.45. Removing
+them would take a bank mapping other than column mod 4, which the readout of
+section 4.5 relies on, and it is not done.
 
 The following table gives the rates measured by the slope test of the splat
 engine's unit testbench (seed 1, eight lines of 1,024 pixels at four lanes,
@@ -1184,19 +1187,19 @@ capacitance raised by 12% on li1, met1 and met2 and by 6% on met3 to met5. It
 was measured endpoint by endpoint, on the same final database timed with both
 tables. L_swap is the loss from replacing each banned cell by allowed ones:
 clkbuf_1 by clkbuf_2, clkinv_1 by clkinv_2, and each of the two banned delay
-gates by a chain of dlygate4sd1_1 that is no slower than the gate (section 11). None of the banned clock buffers or inverters lies in a clock
-tree, because the trees are built of clkbuf_4, clkbuf_8 and clkbuf_16 alone, so
-the swaps leave every clock arrival unchanged and act only on data paths. Their
+gates by a chain of dlygate4sd1_1 that is no slower than the gate (section
+11). None of the banned clock buffers or inverters lies in a clock tree,
+because the trees are built of clkbuf_4, clkbuf_8 and clkbuf_16 alone, so the
+swaps leave every clock arrival unchanged and act only on data paths. Their
 loss was measured by swapping the cells in the timing session on the raised
-tables and comparing the 1,430 worst endpoints. L_eco is the loss of the
-ECO's own repairs, legalisation and incremental routing. Up to R09 it was an
+tables and comparing the 1,430 worst endpoints. L_eco is the loss of the ECO's
+own repairs, legalisation and incremental routing. Up to R09 it was an
 allowance, not a measured figure; from R10 on it is measured together with
-L_swap, on the ECO database itself.
-The following table gives the terms as far as they were measured on runs R05
-and R06. On R06 the raised tables were applied to the final database by the
-flow's own extraction (the kit-update report), which gives the worst slack and
-the worst endpoints but not the endpoint-by-endpoint comparison, and the swaps
-were not timed.
+L_swap, on the ECO database itself. The following table gives the terms as far
+as they were measured on runs R05 and R06. On R06 the raised tables were
+applied to the final database by the flow's own extraction (the kit-update
+report), which gives the worst slack and the worst endpoints but not the
+endpoint-by-endpoint comparison, and the swaps were not timed.
 
 ================================================  =========  ===============  ===============
 Term                                              R05        R06              R08
@@ -1252,9 +1255,10 @@ tables. In R09 it was 0.473 ns, more than the bound of 0.42 ns above, so that
 bound was not sufficient. The worst path of R09 was the read data of z-buffer
 bank 1 of set 0, which leaves the macro at the falling edge and runs to its
 capture register over a long net. The ECO's slew repair, at the frozen flow's
-margin of 45%, buffered that net and 672 others, although the sign-off
-command had only three standard-cell pins over the slew limit, and the new
-buffers took detours: the path fell from +2.322 to +0.150 ns. The allowance L_eco of 0.05 ns did not hold.
+margin of 45%, buffered that net and 672 others, although the sign-off command
+had only three standard-cell pins over the slew limit, and the new buffers
+took detours: the path fell from +2.322 to +0.150 ns. The allowance L_eco of
+0.05 ns did not hold.
 
 From R10 on the ECO repairs slew to 80% of the limit (section 11), since on
 the frozen database under the raised tables the sign-off command's extraction
@@ -1404,18 +1408,18 @@ legalisation of the repair after detailed routing. The clock trees and their
 sinks are held in place through that repair. On the raised tables the sign-off
 command read +0.150 ns of setup slack at ss and +0.107 ns of hold slack at ff.
 
-The ECO's repairs have aims of their own on the raised tables (setup
-0.12 ns, hold below) and a slew margin of their own: they repair slew to 80%
-of the 0.75 ns limit where the frozen flow repairs to 55%. The frozen flow's margin covers the gap
-between the flow's estimates and extraction and the sign-off command's
-extraction before the layout exists; on the routed frozen database under the
-raised tables that gap was measured, at most 1.22 times in slew, and the ECO
-needs only to repair what would cross the limit. In run R10, the ECO of that rule on the
-database of R08, the slew repair touched 18 nets in place of 673, and the ECO
-left no banned instance, moved no macro or pin and changed 3,845 standard
-cells (4.33%): 1,339 added, 2,506 resized (789 of them also moved) and no
-unchanged cell moved. On the raised tables the sign-off command read +0.379 ns
-of setup slack at ss and +0.109 ns of hold slack at ff.
+The ECO's repairs have aims of their own on the raised tables (setup 0.12 ns,
+hold below) and a slew margin of their own: they repair slew to 80% of the
+0.75 ns limit where the frozen flow repairs to 55%. The frozen flow's margin
+covers the gap between the flow's estimates and extraction and the sign-off
+command's extraction before the layout exists; on the routed frozen database
+under the raised tables that gap was measured, at most 1.22 times in slew, and
+the ECO needs only to repair what would cross the limit. In run R10, the ECO
+of that rule on the database of R08, the slew repair touched 18 nets in place
+of 673, and the ECO left no banned instance, moved no macro or pin and changed
+3,845 standard cells (4.33%): 1,339 added, 2,506 resized (789 of them also
+moved) and no unchanged cell moved. On the raised tables the sign-off command
+read +0.379 ns of setup slack at ss and +0.109 ns of hold slack at ff.
 
 Each banned delay gate is replaced by a chain of the slowest allowed delay
 gate, as many as fit within its delay at the stated slew and load, so that

@@ -195,12 +195,13 @@ splat engine's unit testbench covers the exact gradients.
 
 The commit run ends with seven core resets. Before each one a new view is
 written to staging, and the commit word is handled at the second to eighth
-ring_clk edge after core_rst_n rises (0 to 6 ring cycles after the first), while the ring station may already be
-sending the held bank again. COMMIT_ERROR then tells whether the commit was
-accepted, and the first frame after the reset must match the model under the
-view that this implies, the new one when it was accepted and the previous one
-when it was refused. A frame under the other view, or under a mix, fails the
-run. The following table gives the outcome on commit 7a9028f.
+ring_clk edge after core_rst_n rises (0 to 6 ring cycles after the first),
+while the ring station may already be sending the held bank again.
+COMMIT_ERROR then tells whether the commit was accepted, and the first frame
+after the reset must match the model under the view that this implies, the new
+one when it was accepted and the previous one when it was refused. A frame
+under the other view, or under a mix, fails the run. The following table gives
+the outcome on commit 7a9028f.
 
 =================================  =====================================
 ring_clk edge after the pin rises  Outcome
@@ -253,23 +254,22 @@ All modules (bar 26)    27 of 30 (90%)        27 of 30
 Control logic (bar 14)  19 of 20 (95%)        18 of 20
 ======================  ====================  ==========================
 
-The release run of R08 (commit 4fb11c0) drew the same mutants and got the
-same counts and survivors. The survivors of R06 are mutants 2, 7 and 21 of
-the all-module draw and mutant 99 of the control draw, with mutant 107 set
-aside, the same as in the
-rerun on commit 67c8a99 (section 3.1). The merge mutant 94 was caught by the
-receding run. In the pre-freeze run on commit 7a9028f there were five
-survivors. Four of them are those of the table below (the BACKGROUND
+The release run of R08 (commit 4fb11c0) drew the same mutants and got the same
+counts and survivors. The survivors of R06 are mutants 2, 7 and 21 of the
+all-module draw and mutant 99 of the control draw, with mutant 107 set aside,
+the same as in the rerun on commit 67c8a99 (section 3.1). The merge mutant 94
+was caught by the receding run. In the pre-freeze run on commit 7a9028f there
+were five survivors. Four of them are those of the table below (the BACKGROUND
 copy, the projection line start, the input stripe flag and the depth write
 epoch match). The fifth is new with the merge of splat requests and is
 answered by a test, as section 3.1 gives. Within the interface's rules, no
-input sequence makes one of the other four visible at the ports. The invariant that keeps each one hidden is
-written into the RTL as an assertion, so that every testbench run and the
-four-state reset check test it on the real design. The sign-off command
-builds its mutants without assertions, so the assertions leave the counts
-above unchanged. No survivor was proved equivalent by a tool, and the design
-was not changed for any of them. The following table gives the invariant
-of each survivor and the assertion that checks it.
+input sequence makes one of the other four visible at the ports. The invariant
+that keeps each one hidden is written into the RTL as an assertion, so that
+every testbench run and the four-state reset check test it on the real design.
+The sign-off command builds its mutants without assertions, so the assertions
+leave the counts above unchanged. No survivor was proved equivalent by a tool,
+and the design was not changed for any of them. The following table gives the
+invariant of each survivor and the assertion that checks it.
 
 ===============================================  =================================================
 Mutant                                           Invariant and its check

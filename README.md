@@ -14,15 +14,15 @@ with 13 SRAM macros, clocked at 104 MHz at the slow corner (ss, 1.60 V, 100 C).
 The block comes as two databases with the same outline, pins and macros. The
 frozen database is the routed layout of the RTL freeze on the kit as
 installed. The ECO database is that layout after the kit-update ECO, on the
-updated kit. The frozen database was built by make from an empty build
-folder at commit 445cfc9 (run R08). The ECO database was built by make at
-commit 05cb980 in a copy of that build folder, where make found the frozen
-database up to date (run R11). The table below gives each target of the
-specification against the figures that the sign-off command measured on
-them, in runs of its checks with --record (frozen: bench, size, placement,
-routing, power, slack, exceptions, constrained, goals; ECO: the same,
-frozen, electrical and clocks), and that the release runs of both configurations confirm (below).
-See `runs/` for every run.
+updated kit. The frozen database was built by make from an empty build folder
+at commit 445cfc9 (run R08). The ECO database was built by make at commit
+05cb980 in a copy of that build folder, where make found the frozen database
+up to date (run R11). The table below gives each target of the specification
+against the figures that the sign-off command measured on them, in runs of its
+checks with --record (frozen: bench, size, placement, routing, power, slack,
+exceptions, constrained, goals; ECO: the same, frozen, electrical and clocks),
+and that the release runs of both configurations confirm (below). See `runs/`
+for every run.
 
 | Target | Specification | Frozen (R08) | ECO (R11) |
 |---|---|---|---|
@@ -51,27 +51,27 @@ capacitance.
 
 ## RTL freeze
 
-The RTL is frozen at commit 7a9028f, its last change, and the frozen
-database is the one that make builds from commit 445cfc9 (R08). The freeze
-of commit 6783109 was lifted for review findings: the reset synchronizers and
-their timing (DR-22), the fold of equal columns in the splat engine for
-receding surfaces (DR-23, DR-24), the text findings DR-25 to DR-30, and
-assertions behind the surviving mutants. After 7a9028f only the testbench,
-the checks and the layout changed: the repair margins were raised to 0.55 ns
-of setup and 45% of slew, because the sign-off command's extraction reads
-more capacitance than the router's on some long nets (Block Specification,
-section 10.7), and at 445cfc9 the clock trunk nets are held to met3 and met4
-and the routed trees are evened out, because the trunk routed on met1 and met2
-had raised clock skew to 0.728 ns (Block Specification, section 8.7). The frozen database of
-925d6a3 (R06) is replaced by that of 445cfc9 (R08). Later commits change
-what make builds around it, not the database itself: at f5a1bed the ECO
-repairs slew to 80% of the limit instead of the frozen flow's 55% (Block
-Specification, section 11), which gives the ECO database of R10, at
-8bfd430 the GDS merge draws the pin shapes in metal, so that the GDS of both
-databases that sign-off checks is the one that the chip top takes, and from
-39736e8 to 05cb980 the ECO replaces each banned delay gate by a chain of
-allowed ones and repairs hold only where it is missed, at an aim of 0.10 ns,
-which gives the ECO database of R11.
+The RTL is frozen at commit 7a9028f, its last change, and the frozen database
+is the one that make builds from commit 445cfc9 (R08). The freeze of commit
+6783109 was lifted for review findings: the reset synchronizers and their
+timing (DR-22), the fold of equal columns in the splat engine for receding
+surfaces (DR-23, DR-24), the text findings DR-25 to DR-30, and assertions
+behind the surviving mutants. After 7a9028f only the testbench, the checks and
+the layout changed: the repair margins were raised to 0.55 ns of setup and 45%
+of slew, because the sign-off command's extraction reads more capacitance than
+the router's on some long nets (Block Specification, section 10.7), and at
+445cfc9 the clock trunk nets are held to met3 and met4 and the routed trees
+are evened out, because the trunk routed on met1 and met2 had raised clock
+skew to 0.728 ns (Block Specification, section 8.7). The frozen database of
+925d6a3 (R06) is replaced by that of 445cfc9 (R08). Later commits change what
+make builds around it, not the database itself: at f5a1bed the ECO repairs
+slew to 80% of the limit instead of the frozen flow's 55% (Block
+Specification, section 11), which gives the ECO database of R10, at 8bfd430
+the GDS merge draws the pin shapes in metal, so that the GDS of both databases
+that sign-off checks is the one that the chip top takes, and from 39736e8 to
+05cb980 the ECO replaces each banned delay gate by a chain of allowed ones and
+repairs hold only where it is missed, at an aim of 0.10 ns, which gives the
+ECO database of R11.
 
 ## Release
 
@@ -182,8 +182,8 @@ Open:
   1.7 times less capacitance than the sign-off command's on a few long nets.
   Raised repair margins cover the gap (Block Specification, section 10.7);
   no repair reads the sign-off command's extraction.
-- The margin terms come from two ECOs (R10, R11) of one frozen database,
-  and a new frozen database needs them measured again. `make swap-loss` alone leaves
+- The margin terms come from two ECOs (R10, R11) of one frozen database, and a
+  new frozen database needs them measured again. `make swap-loss` alone leaves
   out the three three-input cells, one of which (0.976 ns through it) lies
   within the slack of the measured endpoints; the figure measured on the ECO
   database includes them.
@@ -212,21 +212,21 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the sign-off command's function checks (lock, design, bench,
-mutants, coverage) beside the flow at full size through the final stage,
-then the floorplan check, the early sign-off on the placed design, the
-equivalence, reset and scan checks, the sign-off command's placement, macro,
-grid, routing and slack checks on the routed design, and beside them the
-kit-update ECO with its counts and the ECO configuration's frozen and slack
-checks. Other targets: `make gds`, `make eco`, `make eco-counts`,
-`make handoff` (views of both databases into `build/handoff/`),
-`make handoff-views`, `make unit`, `make checks`, `make kit-update-report`,
-`make swap-loss` (the swap loss of the kit update on the frozen database),
-`make prove` (unbounded proofs of the RTL invariants, outside CI, about a
-minute and a half), `make signoff` (both databases to GDS and both sign-off configurations with
-the project's own checks, about two and a half hours at 8 threads and 30 GB; pass
-`SIGNOFF_FLAGS=--record` or `--release`), and `make model` (the Murphi
-models, outside CI; needs the `rumur` package).
+It runs the sign-off command's function checks (lock, design, bench, mutants,
+coverage) beside the flow at full size through the final stage, then the
+floorplan check, the early sign-off on the placed design, the equivalence,
+reset and scan checks, the sign-off command's placement, macro, grid, routing
+and slack checks on the routed design, and beside them the kit-update ECO with
+its counts and the ECO configuration's frozen and slack checks. Other targets:
+`make gds`, `make eco`, `make eco-counts`, `make handoff` (views of both
+databases into `build/handoff/`), `make handoff-views`, `make unit`, `make
+checks`, `make kit-update-report`, `make swap-loss` (the swap loss of the kit
+update on the frozen database), `make prove` (unbounded proofs of the RTL
+invariants, outside CI, about a minute and a half), `make signoff` (both
+databases to GDS and both sign-off configurations with the project's own
+checks, about two and a half hours at 8 threads and 30 GB; pass
+`SIGNOFF_FLAGS=--record` or `--release`), and `make model` (the Murphi models,
+outside CI; needs the `rumur` package).
 
 ## Tools
 
@@ -234,6 +234,7 @@ The sign-off command `signoff` (1.6d) is required: it is the project's
 sign-off, and only its SIGNOFF PASS signs the block off. The flow also needs a
 synthesis tool, a place-and-route tool, a simulator and an equivalence
 checker; Lobatse-DIBR Flow Tools, section 1 (in `tools/`), names them with
-their versions and the step each one runs. OpenROAD draws the layout pictures and KLayout merges the GDS.
-`make prove` needs SymbiYosys (SBY v0.68) with Yosys and its built-in
-SystemVerilog reader, Yices and ABC, and `make model` needs rumur.
+their versions and the step each one runs. OpenROAD draws the layout pictures
+and KLayout merges the GDS. `make prove` needs SymbiYosys (SBY v0.68) with
+Yosys and its built-in SystemVerilog reader, Yices and ABC, and `make model`
+needs rumur.
