@@ -49,7 +49,9 @@ the release run of release 1.2 at commit 805aac7 (SIGNOFF PASS), in which
 the frozen configuration passed again on R08. R11 was recorded by a partial sign-off
 run (12 checks), and its whole sign-off is the release run of release 1.3 at
 commit 1c937f7 (SIGNOFF PASS), in which the frozen configuration passed
-again on R08.
+again on R08. The release run of release 1.4 at commit bdd5185 passed both
+configurations again on the same databases, with the timing models of the
+shift mode added to the hand-off views.
 
 ``signoff.csv`` holds the main figures that the sign-off command wrote with
 --record, and its record check compares later runs with them.

@@ -212,4 +212,16 @@ read 2.19 mV (0.122%) on VPWR and 2.06 mV (0.115%) on VGND, the record
 check found every figure equal to the rows of this run, and the rebuilt
 check found the committed LEF and Liberty models equal to a fresh build.
 The project's own checks in the same make call passed, the ECO counts among
-them. The make call took 113 minutes.
+them. The make call took 113 minutes. The items of its drc, lvs and ir checks
+are in ``excerpts/r11_release_1_3_layout.txt``.
+
+The release run of release 1.4, the same make call at commit bdd5185 in the
+same clone, found both databases up to date and the ECO counts unchanged,
+and wrote the hand-off views again with the timing models of the shift mode.
+Both configurations gave SIGNOFF PASS, the frozen one with 30 checks
+(``excerpts/r08_release_1_4.txt``, ``excerpts/r08_release_1_4_layout.txt``)
+and the ECO one with 32 (``excerpts/r11_release_1_4.txt``,
+``excerpts/r11_release_1_4_layout.txt``). Its rebuilt check compared seven
+committed views, the LEF and six Liberty models, with the fresh build. DRC
+found 0 violations on 236 rules in 61 minutes, and the ir check read the same
+drop as release 1.3. The make call took 141 minutes.

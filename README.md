@@ -75,21 +75,26 @@ ECO database of R11.
 
 ## Release
 
-Release 1.3 is commit 1c937f7. Both sign-off configurations passed
+Release 1.4 is commit bdd5185. Both sign-off configurations passed
 `signoff run --release`, by `make signoff SIGNOFF_FLAGS=--release
 NUM_CORES=8` in the clean clone in which make had built the frozen database
-from an empty build folder at commit 445cfc9; at 1c937f7 make found it up to
-date and built the ECO database of R11 again, with the same counts. The
-frozen configuration gave SIGNOFF PASS with 30 checks passed (R08, its record
-check within 2% of the recorded figures) and the ECO configuration SIGNOFF
-PASS with 32 checks passed (R11, its record check equal to the recorded
-figures and its rebuilt check comparing the committed LEF and Liberty models
-with a fresh build). No item stands in `signoff/pending`. Commits after
-1c937f7 change documents, run records, the proofs of `make prove` with the
-Makefile's `prove` target, and the hand-off views, to which timing models of
-the shift mode were added. None of them changes what make reads to build
-either database. The integration notes of 1c937f7 still give the IR drop of
-R11 as not measured, and commit 044c087 gives it.
+from an empty build folder at commit 445cfc9 and the ECO database of R11 at
+commit 1c937f7; at bdd5185 make found both databases up to date, with the
+same ECO counts, and wrote the hand-off views again with the timing models of
+the shift mode added. The frozen configuration gave SIGNOFF PASS with 30
+checks passed (R08, its record check within 2% of the recorded figures) and
+the ECO configuration SIGNOFF PASS with 32 checks passed (R11, its record
+check equal to the recorded figures and its rebuilt check comparing the
+committed LEF and the six Liberty models with a fresh build). No item stands
+in `signoff/pending`. The make call took 141 minutes. Commits after bdd5185
+change documents, run records and the proofs of `make prove`, none of which
+make reads to build either database or its views.
+
+Release 1.3 was commit 1c937f7, with the same databases. Both
+configurations passed `signoff run --release` in the same clone, where make
+built the ECO database of R11 again with the same counts (frozen: 30 checks,
+ECO: 32 checks). Its integration notes still gave the IR drop of R11 as not
+measured, and commit 044c087 gives it.
 
 Release 1.2 was commit 805aac7. Both sign-off configurations passed
 `signoff run --release`, by `make signoff SIGNOFF_FLAGS=--release
@@ -116,8 +121,9 @@ Release 1.0 was commit c466f13, with the databases of R06 and R07. Release
 1.1 replaced them with those of R08 and R09, for the clock skew fix, and
 release 1.2 replaced the ECO database of R09 by that of R10, for the ECO's
 setup loss, and signed off the GDS with its pins in metal. Release 1.3
-replaces the ECO database of R10 by that of R11, which changes 3.28% of the
-standard cells in place of 4.33%.
+replaced the ECO database of R10 by that of R11, which changes 3.28% of the
+standard cells in place of 4.33%. Release 1.4 keeps both databases and adds
+the timing models of the shift mode to the hand-off views.
 
 ## Status
 
@@ -135,7 +141,7 @@ Closed:
   0.19, 0.21 and 1/9, and checks 3.86 as the full-rate bound.
 - Every surviving mutant has an assertion of its invariant or a test that
   catches it (the bank tail join, caught since the full-rate bound).
-- Both databases of release 1.3: the release runs of both configurations,
+- Both databases of release 1.4: the release runs of both configurations,
   SIGNOFF PASS (R08: 30 checks, R11: 32 checks), with the project's own
   checks passing in the same make call.
 - The hand-off GDS is the GDS that sign-off checks, with every pin shape
