@@ -401,8 +401,10 @@ table in section 3.
 
 The invariants of section 3 are also proved without bound by SymbiYosys, on
 the RTL as it stands. ``make prove`` runs every proof in ``formal/proofs`` and
-fails unless each one ends PASS within 1,200 seconds. The whole set takes
-about 1.5 minutes on one thread and runs outside CI.
+fails unless each one ends PASS within 2,400 seconds. The proofs run one at a
+time, with at most two solver processes, and the set runs outside CI. Its time
+is set by disparity_line_start, as the results below give. The limit was
+1,200 seconds until that proof was added, whose slowest run took 992 s.
 
 Each proof reads the top level dibr with every unit outside the proof cut
 away, so the outputs of a cut unit are free at every solver step. The
@@ -425,6 +427,10 @@ All reset synchronizer stages low at    Interface Specification, section 8.3 (bo
 the start                               resets low together at power-up)
 ======================================  ==============================================
 
+The other assumptions of a proof are the contracts below, each proved
+elsewhere, and in input_stripe_reads the hypothesis of the property itself,
+which is stated with it.
+
 Where a proof needs a fact about a unit that it cuts away, the fact is written
 as a contract in ``formal/proofs/contracts.sv``. It is assumed in the proof of
 the unit that reads it and asserted in the proof of the unit that drives it,
@@ -443,42 +449,114 @@ First line offered          Until the first rdo_line_done after  dibr_splat     
                             rdo_line_sof
 Initial clear               clear_busy is high in reset and      dibr_splat          fabric and projection
                             never rises outside it                                   proofs
+Read data                   rdo_rd_data_valid equals rdo_rd_en   dibr_splat          dibr_holefill
+                            three cycles earlier, taken as low
+                            before reset ends
+Stripe 0 parameters         From the cycle after the projection  dibr_ring core,     dibr_project and
+                            issues the first block of a frame    with the            dibr_disparity
+                            to the end of stripe 0, no captured  fabric_epoch set
+                            parameter that the projection or
+                            the disparity unit copies changes
 ==========================  ===================================  ==================  ====================
 
-The following table gives the result of each proof in the run above. All are
-unbounded. The k-induction proofs use yices through smtbmc with a depth of 8
-steps, and the others use the PDR engine of abc.
+The following table gives the result of each proof in one whole ``make
+prove``, in which all thirteen passed in 18.6 minutes. All are unbounded. The
+k-induction proofs use yices through smtbmc with the depth in solver steps
+that the table gives, and the others use the PDR engine of abc.
 
-====================  =================================  ===============  ===========  ====
-Proof                 Proves                             Units kept       Engine       Time
-====================  =================================  ===============  ===========  ====
-input_stripe          stripe_turns_at_stripe_end,        dibr_input       k-induction  2 s
+====================  =================================  ===============  ===============  =====
+Proof                 Proves                             Units kept       Engine           Time
+====================  =================================  ===============  ===============  =====
+input_stripe          stripe_turns_at_stripe_end,        dibr_input       k-induction, 20  1 s
                       stripe_holds_within_stripe
-input_first_beat      First pixel beat                   dibr_input       PDR          1 s
-disparity_first_beat  First splat beat                   dibr_disparity   PDR          1 s
+input_stripe_reads    stripe_read_outputs,               dibr_input and   k-induction, 20  92 s
+                      stripe_read_beats                  a second copy
+input_first_beat      First pixel beat                   dibr_input       PDR              3 s
+disparity_first_beat  First splat beat                   dibr_disparity   PDR              1 s
                                                          without lanes
-splat_first_line      First line offered, initial clear  dibr_splat       PDR          81 s
+splat_first_line      First line offered, initial clear  dibr_splat       PDR              11 s
                                                          without banks
-readout_first_line    first_line_starts_frame            dibr_holefill    PDR          1 s
+splat_read_data       Read data                          dibr_splat       PDR              1 s
+                                                         without banks
+readout_first_line    first_line_starts_frame            dibr_holefill    PDR              1 s
                                                          readout only
-held_reset            held_reset_needs_both              Reset            PDR          1 s
+holefill_background   first_beat_loads_copies,           dibr_holefill    k-induction, 20  4 s
+                      copies_loaded_before_use,          readout, window
+                      beat_flags_follow_line,            and copies
+                      load_at_frame_lines
+held_reset            held_reset_needs_both              Reset            PDR              1 s
                                                          synchronizers
-fabric_epoch          depth_writer_ahead_of_epoch,       dibr_input,      k-induction  2 s
+fabric_epoch          depth_writer_ahead_of_epoch,       dibr_input,      k-induction, 8   3 s
                       vec_writer_ahead_of_epoch          dibr_fabric,
                                                          dibr_project
                                                          control,
                                                          dibr_ring core
-params_hold           params_hold_in_stripe_0 with the   As above         k-induction  2 s
+params_hold           params_hold_in_stripe_0 with the   As above         k-induction, 8   3 s
                       fabric_epoch set
-====================  =================================  ===============  ===========  ====
+stripe_params         Stripe 0 parameters with the       As above         k-induction, 8   3 s
+                      fabric_epoch set
+disparity_line_start  column_at_line_start,              dibr_project     k-induction, 4   992 s
+                      copy_at_line_start                 control and
+                                                         output buffer,
+                                                         dibr_disparity
+                                                         without lanes
+                                                         and output
+                                                         buffer
+====================  =================================  ===============  ===============  =====
 
-The time of splat_first_line varied from 14 s to 81 s between runs. The
+The time of splat_first_line varied from 11 s to 81 s between runs. The
 fabric and projection proofs are inductive only with 34 further invariants,
 each proved with them. They relate the row and vector row counts to the
 writer positions, the fetch and issue points of the projection to its vector
 credits, the last block of a stripe to its drain, and the line counts of the
 fabric and the projection to the captured LINES register. held_reset starts
 from a pin history that is low, as the power-up reset leaves it.
+
+input_stripe_reads binds a second dibr_input beside the design's own, on the
+same inputs, and cuts its ``stripe_q``, so that flag may take any value at
+every step. The hypothesis of the property is that the two flags agree in a
+cycle that transfers the first beat of line 0, of either stripe, or the last
+beat of the last line. Under it both copies drive the same up_ready,
+frame_go, depth_drop, vec_drop, frame_error_event and pix_valid in every
+cycle and the same pix_color, pix_sof, pix_eol and pix_frame at every
+transfer, and six further invariants hold the rest of their state equal. So
+``stripe_q`` reaches an output or another register of the input stage only at
+those two transfers. With either point left out of the hypothesis the proof
+does not pass. Without the first beat of line 0 it fails at step 17, and
+without the last beat of the last line its induction fails, because that beat
+lies a stripe away from reset.
+
+holefill_background counts the beats that the window takes after reset and
+keeps the frame-start flag of the line that the readout started last and of
+the line being taken. It proves that the first beat taken after reset loads
+the BACKGROUND and WEIGHT copies, that no beat leaves the window before a
+load, that every beat taken carries the first, last and frame-start flags of
+its place in its line, and that the copies load exactly at the first beat of
+every line that begins a frame. It assumes the First line offered and Read
+data contracts, and it is inductive with 21 further invariants on the reads
+in flight, the read buffer and the line of each buffered beat. PDR without
+them did not finish within 1,200 s.
+
+disparity_line_start gives each beat that the projection issues two tags,
+line start (the first beat of block column 0) and stripe 0. The tags travel
+on the RTL's own valid bits and pointers through the 19 stages, the 24-entry
+output buffer and the skid buffer of the disparity unit, as a frame-start
+flag set at every line start would. Where a beat tagged as a line start
+issues in the disparity unit, in either stripe, ``column_q`` is already 0
+(column_at_line_start). Where a line start of stripe 0 issues without its own
+frame-start flag, the gain, zero-parallax and limit copies already equal
+what a load would take (copy_at_line_start). Ten further invariants hold the
+buffer counts and credits, the place in its line of every beat in flight,
+its tags and frame-start flag, and the copies through stripe 0. The
+parameters are held by the Stripe 0 parameters contract, which stripe_params
+proves for all six fields that the projection and the disparity unit copy,
+so params_hold_in_stripe_0 is the projection's part of it. With the fabric
+and the ring in the same proof, the induction step did not finish in 20
+minutes. PDR on the proof as it stands had not finished when it was stopped
+after about two minutes. The time of the proof varies between runs, because
+almost all of it is spent in the last induction query. Four runs with the
+same invariants took 229 s, 747 s, 885 s and 992 s, and a fifth, a whole
+``make prove`` of the committed tree, took 819 s with every proof passing.
 
 Each proof was seen to fail once. The RTL was copied outside the repository,
 changed as the following table gives, and the proof was run on the copy.
@@ -502,6 +580,17 @@ fabric_epoch          Projection epoch turned back one cycle after      Inductio
                       each stripe drain                                 assertions
 params_hold           Confidence scale at the projection passed         Induction fails on
                       through an XOR with sv_valid                      params_hold_in_stripe_0
+input_stripe_reads    ``first_beat`` without its ``beat_q`` term, so    FAIL at step 19 on
+                      ``stripe_q`` is read at every beat of line 0      stripe_read_beats
+splat_read_data       rdo_rd_data_valid taken from the second stage     FAIL at step 11 on
+                      of ``readout_valid_q``                            read_data_follows_read
+holefill_background   ``frame_start`` also requires ``held_valid_q``    FAIL at step 17 on
+                                                                        first_beat_loads_copies
+                                                                        and load_at_frame_lines
+stripe_params         param_gain taken from the held bank instead of    Induction fails on
+                      the captured set                                  params_hold_through_stripe_0
+disparity_line_start  Output buffer of the projection fed with the      Induction fails on
+                      frame-start flag of stage 18                      flags_follow_position
 ====================  ================================================  =============================
 
 The following table gives what each survivor of section 3 now rests on.
@@ -509,20 +598,28 @@ The following table gives what each survivor of section 3 now rests on.
 ============================  =================================================================
 Survivor                      Status
 ============================  =================================================================
-``stripe_q`` of the input     Both assertions proved on dibr_input with every input free. That
-stage                         ``stripe_q`` is read only at the first beat of line 0 and the last
-                              beat of the last line is taken from the code, not proved
-Projection ``beat_first`` at  params_hold_in_stripe_0 proved. The column count is not proved:
-every line of stripe 0        it needs the first flag and the beat count carried through the
-                              19 stages and the 24-entry output buffer of the projection and
-                              the skid buffer of the disparity unit, and it still rests on the
-                              widths alone. The gain, zero parallax and disparity limit that
-                              the disparity unit copies are not covered, as section 3 gives
+``stripe_q`` of the input     Both assertions proved on dibr_input with every input free.
+stage                         input_stripe_reads proves that ``stripe_q`` reaches an output or
+                              another register of the input stage only in a cycle that
+                              transfers the first beat of line 0 or the last beat of the last
+                              line. That the mutant's flag equals the design's at those two
+                              transfers is not proved by a tool. It follows from the mutant's
+                              255 toggles in every line and the even number of lines in a
+                              stripe, at LANES = 4
+Projection ``beat_first`` at  column_at_line_start and copy_at_line_start proved, with the
+every line of stripe 0        Stripe 0 parameters contract proved by stripe_params. A
+                              frame-start flag at every line start of stripe 0 would restart
+                              the column count at the value it holds and load the gain, zero
+                              parallax and limit copies with the values they hold. That
+                              dep_first reaches nothing in the disparity unit but the column
+                              restart and the load of the copies is taken from the code. The
+                              proof takes 229 s to 992 s
 Hole-fill BACKGROUND copy     first_line_starts_frame proved, through the contracts from the
-                              input stage to the readout. That the window loads the copy with
-                              the first beat it takes is not proved, because the readout
-                              buffer takes rdo_rd_data_valid from the splat engine, which the
-                              proof cuts
+                              input stage to the readout. holefill_background proves, with the
+                              Read data contract proved on dibr_splat, that the first beat the
+                              window takes after reset loads the copies, that no beat leaves
+                              the window before that load, and that the copies load at the
+                              first beat of every line that begins a frame
 Fabric depth write epoch      Both assertions proved, with the stripe taller than the window
 match                         included, since read_row is free in the proof
 ============================  =================================================================

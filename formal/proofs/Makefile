@@ -8,10 +8,10 @@ SHELL       := /bin/bash
 
 BUILD   ?= ../../build/proofs
 RTL     ?= ../../rtl
-LIMIT   ?= 1200
+LIMIT   ?= 2400
 SBY     ?= sby
 
-PROOFS  := input_stripe input_first_beat disparity_first_beat splat_first_line readout_first_line held_reset fabric_epoch params_hold
+PROOFS  := input_stripe input_stripe_reads input_first_beat disparity_first_beat splat_first_line splat_read_data readout_first_line holefill_background held_reset fabric_epoch params_hold stripe_params disparity_line_start
 
 STAGE   := $(BUILD)/src
 

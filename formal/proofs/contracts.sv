@@ -120,3 +120,83 @@ module clear_contract #(
   end
 
 endmodule
+
+// -----------------------------------------------------------------------------
+// Readout data three cycles after each read
+// -----------------------------------------------------------------------------
+
+module read_data_contract #(
+  parameter bit PROVE = 1'b0
+) (
+  input logic clk,
+  input logic rst_n,
+  input logic rd_en,
+  input logic rd_data_valid
+);
+
+  logic [3:1] rd_en_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_en_q <= '0;
+    end else begin
+      rd_en_q <= {rd_en_q[2:1], rd_en};
+    end
+  end
+
+  logic holds;
+
+  assign holds = !rst_n || (rd_data_valid == rd_en_q[3]);
+
+  if (PROVE) begin : g_prove
+    always_ff @(posedge clk) begin
+      read_data_follows_read : assert (holds);
+    end
+  end else begin : g_assume
+    always_ff @(posedge clk) begin
+      assume (holds);
+    end
+  end
+
+endmodule
+
+// -----------------------------------------------------------------------------
+// Captured parameters steady through stripe 0
+// -----------------------------------------------------------------------------
+
+// From the cycle after the projection has issued the first block of a frame
+// to the end of stripe 0, no parameter that the projection or the disparity
+// unit copies may change.
+module stripe_params_contract #(
+  parameter bit PROVE = 1'b0
+) (
+  input logic        clk,
+  input logic        rst_n,
+  input logic        issue_stripe,
+  input logic [10:0] issue_line,
+  input logic [6:0]  issue_column,
+  input logic [56:0] params
+);
+
+  logic [56:0] params_past;
+
+  always_ff @(posedge clk) begin
+    params_past <= params;
+  end
+
+  logic holds;
+
+  assign holds = !rst_n || issue_stripe || ((issue_line == 11'd0) && (issue_column == 7'd0))
+                 || (params == params_past);
+
+  if (PROVE) begin : g_prove
+    always_ff @(posedge clk) begin
+      params_hold_through_stripe_0 : assert (holds);
+    end
+  end else begin : g_assume
+    always_ff @(posedge clk) begin
+      assume (holds);
+    end
+  end
+
+endmodule

@@ -204,13 +204,15 @@ Open:
 - The SRAM input gate area of 0.06 um2 is nominal, since the kit states
   none. DRC has not run the density rules, and the SRAMs are the kit's black
   boxes in DRC and LVS.
-- Four mutants survive the sign-off draws (2, 7, 21 and 99). Each has an
-  assertion of its invariant, and none is proved equivalent by a tool. The
-  assertions themselves are proved without bound (`make prove`, eight
-  proofs, section 3.2 of the verification record), but three steps of the
-  arguments are not: the column count of the projection's line start, the
-  hole fill's load of its BACKGROUND copy from the first beat, and the two
-  beats at which the input stage reads its stripe flag.
+- Four mutants survive the sign-off draws (2, 7, 21 and 99), and none is
+  proved equivalent by a tool. Each has an assertion of its invariant, and
+  `make prove` proves the assertions and the steps of their arguments without
+  bound (thirteen proofs, Verification Record, section 3.2), except two facts
+  that are taken from the code: that the stripe flag of mutant 2 equals the
+  design's at the two beats where it is read, which follows from counting,
+  and that the projection's line-start flag reaches nothing in the disparity
+  unit but the column restart and the parameter copies. The slowest proof
+  takes from 229 s to 992 s.
 
 ## Use
 
@@ -228,7 +230,7 @@ its counts and the ECO configuration's frozen and slack checks. Other targets:
 databases into `build/handoff/`), `make handoff-views`, `make unit`, `make
 checks`, `make kit-update-report`, `make swap-loss` (the swap loss of the kit
 update on the frozen database), `make prove` (unbounded proofs of the RTL
-invariants, outside CI, about a minute and a half), `make signoff` (both
+invariants, outside CI, up to about 20 minutes), `make signoff` (both
 databases to GDS and both sign-off configurations with the project's own
 checks, about two and a half hours at 8 threads and 30 GB; pass
 `SIGNOFF_FLAGS=--record` or `--release`), and `make model` (the Murphi models,
