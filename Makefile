@@ -85,7 +85,7 @@ $(RESULTS)/scan/inputs.sha256: $(RESULTS)/place/$(DESIGN_NAME).odb flow/scan_sti
 $(RESULTS)/cts/inputs.sha256: $(RESULTS)/scan/$(DESIGN_NAME).odb flow/cts.tcl $(STAGE_SCRIPTS) $(MODE_SDC) $(LAYOUT_INPUTS) $(FAST_LIB_FILES) FORCE
 	$(inputs_sum)
 
-$(RESULTS)/route/inputs.sha256: $(RESULTS)/cts/$(DESIGN_NAME).odb flow/route.tcl $(STAGE_SCRIPTS) $(POST_DETAIL_ROUTE_TCL) $(MODE_SDC) $(LAYOUT_INPUTS) $(FAST_LIB_FILES) FORCE
+$(RESULTS)/route/inputs.sha256: $(RESULTS)/cts/$(DESIGN_NAME).odb flow/route.tcl $(STAGE_SCRIPTS) $(CLOCK_TRUNK_TCL) $(CLOCK_REPAIR_TCL) $(POST_DETAIL_ROUTE_TCL) $(MODE_SDC) $(LAYOUT_INPUTS) $(FAST_LIB_FILES) FORCE
 	$(inputs_sum)
 
 $(RESULTS)/final/inputs.sha256: $(RESULTS)/route/$(DESIGN_NAME).odb flow/final.tcl $(STAGE_SCRIPTS) $(MODE_SDC) $(LAYOUT_INPUTS) $(FAST_LIB_FILES) FORCE

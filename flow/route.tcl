@@ -108,7 +108,7 @@ if {[llength $trunk_nets] == 0} {
   error "no clock trunk nets found"
 }
 puts "Clock trunk nets held to $::env(CLOCK_TRUNK_LAYERS): [llength $trunk_nets]"
-set_net_routing -layers $::env(CLOCK_TRUNK_LAYERS) [get_nets $trunk_nets]
+source $::env(CLOCK_TRUNK_TCL)
 
 # -----------------------------------------------------------------------------
 # Global route
@@ -160,9 +160,7 @@ detailed_route -output_drc $results/route_drc.rpt -droute_end_iter $::env(DROUTE
 # The trees are evened out on the routed and extracted clock wires, which
 # the tree builder could only estimate, before the data paths are repaired
 # against them.
-repair_clock_tree {*}$::env(CLOCK_REPAIR_ARGS) \
-  -extract_args [list -ext_model_file $::env(RCX_RULES_MAX)] \
-  -route_args [list -droute_end_iter $::env(DROUTE_END_ITER)]
+source $::env(CLOCK_REPAIR_TCL)
 
 # Repair on extracted parasitics, where the tools offer it
 if {[info exists ::env(POST_DETAIL_ROUTE_TCL)]} {
