@@ -126,3 +126,39 @@ swap-loss: kit-update-report
 	  $(PNR_RUN) scripts/swap_loss.tcl > $(RESULTS)/kit_update/swap_loss.log 2>&1 \
 	  || { grep -E '^(swap_loss|Error)' $(RESULTS)/kit_update/swap_loss.log; rm -f $(SWAP_LOSS_REPORT); exit 1; }
 	cat $(SWAP_LOSS_REPORT)
+
+# -----------------------------------------------------------------------------
+# Area and power breakdown
+# -----------------------------------------------------------------------------
+
+# Splits a routed database's cells and workload power into categories by
+# the stage that added or resized them. It reads the stage DEFs and the
+# sign-off power run of that database and rebuilds neither, so the sign-off
+# run (its power group at least) must come first.
+breakdown_stages      = $(foreach stage,floorplan place scan cts,$(stage)=$(1)/$(stage)/$(DESIGN_NAME).def) \
+                        global=$(1)/route/$(DESIGN_NAME)_global.def route=$(1)/route/$(DESIGN_NAME).def \
+                        final=$(1)/final/$(DESIGN_NAME).def
+BREAKDOWN_SIGNOFF     ?= build/signoff/$(DESIGN_NAME)
+BREAKDOWN_ECO_SIGNOFF ?= build/signoff/$(DESIGN_NAME)_eco
+BREAKDOWN_CONFIG      ?= signoff/$(DESIGN_NAME).toml
+BREAKDOWN_RECORD      ?= --record runs/signoff.csv --name $(DESIGN_NAME)
+BREAKDOWN_FILE        ?= $(RESULTS)/final/breakdown.txt
+BREAKDOWN_ECO_FILE    ?= $(ECO_RESULTS)/final/breakdown.txt
+
+.PHONY: breakdown breakdown-eco
+
+breakdown: scripts/cell_breakdown.py
+	@mkdir -p $(dir $(BREAKDOWN_FILE))
+	python3 scripts/cell_breakdown.py $(addprefix --stage ,$(call breakdown_stages,$(RESULTS))) \
+	  $(addprefix --lef ,$(TECH_LEF) $(SC_LEF) $(SRAM_LEF_FILES)) --netlist $(SYNTH_NETLIST) \
+	  --signoff $(BREAKDOWN_SIGNOFF) --config $(BREAKDOWN_CONFIG) $(BREAKDOWN_RECORD) --out $(BREAKDOWN_FILE)
+
+# The ECO's stages follow the frozen ones, whose netlist it keeps.
+breakdown-eco: scripts/cell_breakdown.py
+	@mkdir -p $(dir $(BREAKDOWN_ECO_FILE))
+	python3 scripts/cell_breakdown.py $(addprefix --stage ,$(call breakdown_stages,$(FROZEN_RESULTS))) \
+	  $(foreach step,swap route final,--stage eco-$(step)=$(ECO_RESULTS)/$(step)/$(DESIGN_NAME).def) \
+	  $(addprefix --lef ,$(TECH_LEF) $(SC_LEF) $(ECO_SRAM_LEF_FILES)) \
+	  --netlist $(FROZEN_RESULTS)/synth/$(DESIGN_NAME).v --banned eco-swap=$(KIT_UPDATE_DIR)/banned_cells.txt \
+	  --signoff $(BREAKDOWN_ECO_SIGNOFF) --config signoff/$(DESIGN_NAME)_eco.toml \
+	  --record runs/signoff.csv --name $(DESIGN_NAME)_eco --out $(BREAKDOWN_ECO_FILE)
