@@ -162,3 +162,75 @@ breakdown-eco: scripts/cell_breakdown.py
 	  --netlist $(FROZEN_RESULTS)/synth/$(DESIGN_NAME).v --banned eco-swap=$(KIT_UPDATE_DIR)/banned_cells.txt \
 	  --signoff $(BREAKDOWN_ECO_SIGNOFF) --config signoff/$(DESIGN_NAME)_eco.toml \
 	  --record runs/signoff.csv --name $(DESIGN_NAME)_eco --out $(BREAKDOWN_ECO_FILE)
+
+# Parasitics and slack against sign-off
+# -----------------------------------------------------------------------------
+
+# The router's extraction and the open extractor that sign-off runs read the
+# same rules differently, so the open extractor gives a second set of
+# parasitics of the final DEF. rc-compare sets the two side by side, and
+# slack-compare times the final database on either set against the slacks
+# of a sign-off run of that database. The default is the ECO database.
+RC_RESULTS      ?= $(ECO_RESULTS)
+RC_RULES_DIR    ?= $(KIT_UPDATE_DIR)
+RC_SIGNOFF_OUT  ?= build/signoff/$(DESIGN_NAME)_eco
+RC_SPEF         ?= open
+RC_DIR          ?= $(RC_RESULTS)/rc
+RC_DEF           = $(RC_RESULTS)/final/$(DESIGN_NAME).def
+RC_CASES         = tests/cases/rc_compare
+
+# The open set is timed with the SDC read again after the parasitics, as
+# sign-off reads it, because the port budgets count from the mean clock
+# arrival of the extracted trees. The router's set is timed as the final
+# stage times it.
+ifeq ($(RC_SPEF),open)
+RC_SLACK_SPEF    = $(RC_DIR)/$(DESIGN_NAME)_%.spef
+RC_SDC_AGAIN     = 1
+else
+RC_SLACK_SPEF    = $(RC_RESULTS)/final/$(DESIGN_NAME)_%.spef
+RC_SDC_AGAIN     = 0
+endif
+
+.PHONY: open-parasitics rc-compare rc-compare-cases slack-compare
+
+open-parasitics: $(RC_DIR)/$(DESIGN_NAME)_max.spef $(RC_DIR)/$(DESIGN_NAME)_min.spef
+
+$(RC_DIR)/$(DESIGN_NAME)_%.spef: $(RC_DEF) $(RC_RULES_DIR)/rules.openrcx.sky130A.%.calibre flow/extract.tcl
+	@mkdir -p $(@D)
+	EXTRACT_DEF=$(RC_DEF) EXTRACT_RULES=$(word 2,$^) EXTRACT_SPEF=$@ \
+	  $(OPENROAD) flow/extract.tcl > $(@:.spef=.log) 2>&1 \
+	  || { grep -E '^(Error|\[ERROR)' $(@:.spef=.log); rm -f $@; exit 1; }
+
+rc-compare: open-parasitics
+	for side in max min; do \
+	  python3 scripts/rc_compare.py --def $(RC_DEF) \
+	    --base $(RC_RESULTS)/final/$(DESIGN_NAME)_$$side.spef --base-label router \
+	    --other $(RC_DIR)/$(DESIGN_NAME)_$$side.spef --other-label open \
+	    --tsv $(RC_DIR)/rc_compare_$$side.tsv > $(RC_DIR)/rc_compare_$$side.txt; \
+	  echo "$$side:"; head -5 $(RC_DIR)/rc_compare_$$side.txt; \
+	done
+
+# Each bad case must fail and the good one must pass
+rc-compare-cases:
+	python3 scripts/rc_compare.py --def $(RC_CASES)/small.def --base $(RC_CASES)/flow.spef \
+	  --other $(RC_CASES)/signoff.spef --min-cap 5 > /dev/null
+	for case in "small.def bad_line.spef" "small.def missing_net.spef" "bad_token.def signoff.spef"; do \
+	  set -- $$case; \
+	  if python3 scripts/rc_compare.py --def $(RC_CASES)/$$1 --base $(RC_CASES)/flow.spef \
+	       --other $(RC_CASES)/$$2 > /dev/null 2>&1; then \
+	    echo "rc_compare passed the bad case $$case"; exit 1; \
+	  fi; \
+	done
+	echo "rc_compare: bad cases refused"
+
+slack-compare: $(subst %,max,$(RC_SLACK_SPEF)) $(subst %,min,$(RC_SLACK_SPEF))
+	@mkdir -p $(RC_DIR)
+	test -d $(RC_SIGNOFF_OUT)/timing
+	SLACK_ODB=$(RC_RESULTS)/final/$(DESIGN_NAME).odb SLACK_SPEF_MAX=$(word 1,$^) SLACK_SPEF_MIN=$(word 2,$^) \
+	  SLACK_SDC_AGAIN=$(RC_SDC_AGAIN) SLACK_TSV=$(RC_DIR)/slack_$(RC_SPEF).tsv \
+	  RCX_RULES_MAX=$(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre \
+	  RCX_RULES_MIN=$(RC_RULES_DIR)/rules.openrcx.sky130A.min.calibre \
+	  $(PNR_RUN) scripts/slack_report.tcl > $(RC_DIR)/slack_$(RC_SPEF).log 2>&1 \
+	  || { grep -E '^(slack_report|Error)' $(RC_DIR)/slack_$(RC_SPEF).log; exit 1; }
+	python3 scripts/slack_compare.py --flow $(RC_DIR)/slack_$(RC_SPEF).tsv --signoff $(RC_SIGNOFF_OUT) \
+	  --tsv $(RC_DIR)/slack_compare_$(RC_SPEF).tsv
