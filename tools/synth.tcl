@@ -50,7 +50,12 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # Synthesis
 # -----------------------------------------------------------------------------
 
-synthesize -stages $results/stages
+# A build may ask for more effort than the default
+set effort_options {}
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+  set effort_options [list -effort $::env(SYNTH_EFFORT)]
+}
+synthesize {*}$effort_options -stages $results/stages
 write_hints $results/stages
 write_netlist $results/$::env(DESIGN_NAME).v
 write_register_record $results/registers.tsv
