@@ -36,6 +36,14 @@ KIT_VIEWS         = $(SLOW_LIB_FILES) $(SRAM_LIB_FILES) $(TECH_LEF) $(SC_LEF) $(
 LAYOUT_INPUTS     = flow/config.mk flow/libraries.tcl tools/tools.mk $(KIT_VIEWS)
 SYNTH_SETTINGS    = DESIGN_NAME RTL_FILES DONT_USE_CELLS SYNTH_RESET_INPUTS SYNTH_KEEP_MODULES
 
+# Revision B takes its own settings on top, and every stage hashes them
+REVISION         ?=
+REVISION_INPUTS   =
+ifeq ($(REVISION),b)
+include flow/revision_b.mk
+endif
+LAYOUT_INPUTS    += $(REVISION_INPUTS)
+
 .PHONY: synth floorplan place scan cts route final gds report picture model bench early \
         check-floorplan kit-update-report signoff signoff-frozen ci clean prove FORCE
 
@@ -66,7 +74,7 @@ define inputs_sum
 endef
 
 $(SYNTH_DIR)/inputs.sha256: SETTINGS = $(SYNTH_SETTINGS)
-$(SYNTH_DIR)/inputs.sha256: $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SYNTH_SDC) $(KIT_VIEWS) FORCE
+$(SYNTH_DIR)/inputs.sha256: $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SYNTH_SDC) $(KIT_VIEWS) $(REVISION_INPUTS) FORCE
 	$(inputs_sum)
 
 $(RESULTS)/floorplan/inputs.sha256: $(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS) $(PIN_ORDER_CFG) $(SYNTH_SDC) $(LAYOUT_INPUTS) FORCE
@@ -169,8 +177,8 @@ kit-update-report: $(RESULTS)/final/$(DESIGN_NAME).odb $(KIT_UPDATE_DIR)/banned_
 	mkdir -p $(RESULTS)/kit_update
 	$(PNR_RUN) flow/kit_update_report.tcl > $(RESULTS)/kit_update/report.log 2>&1
 
-# Whole sign-off of both layouts and the project's own checks
-signoff: signoff-frozen signoff-eco
+# Whole sign-off of the three layouts and the project's own checks
+signoff: signoff-frozen signoff-eco signoff-revb
 
 # SIGNOFF_FLAGS takes --record or --release for a recorded run.
 SIGNOFF_FLAGS ?=
@@ -197,6 +205,33 @@ clean:
 # Kit-update ECO
 include tools/eco.mk
 include flow/eco.mk
+
+# Revision B on the updated kit
+# The revision is built at a fixed thread count, since the stages give the
+# same layout again only at the same count.
+REVB_RESULTS ?= build/dibr_revb
+REVB_CORES   ?= 8
+REVB_MAKE     = $(MAKE) --no-print-directory REVISION=b RESULTS=$(REVB_RESULTS) NUM_CORES=$(REVB_CORES)
+
+.PHONY: revb revb-checks revb-breakdown signoff-revb
+
+revb: $(KIT_UPDATE_DIR)/banned_cells.txt
+	$(REVB_MAKE) gds picture final-timing
+
+revb-checks: revb
+	$(REVB_MAKE) checks check-floorplan reset-paths clock-report run-summary
+
+# Reads a sign-off run of the revision with its placement and power checks
+# at least, in build/signoff/dibr_revb unless REVB_SIGNOFF names another
+REVB_SIGNOFF ?= build/signoff/$(DESIGN_NAME)_revb
+
+revb-breakdown:
+	$(REVB_MAKE) breakdown BREAKDOWN_SIGNOFF=$(REVB_SIGNOFF) BREAKDOWN_CONFIG=signoff/$(DESIGN_NAME)_revb.toml \
+	  BREAKDOWN_RECORD=
+
+signoff-revb: revb-checks revb-handoff revb-lef-compare
+	$(SIGNOFF) run signoff/dibr_revb.toml -j $(NUM_CORES) -D results=$(REVB_RESULTS) -D eco=$(ECO_RESULTS) \
+	  -D kit_update=$(KIT_UPDATE_DIR) $(SIGNOFF_FLAGS)
 
 # Views for the chip top
 include flow/handoff.mk

@@ -36,6 +36,16 @@ set_mode func
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
+# The port delays count from the register nearest the mean clock arrival,
+# which the SDC picks from the arrivals in hand, so a build may read the
+# modes again once the wires have their parasitics.
+if {[info exists ::env(SDC_AFTER_PARASITICS)]} {
+  read_sdc -mode func constraints/func.sdc
+  read_sdc -mode shift constraints/shift.sdc
+  set_mode func
+  unset_case_analysis [get_ports scan_en]
+}
+
 # -----------------------------------------------------------------------------
 # Timing repair
 # -----------------------------------------------------------------------------

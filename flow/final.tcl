@@ -32,6 +32,12 @@ write_verilog $results/$::env(DESIGN_NAME).v
 # Extracted timing
 # -----------------------------------------------------------------------------
 
+# A build whose final timing reads the open extractor's parasitics times the
+# final database in a step of its own, after that extraction.
+if {[info exists ::env(OPEN_EXTRACTION)]} {
+  exit
+}
+
 extract_parasitics -ext_model_file $::env(RCX_RULES_MAX)
 write_spef $results/$::env(DESIGN_NAME)_max.spef
 extract_parasitics -ext_model_file $::env(RCX_RULES_MIN)
@@ -42,5 +48,15 @@ foreach scene {slow shift_slow} {
 }
 foreach scene {fast shift_fast} {
   read_spef -corner $scene $results/$::env(DESIGN_NAME)_min.spef
+}
+
+# The port delays count from the register nearest the mean clock arrival,
+# which the SDC picks from the arrivals in hand, so a build may read the
+# modes again once the wires have their parasitics.
+if {[info exists ::env(SDC_AFTER_PARASITICS)]} {
+  read_sdc -mode func constraints/func.sdc
+  read_sdc -mode shift constraints/shift.sdc
+  set_mode func
+  unset_case_analysis [get_ports scan_en]
 }
 report_stage final

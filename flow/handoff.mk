@@ -1,6 +1,6 @@
 # =============================================================================
 # handoff.mk
-# Hand-off views of the frozen and ECO databases
+# Hand-off views of the frozen, ECO and revision databases
 # =============================================================================
 
 FROZEN_RESULTS ?= build/dibr
@@ -23,7 +23,7 @@ VIEWS_DIR                = views/generated
 
 .PHONY: handoff handoff-frozen handoff-eco handoff-views
 
-handoff: handoff-frozen handoff-eco
+handoff: handoff-frozen handoff-eco revb-lef-compare
 
 $(HANDOFF_DIR)/model_%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
@@ -93,6 +93,20 @@ endef
 
 $(eval $(call handoff_rules,frozen,$(FROZEN_RESULTS),$(HANDOFF_KIT_RULES),$(HANDOFF_KIT_RULES)/rules.openrcx.sky130A.nom.calibre))
 $(eval $(call handoff_rules,eco,$(ECO_RESULTS),$(KIT_UPDATE_DIR),$(KIT_UPDATE_DIR)/banned_cells.txt))
+$(eval $(call handoff_rules,revb,$(REVB_RESULTS),$(KIT_UPDATE_DIR),$(KIT_UPDATE_DIR)/banned_cells.txt))
+
+# Revision B's database has its rules only in the revision's own make, so
+# its views are written there.
+.PHONY: revb-handoff revb-lef-compare
+
+revb-handoff: revb
+	$(REVB_MAKE) handoff-revb
+
+# The revision replaces release 1.4 in the chip top, so its abstract must
+# keep the committed one's outline, pins and pin shapes.
+revb-lef-compare: revb-handoff scripts/lef_compare.py
+	python3 scripts/lef_compare.py $(VIEWS_DIR)/$(DESIGN_NAME).lef $(HANDOFF_DIR)/revb/$(DESIGN_NAME).lef \
+	  | tee $(HANDOFF_DIR)/revb/lef_compare.txt
 
 # -----------------------------------------------------------------------------
 # Committed views

@@ -21,6 +21,12 @@ set placement_options {}
 if {$::env(GPL_ROUTABILITY_DRIVEN)} {
   lappend placement_options -routability_driven
 }
+
+# Timing-driven placement repairs against ideal clocks, and keeps those
+# buffers and sizes unless a build bounds them
+if {[info exists ::env(GPL_KEEP_RESIZE_BELOW_OVERFLOW)]} {
+  lappend placement_options -keep_resize_below_overflow $::env(GPL_KEEP_RESIZE_BELOW_OVERFLOW)
+}
 global_placement -timing_driven {*}$placement_options -density $::env(PLACE_DENSITY) \
   -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
 

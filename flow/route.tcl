@@ -126,6 +126,16 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_route -congestion_report_file $results/congestion.rpt -verbose
 estimate_parasitics -global_routing
 
+# The port delays count from the register nearest the mean clock arrival,
+# which the SDC picks from the arrivals in hand, so a build may read the
+# modes again once the wires have their parasitics.
+if {[info exists ::env(SDC_AFTER_PARASITICS)]} {
+  read_sdc -mode func constraints/func.sdc
+  read_sdc -mode shift constraints/shift.sdc
+  set_mode func
+  unset_case_analysis [get_ports scan_en]
+}
+
 # -----------------------------------------------------------------------------
 # Repair on global routes
 # -----------------------------------------------------------------------------

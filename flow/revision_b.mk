@@ -1,0 +1,93 @@
+# =============================================================================
+# revision_b.mk
+# Flow settings of revision B on the updated kit
+# =============================================================================
+
+# Read by a make of its own with REVISION=b and RESULTS set to the
+# revision's build folder. The frozen and ECO databases never read it.
+
+KIT_UPDATE_DIR ?= build/kit_update
+
+# -----------------------------------------------------------------------------
+# Kit update
+# -----------------------------------------------------------------------------
+
+# The update's don't-use list holds the kit's own list and the banned cells,
+# and binds synthesis and every repair.
+export DONT_USE_CELLS := $(strip $(shell cat $(KIT_UPDATE_DIR)/dont_use.txt 2>/dev/null))
+ifeq ($(DONT_USE_CELLS),)
+$(error revision B needs $(KIT_UPDATE_DIR)/dont_use.txt, which scripts/kit_update.tcl writes)
+endif
+
+# Raised capacitance for estimates, clock-tree repair, routed repair and the
+# final extraction
+export RCX_RULES_MAX = $(KIT_UPDATE_DIR)/rules.openrcx.sky130A.max.calibre
+export RCX_RULES_MIN = $(KIT_UPDATE_DIR)/rules.openrcx.sky130A.min.calibre
+
+REVISION_INPUTS = flow/revision_b.mk $(KIT_UPDATE_DIR)/dont_use.txt $(RCX_RULES_MAX) $(RCX_RULES_MIN)
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+# High effort gives 2,000 fewer cells and a fifth less negative slack by
+# synthesis's own estimate, in about the same time
+export SYNTH_EFFORT        = high
+SYNTH_SETTINGS            += SYNTH_EFFORT
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+# Timing-driven placement repairs against ideal clocks, where it reads over
+# 3 ns of negative slack that the tree step's repair closes anyway. Its
+# buffers and sizes are not kept, and the slew repair after placement and
+# the repair after the tree do that work on better figures.
+export GPL_KEEP_RESIZE_BELOW_OVERFLOW = 0
+
+# -----------------------------------------------------------------------------
+# Clock trees
+# -----------------------------------------------------------------------------
+
+# The sink slew is bounded at the slow corner, where it reads about 1.7
+# times the typical slew that sign-off limits to 0.15 ns. A bound of 0.22 ns
+# at ss keeps the typical slew near 0.13 ns with fewer, fuller leaves.
+export CTS_MAX_SINK_SLEW   = 0.22
+export CLOCK_REPAIR_ARGS   = -max_skew 0.3 -max_slew 0.21 -rounds 4 -more_rounds
+
+# -----------------------------------------------------------------------------
+# Repair margins
+# -----------------------------------------------------------------------------
+
+export SLEW_MARGIN         = 20
+export SETUP_SLACK_MARGIN  = 0.10
+export HOLD_SLACK_MARGIN   = 0.05
+
+# The port delays count from the register nearest the mean clock arrival,
+# so the modes are read again once the wires of each stage have parasitics
+export SDC_AFTER_PARASITICS = 1
+
+# -----------------------------------------------------------------------------
+# Final extraction
+# -----------------------------------------------------------------------------
+
+# The router's extraction reads up to 1.6 times less capacitance than the
+# open extractor on wide upper wires over parallel lower ones, and more on
+# short nets with many vias, and no option of it closes the gap. The final
+# timing therefore reads the open extractor's parasitics, which are those of
+# the sign-off command.
+export OPEN_EXTRACTION     = 1
+
+.PHONY: final-timing
+
+final-timing: $(RESULTS)/final/timing.rpt
+
+$(RESULTS)/final/$(DESIGN_NAME)_%.spef: $(RESULTS)/final/$(DESIGN_NAME).odb $(KIT_UPDATE_DIR)/rules.openrcx.sky130A.%.calibre \
+                                        flow/extract.tcl
+	EXTRACT_DEF=$(RESULTS)/final/$(DESIGN_NAME).def EXTRACT_RULES=$(word 2,$^) EXTRACT_SPEF=$@ \
+	  $(OPENROAD) flow/extract.tcl > $(@:.spef=.log) 2>&1 \
+	  || { grep -E '^(Error|\[ERROR)' $(@:.spef=.log); rm -f $@; exit 1; }
+
+$(RESULTS)/final/timing.rpt: $(RESULTS)/final/$(DESIGN_NAME)_max.spef $(RESULTS)/final/$(DESIGN_NAME)_min.spef \
+                             flow/final_timing.tcl $(STAGE_SCRIPTS) $(MODE_SDC)
+	$(PNR_RUN) flow/final_timing.tcl > $(RESULTS)/final/final_timing.log 2>&1
