@@ -48,7 +48,11 @@ def read_flow(path):
             if complete or fields[0] != "end" or len(fields) != 7:
                 raise ParseError(f"{path}:{number_of_line}: unparsed line: {line.strip()}")
             _, mode, scene, side, role, pin, slack = fields
-            slacks.setdefault((mode, side), {})[(role, pin)] = number(slack, f"{path}:{number_of_line}")
+            # An endpoint reached from two groups (a port and a register)
+            # comes once for each, and the worse slack stands.
+            value = number(slack, f"{path}:{number_of_line}")
+            ends = slacks.setdefault((mode, side), {})
+            ends[(role, pin)] = min(value, ends.get((role, pin), value))
     if not complete:
         raise ParseError(f"{path}: no end_of_report line, so the report is cut short")
     return slacks
@@ -71,7 +75,9 @@ def read_signoff(path, side):
                 if len(fields) != 7:
                     raise ParseError(f"{where}: unparsed slack line: {line.strip()}")
                 if fields[1] == side:
-                    slacks[(fields[2], fields[5])] = number(fields[4], where)
+                    value = number(fields[4], where)
+                    key = (fields[2], fields[5])
+                    slacks[key] = min(value, slacks.get(key, value))
             elif kind == "worst":
                 if len(fields) != 3:
                     raise ParseError(f"{where}: unparsed worst line: {line.strip()}")
