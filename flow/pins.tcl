@@ -99,9 +99,37 @@ dict set edge_ports S [lsearch -all -inline -not -exact [dict get $edge_ports S]
 # Placement
 # -----------------------------------------------------------------------------
 
-set_io_pin_constraint -region left:$west_low-$west_high     -pin_names [dict get $edge_ports W] -group -order
-set_io_pin_constraint -region top:*                         -pin_names [dict get $edge_ports N] -group -order
-set_io_pin_constraint -region right:$east_low-$east_high    -pin_names [dict get $edge_ports E] -group -order
-set_io_pin_constraint -region bottom:$south_low-$south_high -pin_names [dict get $edge_ports S] -group -order
+# The pin placer sets each edge's group by the netlist, so a build that
+# must keep a released abstract's pins places each pin on its shape there.
+if {[info exists ::env(PIN_PLACEMENT_LEF)]} {
+  set lef [open $::env(PIN_PLACEMENT_LEF)]
+  set pin ""
+  set shapes [dict create]
+  foreach line [split [read $lef] "\n"] {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+      set layer ""
+    } elseif {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+    } elseif {$pin ne "" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2]} {
+      dict lappend shapes $pin [list $layer $x1 $y1 $x2 $y2]
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
+      set pin ""
+    }
+  }
+  close $lef
+  foreach port $signal_ports {
+    if {![dict exists $shapes $port] || [llength [dict get $shapes $port]] != 1} {
+      error "port $port has no single shape in $::env(PIN_PLACEMENT_LEF)"
+    }
+    lassign [lindex [dict get $shapes $port] 0] layer x1 y1 x2 y2
+    place_pin -pin_name $port -layer $layer -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+      -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+  }
+  puts "Pins placed from $::env(PIN_PLACEMENT_LEF): [llength $signal_ports]"
+} else {
+  set_io_pin_constraint -region left:$west_low-$west_high     -pin_names [dict get $edge_ports W] -group -order
+  set_io_pin_constraint -region top:*                         -pin_names [dict get $edge_ports N] -group -order
+  set_io_pin_constraint -region right:$east_low-$east_high    -pin_names [dict get $edge_ports E] -group -order
+  set_io_pin_constraint -region bottom:$south_low-$south_high -pin_names [dict get $edge_ports S] -group -order
 
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -min_distance $::env(IO_MIN_DISTANCE)
+  place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -min_distance $::env(IO_MIN_DISTANCE)
+}

@@ -24,7 +24,12 @@ endif
 export RCX_RULES_MAX = $(KIT_UPDATE_DIR)/rules.openrcx.sky130A.max.calibre
 export RCX_RULES_MIN = $(KIT_UPDATE_DIR)/rules.openrcx.sky130A.min.calibre
 
-REVISION_INPUTS = flow/revision_b.mk $(KIT_UPDATE_DIR)/dont_use.txt $(RCX_RULES_MAX) $(RCX_RULES_MIN)
+# The revision replaces release 1.4 in the chip top, so every pin takes its
+# shape from that release's committed abstract
+export PIN_PLACEMENT_LEF   = views/generated/dibr.lef
+
+REVISION_INPUTS = flow/revision_b.mk $(KIT_UPDATE_DIR)/dont_use.txt $(RCX_RULES_MAX) $(RCX_RULES_MIN) \
+                  $(PIN_PLACEMENT_LEF)
 
 # -----------------------------------------------------------------------------
 # Synthesis
