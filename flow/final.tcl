@@ -3,7 +3,9 @@
 # Fill, final database and extracted timing
 # =============================================================================
 
-read_db $::env(RESULTS)/route/$::env(DESIGN_NAME).odb
+# A build with a closure step after routing finishes that step's database
+set input_stage [expr {[info exists ::env(FINAL_INPUT_STAGE)] ? $::env(FINAL_INPUT_STAGE) : "route"}]
+read_db $::env(RESULTS)/$input_stage/$::env(DESIGN_NAME).odb
 set ::clock_tree_built 1
 source flow/corners.tcl
 source flow/metrics.tcl

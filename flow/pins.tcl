@@ -116,13 +116,22 @@ if {[info exists ::env(PIN_PLACEMENT_LEF)]} {
     }
   }
   close $lef
+  # The shapes are copied exactly, since the pin placer would round a
+  # shape's size up and push it past the die edge.
+  set tech [ord::get_db_tech]
   foreach port $signal_ports {
     if {![dict exists $shapes $port] || [llength [dict get $shapes $port]] != 1} {
       error "port $port has no single shape in $::env(PIN_PLACEMENT_LEF)"
     }
     lassign [lindex [dict get $shapes $port] 0] layer x1 y1 x2 y2
-    place_pin -pin_name $port -layer $layer -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
-      -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+    set bterm [$block findBTerm $port]
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+      [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+    $bpin setPlacementStatus PLACED
   }
   puts "Pins placed from $::env(PIN_PLACEMENT_LEF): [llength $signal_ports]"
 } else {

@@ -73,6 +73,36 @@ export HOLD_SLACK_MARGIN   = 0.05
 export SDC_AFTER_PARASITICS = 1
 
 # -----------------------------------------------------------------------------
+# Closure on sign-off parasitics
+# -----------------------------------------------------------------------------
+
+# The routed repair reads the router's own extraction. A closure step then
+# repairs what still misses on the open extractor's parasitics of the routed
+# database, as an ECO round: new and resized cells alone move, and only their
+# nets are routed again.
+export CLOSURE_SETUP_MARGIN = 0.02
+export CLOSURE_HOLD_MARGIN  = 0.02
+export FINAL_INPUT_STAGE    = closure
+
+$(RESULTS)/closure/$(DESIGN_NAME)_route_%.spef: $(RESULTS)/route/$(DESIGN_NAME).odb \
+                                                $(KIT_UPDATE_DIR)/rules.openrcx.sky130A.%.calibre flow/extract.tcl
+	@mkdir -p $(@D)
+	EXTRACT_DEF=$(RESULTS)/route/$(DESIGN_NAME).def EXTRACT_RULES=$(word 2,$^) EXTRACT_SPEF=$@ \
+	  $(OPENROAD) flow/extract.tcl > $(@:.spef=.log) 2>&1 \
+	  || { grep -E '^(Error|\[ERROR)' $(@:.spef=.log); rm -f $@; exit 1; }
+
+$(RESULTS)/closure/inputs.sha256: $(RESULTS)/route/$(DESIGN_NAME).odb $(RESULTS)/closure/$(DESIGN_NAME)_route_max.spef \
+                                  $(RESULTS)/closure/$(DESIGN_NAME)_route_min.spef flow/closure.tcl $(STAGE_SCRIPTS) \
+                                  $(MODE_SDC) $(LAYOUT_INPUTS) $(REVISION_INPUTS) $(FAST_LIB_FILES) FORCE
+	$(inputs_sum)
+
+$(RESULTS)/closure/$(DESIGN_NAME).odb: $(RESULTS)/closure/inputs.sha256
+	$(PNR_RUN) flow/closure.tcl > $(RESULTS)/closure/closure.log 2>&1
+
+# The final stage starts from the closure step's database
+$(RESULTS)/final/inputs.sha256: $(RESULTS)/closure/$(DESIGN_NAME).odb
+
+# -----------------------------------------------------------------------------
 # Final extraction
 # -----------------------------------------------------------------------------
 
