@@ -219,7 +219,7 @@ revb: $(KIT_UPDATE_DIR)/banned_cells.txt
 	$(REVB_MAKE) gds picture final-timing
 
 revb-checks: revb
-	$(REVB_MAKE) checks check-floorplan reset-paths clock-report run-summary
+	$(REVB_MAKE) checks check-floorplan reset-paths clock-report run-summary EQUIV_STAGE=final
 
 # Reads a sign-off run of the revision with its placement and power checks
 # at least, in build/signoff/dibr_revb unless REVB_SIGNOFF names another

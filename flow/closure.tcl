@@ -47,13 +47,15 @@ proc worst_slack {side} {
 
 set setup [worst_slack max]
 set hold  [worst_slack min]
-puts [format "closure: routed database, worst setup %.3f ns, worst hold %.3f ns" $setup $hold]
+set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "closure: routed database, worst setup %.3f ns, worst hold %.3f ns, %d slew and capacitance violations" \
+        $setup $hold $limits]
 
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
 
-if {$setup < $::env(CLOSURE_SETUP_MARGIN) || $hold < $::env(CLOSURE_HOLD_MARGIN)} {
+if {$setup < $::env(CLOSURE_SETUP_MARGIN) || $hold < $::env(CLOSURE_HOLD_MARGIN) || $limits > 0} {
 
   # Cells and nets before the repair
   set before_cells [dict create]
@@ -86,9 +88,54 @@ if {$setup < $::env(CLOSURE_SETUP_MARGIN) || $hold < $::env(CLOSURE_HOLD_MARGIN)
   }
 
   global_route -start_incremental
+
+  # A net over its slew or capacitance limit gets a stronger driver of the
+  # same function in place. New buffers would have to find free sites among
+  # the locked cells, and legalisation can put them far from their net.
+  report_check_types -max_slew -max_capacitance -violators > $results/limits_before.rpt
+  set drivers [dict create]
+  set channel [open $results/limits_before.rpt]
+  foreach line [split [read $channel] "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set net [get_nets -of_objects [get_pins [string map {[ \[ ] \]} $pin_name]]]
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  close $channel
+  foreach name [dict keys $drivers] {
+    set master [get_property [get_cells $name] ref_name]
+    if {![regexp {^(.*_)([0-9]+)$} $master -> stem drive]} {
+      error "closure: no drive strength in $master of $name"
+    }
+    set sizes {}
+    foreach candidate [get_lib_cells */${stem}*] {
+      set candidate_name [get_name $candidate]
+      if {![regexp "^${stem}(\[0-9\]+)\$" $candidate_name -> size] || $size < 4 * $drive} {
+        continue
+      }
+      set allowed 1
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $candidate_name]} {
+          set allowed 0
+        }
+      }
+      if {$allowed} {
+        lappend sizes $size
+      }
+    }
+    set stronger [expr {[llength $sizes] ? "${stem}[lindex [lsort -integer $sizes] 0]" : ""}]
+    if {$stronger eq ""} {
+      error "closure: no stronger cell than $master for $name"
+    }
+    replace_cell $name $stronger
+    puts "closure: $name from $master to $stronger"
+  }
+
   repair_timing -setup -setup_margin $::env(CLOSURE_SETUP_MARGIN)
   repair_timing -hold -hold_margin $::env(CLOSURE_HOLD_MARGIN) -hold_missed_only
-  repair_design -slew_margin $::env(SLEW_MARGIN)
 
   # Only new and resized cells move in legalisation
   set locked {}
@@ -161,8 +208,8 @@ if {$setup < $::env(CLOSURE_SETUP_MARGIN) || $hold < $::env(CLOSURE_HOLD_MARGIN)
     detailed_route -output_drc $results/route_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
   }
   check_antennas -report_file $results/antenna.rpt
-  puts [format "closure: repaired database, worst setup %.3f ns, worst hold %.3f ns before extraction" \
-          [worst_slack max] [worst_slack min]]
+  puts [format "closure: repaired database, worst setup %.3f ns, worst hold %.3f ns, %d limit violations, before extraction" \
+          [worst_slack max] [worst_slack min] [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]]
 } else {
   puts "closure: routed database meets both aims, nothing to repair"
 }
