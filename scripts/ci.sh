@@ -15,6 +15,7 @@ JOBS="${CI_JOBS:-8}"
 LOGS=build/ci
 PENDING=signoff/pending
 mkdir -p "$LOGS"
+rm -f "$LOGS/eco_built"
 
 passed=0
 failed=0
@@ -64,13 +65,26 @@ step flow "" make ${CI_FLOW_TARGETS:-synth floorplan place scan cts route final}
 # The kit-update ECO starts from the routed database and runs beside the
 # checks below, at half the cores.
 eco_jobs=$(( JOBS > 1 ? JOBS / 2 : 1 ))
+step kit-update "" make build/kit_update/banned_cells.txt
 (
-  make eco-counts NUM_CORES="$eco_jobs" && \
+  make eco-counts NUM_CORES="$eco_jobs" && touch "$LOGS/eco_built" && \
   signoff run signoff/dibr_eco.toml --only "${CI_ECO_CHECKS:-frozen,slack}" \
     --out build/signoff/ci_eco -j "$eco_jobs"
 ) > "$LOGS/eco.log" 2>&1 &
 eco_pid=$!
 eco_start=$SECONDS
+
+# Revision B is built from synthesis beside the checks. Its drop-in check
+# compares it with the ECO database, so it waits for the ECO's flow.
+(
+  make revb && \
+  while ! [ -f "$LOGS/eco_built" ] && kill -0 "$eco_pid" 2> /dev/null; do sleep 10; done && \
+  [ -f "$LOGS/eco_built" ] && \
+  signoff run signoff/dibr_revb.toml --only "${CI_REVB_CHECKS:-frozen,slack}" \
+    --out build/signoff/ci_revb -j "$eco_jobs"
+) > "$LOGS/revb.log" 2>&1 &
+revb_pid=$!
+revb_start=$SECONDS
 
 step check-floorplan floorplan make check-floorplan
 step early "" signoff run signoff/dibr.toml --early build/dibr/place/dibr.def --out build/signoff/ci_early -j "$JOBS"
@@ -89,6 +103,15 @@ else
   failed=$((failed + 1))
 fi
 
+if wait "$revb_pid"; then
+  echo "PASS    revb ($((SECONDS - revb_start)) s)"
+  passed=$((passed + 1))
+else
+  echo "FAIL    revb, last lines of $LOGS/revb.log:"
+  tail -25 "$LOGS/revb.log" | sed 's/^/        /'
+  failed=$((failed + 1))
+fi
+
 wait "$function_pid"
 function_status=$?
 if [ "$function_status" -eq 0 ]; then
@@ -104,7 +127,7 @@ fi
 # Summary
 # -----------------------------------------------------------------------------
 
-for log in "$LOGS"/function.log "$LOGS"/early.log "$LOGS"/layout.log "$LOGS"/eco.log; do
+for log in "$LOGS"/function.log "$LOGS"/early.log "$LOGS"/layout.log "$LOGS"/eco.log "$LOGS"/revb.log; do
   [ -f "$log" ] && grep -h '^SIGNOFF' "$log"
 done
 echo "$listed listed misses"
