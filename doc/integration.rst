@@ -18,13 +18,15 @@ carries its power grid on met4 and met5 over its whole area. Its function,
 ports and reset behaviour are given in the Lobatse-DIBR Block Specification and
 the Lobatse-DIBR Interface Specification.
 
-The block comes from two databases. The frozen database is the routed layout
+The block comes from three databases. The frozen database is the routed layout
 that make builds from the frozen RTL and scripts on the kit as installed, and
 the figures below that name no other run come from run R08, its build at
 commit 445cfc9 from an empty build folder. The ECO database is the same layout
-after the kit-update ECO (section 10). Both have the same outline, pins and
-macros, so the top places the block once and takes the views of the database
-that matches its own kit (section 11).
+after the kit-update ECO (section 10). Revision B is the same RTL built again
+from synthesis on the updated kit, as a drop-in for the ECO database (section
+12). All three have the same outline, pins and macros, so the top places the
+block once and takes the views of the database that matches its own kit
+(section 11).
 
 2 Views
 =======
@@ -465,7 +467,53 @@ models into ``views/generated``, and the sign-off configuration of the ECO
 checks that the committed copies equal a fresh build. GDS, netlists and SPEF
 are never committed.
 
-12 Estimates
+12 Revision B
+=============
+
+Revision B is the block built again from synthesis on the updated kit, run
+R13 at commit 8e34724 (Lobatse-DIBR Block Specification, section 13). It
+replaces the ECO database of release 1.4 in a top on the updated kit: its
+outline, pin names, shapes, layers and order, port budgets and function are
+those of release 1.4, and ``scripts/lef_compare.py`` finds its abstract equal
+to the committed one in outline, pins and pin shapes. Only the antenna values
+of 284 pins differ, since they follow the inner routing. ``make handoff``
+writes its views into ``build/handoff/revb``, with the same files as those of
+the other two databases. None of them is committed.
+
+The following table gives what differs between the ECO database of release
+1.4 (run R11) and revision B (run R13) for the chip top, by the sign-off
+command on the raised tables unless the row says otherwise. A top balanced to
+the ECO database's models must take the revision's, whose ring_clk arrives
+0.16 ns earlier at ss.
+
+==============================  =========================  ==========================
+Figure                          Release 1.4 (R11)          Revision B (R13)
+==============================  =========================  ==========================
+Standard-cell instances         89,232                     78,373
+Standard-cell area              956,630 um2                930,395 um2
+Power at the workload           260.2 mW                   255.0 mW
+IR drop, VPWR and VGND          2.19 and 2.06 mV           2.19 and 2.06 mV
+Setup slack at ss               +0.367 ns                  +0.188 ns
+Hold slack at ff                +0.067 ns                  +0.061 ns
+Mean core_clk arrival at the    4.411 ns (ss), 2.465 ns    4.417 ns (ss), 2.469 ns
+port registers                  (tt), 1.639 ns (ff)        (tt), 1.647 ns (ff)
+Mean ring_clk arrival at the    2.941 ns (ss), 1.632 ns    2.782 ns (ss), 1.531 ns
+port registers                  (tt), 1.090 ns (ff)        (tt), 1.016 ns (ff)
+core_clk port register skew,    0.188 ns                   0.250 ns (0.394 ns in the
+func, ss                                                   shift mode)
+Largest model difference        10 ps at ss, 2 ps at ff    9 ps at ss, 1 ps at ff
+Kit                             updated kit                updated kit
+==============================  =========================  ==========================
+
+Both databases belong to the updated kit, and a top on the kit as installed
+takes the frozen database (section 11). The revision's SPEF views and timing
+models come, as those of the other databases, from the router's extraction
+with the update's raised rules, while its final timing and its sign-off read
+the open extractor's. The timing models agree with the revision's own timing
+on the same SPEF within 9 ps at ss and 1 ps at ff in the functional mode, and
+within 7 ps at ss in the shift mode.
+
+13 Estimates
 ============
 
 The kit gives the two SRAM macros a Liberty at the typical corner only. Each

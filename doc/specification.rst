@@ -1438,9 +1438,11 @@ The ECO's hold repair aims at 0.10 ns and pads only the ends under that aim.
 The router's repair otherwise also pads ends that already meet it, which on
 the database of R08 added 1,437 hold buffers, 953 of them on nets into scan
 data inputs, at ends that already met the aim. The aim is 0.10 ns, raised
-from 0.05 ns, because the flow, with both corners loaded, reads the hold of
-the input ports about 0.04 ns higher than sign-off, which times one corner at
-a time. In run R11, the ECO of these rules on the
+from 0.05 ns, because the flow reads the hold of the input ports about
+0.04 ns higher than sign-off. That was first put down to both corners being
+loaded in one session; section 13.3 gives the cause as measured later, the
+router's extraction of the clock trunk nets and the register that the SDC
+picks as the reference of the port delays before any parasitics are read. In run R11, the ECO of these rules on the
 database of R08, the ECO left no banned instance, moved no macro or pin and
 changed 2,913 standard cells (3.28%): 418 added (208 of them chain cells),
 2,495 resized (769 of them also moved) and no unchanged cell moved. On the
@@ -1561,3 +1563,199 @@ which the queue of two has. The handoff model
 does no z-test (every access writes) and clears each word at the earliest
 allowed cycle. Neither model checks liveness beyond its progress assertion
 and the absence of states in which every choice leaves the state unchanged.
+
+13 Revision B
+=============
+
+Revision B is the block built again from synthesis on the updated kit of
+section 11, as a drop-in for the ECO database of release 1.4. It keeps that
+database's outline, pins, pin order, pin layers and port budgets, and the
+function of the RTL of commit 7a9028f. It needs none of the ECO's margins,
+because no part of it is built on the installed kit, and its settings stand in
+a part of the flow configuration of their own (``flow/revision_b.mk``). The
+floorplan of section 8 is kept: the worst paths of every trial lie inside the
+splat engine and the hole fill, not across a channel that a macro move would
+shorten.
+
+13.1 Area and Power of the ECO Database
+---------------------------------------
+
+The project's breakdown (``make breakdown-eco``) assigns every instance of the
+ECO database of run R11 to the step that added or resized it, with the power
+of the sign-off command's workload run. Its totals equal the sign-off figures
+of R11 (956,630 um2 of standard cells and 260.19 mW). The following table
+groups its rows.
+
+==========================================  ======  ==========  ========
+Category                                    Cells   Area um2    Power mW
+==========================================  ======  ==========  ========
+Registers (scan flops)                      13,718  382,890     49.52
+Synthesized logic, as synthesized           37,882  269,888     14.25
+Synthesized cells resized by repair         8,577   114,738     16.55
+Slew repair, the placer's included          16,022  94,399      24.75
+Clock tree                                  3,657   37,944      40.05
+Setup repair                                6,311   36,900      7.27
+Hold repair                                 2,054   10,586      0.44
+Antenna diodes, repeaters and loads         309     3,949       0.22
+Port, scan port and SRAM pin buffers, ties  406     2,400       0.29
+ECO swaps and delay-gate chains             255     2,068       0.13
+Clock gates                                 41      868         0.31
+Standard cells                              89,232  956,630     153.77
+Macros                                      13      2,854,567   106.41
+==========================================  ======  ==========  ========
+
+The resizes add 21,481 um2 to the synthesized cells. The placer's
+timing-driven repair alone added 11,503 buffers (67,741 um2, 18.8 mW) against
+ideal clocks, and the repair after the tree then closed setup on the
+propagated clock. The three guard bands of release 1.4 cost as follows, by
+the rows that each one drives:
+
+* the setup margin of 0.55 ns and the slew margin of 45%: the setup repair
+  (36,900 um2, 7.3 mW), the slew repair after placement (4,015 cells,
+  23,423 um2, 4.8 mW) and much of the 21,481 um2 of resizes;
+* the ECO's hold allowance of 0.05 ns: the ECO's hold cells, 188 cells,
+  778 um2 and 0.04 mW;
+* the skew of 0.49 ns: nothing directly, but the tree that gives it costs
+  40.05 mW, a quarter of the standard cells' power.
+
+Two thirds of the power cannot be moved by the layout. The macros take
+106.41 mW, 47 mW of it the limits' macro power and 59.4 mW the Liberty energy
+of the SRAM clock pins, which is the same at every edge whether the port is
+selected or not. The registers take 49.5 mW, nearly all of it internal power
+of their clock pins.
+
+The following table gives the saving that each change was expected to give
+from the breakdown, and what the trials of run R12 measured against trial A,
+which is the revision built with the frozen flow's settings.
+
+================================================  =========================  ==============================
+Change                                            Expected                   Measured (R12)
+================================================  =========================  ==============================
+Margins 0.15 ns setup, 20% slew, 0.05 ns hold     20-30k um2, 3-5 mW         -28.5k um2, -0.5 mW (B)
+No placer repair against ideal clocks             up to 68k um2              +1.7k um2, +0.24 ns flow setup (C)
+Power recovery after setup repair                 10k um2 or more            no change, the repair made none (D)
+Sink slew bound 0.22 ns at ss                     5-10 mW of clock power     -8.7 mW (F against B)
+Synthesis at high effort, margin 0.10 ns          7k um2                     -9.9k um2 (G against F)
+Skew bound 0.15 ns at the tree step               skew under 0.40 ns         0.581 ns, +25.7k um2, +5.6 mW (H)
+================================================  =========================  ==============================
+
+13.2 Extraction and Sign-Off
+----------------------------
+
+The router's own extraction and the open extractor that the sign-off
+command runs read the same rules file and the same model, and still differ.
+The open extractor keeps the full ground capacitance of a wide upper wire and
+adds a coupling to every parallel wire two levels below it, from a context
+depth of three on: net16886 of R11, 481 um with 352 um on met5 over the met3
+bus above u_dw_a_even, carries 145.1 fF by the open extractor and 91.8 fF by
+the router. The router in turn counts the metal of via landing pads, about
+0.08 fF a via, which the open extractor does not, so short nets with many vias
+read up to twice as much by the router. On R11 with the maximum rules the open
+extractor's total capacitance is 0.949 of the router's, with a median of 1.021
+and a largest ratio of 1.58 on nets above 0.1 pF. None of the router's
+extraction options that were tried (context depth, coupling reach and
+threshold, engine, widenings) closed the gap. Its older engines bring the
+total to 0.998 of the open extractor's but leave a largest ratio of 1.71.
+
+The revision's final timing therefore reads the open extractor's parasitics
+(``flow/extract.tcl``, the contact resistances of the kit's Magic technology
+set as sign-off sets them), and reads the SDC again behind them, because the
+port delays count from the register nearest the mean clock arrival, which the
+SDC picks from the arrivals in hand. The agreement bound is:
+
+* worst setup slack at ss and worst hold slack at ff, in each mode, within
+  20 ps of the sign-off command's;
+* each of the 1,000 worst setup endpoints at ss in the functional mode
+  within 2% of the period (0.192 ns) of the sign-off command's slack.
+
+On the ECO database of R11 the open parasitics equal the sign-off command's
+byte for byte, apart from the date, and ``make slack-compare`` reads the
+largest endpoint difference as 4 ps (0.04%) and the worst slacks within 8 ps,
+against 316 ps (3.29%) and 117 ps on the router's parasitics. The figures of
+the revision's final database are those of section 13.5.
+
+13.3 Repair Margins
+-------------------
+
+The repairs inside the router, on estimated and on extracted wires, extract
+with the router's own engine, and no command of it reads outside parasitics
+in its routed repair. The repairs therefore still read the router's
+extraction, and their margins cover what remains between it and sign-off.
+On R11 the router's parasitics read the worst setup slack 79 ps above the
+sign-off command's and the worst hold slack 33 ps above it, and the slew up
+to 1.22 times below it (section 11). The margins are:
+
+* setup: 0.10 ns, the 79 ps by which the router reads the worst endpoint
+  late, and the 20 ps of the agreement bound;
+* hold: 0.05 ns, the 33 ps of the router at ff and the 20 ps of the bound;
+* slew: 20% of the limit, since 1 / 1.22 leaves 18% in hand.
+
+The ECO's hold aim of 0.10 ns held 0.05 ns for a misreading of the input
+ports that was put down to the two corners in one session. Timed on the same
+parasitics, both corners and the fast corner alone read the same hold within
+1 ps once the SDC is read after the parasitics. On R11 the flow read +0.124 ns
+at up_data[31] and sign-off +0.067 ns. Of the 57 ps, 45 ps is the clock of the
+west port registers, which the open extractor puts later behind the trunk nets
+(27% to 44% more capacitance on them), and the rest is the reference register
+that the SDC picked before any parasitics were read. The revision reads the
+SDC again at each stage once its wires have parasitics, and its hold margin
+of 0.05 ns is the one above; no allowance for the number of corners is kept.
+
+13.4 Clock Trees
+----------------
+
+The trees are built as in section 8.7, with two changes. The sink slew is
+bounded at 0.22 ns at ss in place of 0.15 ns, because the bound applies at
+the slow corner, where the slew reads about 1.7 times the typical slew that
+sign-off limits to 0.15 ns; sign-off read 0.089 ns at tt on R11 under the old
+bound. The core_clk and ring_clk trees of R13 have 2,377 leaf buffers and 639
+other cells, against 3,026 and 631 in R11, and the clock network's power
+falls from 40.05 mW to 36.19 mW. The routed
+trees are evened out to 0.21 ns of slew in place of 0.14 ns.
+
+The revision misses both skew aims: sign-off reads 0.643 ns over all
+core_clk registers (aim 0.30 ns) and 0.250 ns at the port registers in the
+functional mode at ss (aim under 0.20 ns, limit 0.5 ns), 0.394 ns in the shift
+mode (limit 1.2 ns). On the frozen netlist the cause lies in
+two places. Under the skew limit of 0 the tree builder left the subtrees of
+one clock gate with three and four levels side by side, up to 0.15 ns apart
+at the tree step (the readout gate of hole-fill entry 4, 0.253 ns wide), and
+the sixteen hole-fill FIFO gates sit 455 to 483 um south of their registers'
+centre. From the tree step to the final database the arrivals then move by
++0.06 to +0.39 ns, mostly the routed load of long trunk nets, and the
+open extractor reads about 10% more capacitance per micron on met3 and met4
+than the router, whose extraction the routed clock repair reads. A skew bound
+of 0.15 ns at the tree step gives every gated subtree equal levels, and took
+sign-off's skew of the frozen netlist from 0.491 ns to 0.462 ns. On the
+revision (trial H of R12) it gave 0.581 ns for 25,698 um2 and 5.6 mW more,
+so it is not used. Evening the trees out on the open extractor's parasitics
+has not been tried.
+
+13.5 Results
+------------
+
+Run R13 is the revision of commit 8e34724, built by ``make revb`` at 8
+threads. The following table gives the recovery targets against the ECO
+database of release 1.4, by the sign-off command with the raised tables.
+
+===============================  ==============  ==============  ==============
+Figure                           R11             R13             Target
+===============================  ==============  ==============  ==============
+Power at the workload            260.19 mW       255.04 mW       247.19 mW
+Standard-cell area               956,630 um2     930,395 um2     908,798 um2
+Placed standard cells            89,232          78,373          none
+Setup slack at ss                +0.367 ns       +0.188 ns       >= 0
+Hold slack at ff                 +0.067 ns       +0.061 ns       >= 0
+Clock skew, all registers        0.498 ns        0.643 ns        0.30 ns
+Clock skew, port registers       0.188 ns        0.250 ns        under 0.20 ns
+Clock network power              40.05 mW        36.19 mW        none
+===============================  ==============  ==============  ==============
+
+Both recovery targets are missed after the three attempts of run R12 (the
+margins, the placement and clock tree, and synthesis with the derived margins
+and the open extractor), and they stand in the sign-off command's pending
+list with their figures. Two thirds of the power are the macros and the
+registers, whose clock pins the layout cannot change: the SRAMs' Liberty
+gives every clock edge the same energy whether a port is selected or not.
+Gating the SRAM clocks of an idle port would take most of the macros'
+59.4 mW of Liberty power, but that is a change of the RTL and of the plan.

@@ -33,12 +33,19 @@ R08     445cfc9    sign-off    +0.623    0.000     +0.075    645 (1)   0      0.
 R09     445cfc9    ECO         +0.150    0.000     +0.107    n/a       0      0.965 mm2 cells, SIGNOFF PASS   ``r09_kit_update_eco.rst``
 R10     f5a1bed    ECO         +0.379    0.000     +0.109    n/a       0      0.960 mm2 cells, SIGNOFF PASS   ``r10_eco_slew_margin.rst``
 R11     05cb980    ECO         +0.367    0.000     +0.067    n/a       0      0.957 mm2 cells, SIGNOFF PASS   ``r11_eco_delay_chains.rst``
+R12     fb39f54    trials      +0.044    0.000     +0.071    601 (2)   0      0.926 mm2 cells (trial G)       ``r12_revision_b_trials.rst``
+R13     8e34724    sign-off    +0.188    0.000     +0.061    1534 (2)  0      0.930 mm2 cells, SIGNOFF OPEN   ``r13_revision_b.rst``
 ======  =========  ==========  ========  ========  ========  ========  =====  ==============================  ================================
 
 (1) overflow after the first global route, in R03 to R05 as gcell edges one
 track over their adjusted capacity, in R06 and R08 as tracks over that
 capacity (R06: 705 tracks on 561 edges, R08: 645 on 479), none over the real
 tracks; examined in R08, section 4. Detailed routing was clean.
+
+(2) revision B on the updated kit, tracks over the adjusted capacity after
+the first global route, none over the real tracks; detailed routing was
+clean. R12's row is its trial G, built at the tree of fb39f54; the other
+trials ran from the working tree (section 1 of its record).
 
 Slack figures of R03 to R11 are the sign-off command's, with extracted parasitics,
 setup at ss and hold at ff, those of R07, R09, R10 and R11 with the kit update's

@@ -56,7 +56,10 @@ sign-off's parasitics and SDC, equal to sign-off. The input delays count
 from a register's clock pin, and with two corners loaded that latency is
 read wrongly at the fast corner, so the flow sees the input ports' hold
 about 0.04 ns too high. The ECO's hold aim is therefore raised by that much
-to 0.10 ns (rounded up), and only ends under it are repaired.
+to 0.10 ns (rounded up), and only ends under it are repaired. The cause
+was later found elsewhere, in the register that the SDC picks as the port
+delays' reference before any parasitics are read and in the router's
+extraction of the clock trunk nets (Block Specification, section 13.3).
 
 3 ECO Steps and Counts
 ======================

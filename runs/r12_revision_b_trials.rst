@@ -4,9 +4,9 @@
    Trials of revision B on the updated kit
    =============================================================================
 
-==========================================
+===========================================
 R12 Trials of Revision B on the Updated Kit
-==========================================
+===========================================
 
 1 Runs
 ======
@@ -47,7 +47,7 @@ D      B, power recovery after setup repair                83,715 c  927,610 c  
 F      C, sink slew 0.22 ns, SDC read again                83,177    935,825     252.73    +0.312    +0.054
 G      F, high synthesis effort, 0.10 ns setup margin,     81,432    925,926     254.07    +0.044    +0.071
        open extractor's final timing
-H      G, skew bound 0.15 ns at the tree step              82,847 f  951,624 f   n/a       +0.201 f  +0.047 f
+H      G, skew bound 0.15 ns at the tree step              82,847    951,624     259.63    +0.202    +0.047
 =====  ==================================================  ========  ==========  ========  ========  ========
 
 Figures marked f are the flow's final report, and c its tree step. The
@@ -89,9 +89,8 @@ parasitics, which agree with sign-off (section 5). It is the smallest trial,
 H bounds the tree step's skew at 0.15 ns, which gives every subtree behind
 one clock gate the same number of levels. On the frozen netlist it took
 sign-off's skew from 0.491 ns to 0.462 ns. On G it added 25,698 um2 and
-lengthened the insertion delay to 5.37 ns at the latest register, so it was
-dropped. Its sign-off figures were not finished before the record was
-written.
+raised the mean insertion delay from 4.44 ns to 5.11 ns and the power to
+259.63 mW, for a skew of 0.581 ns (G: 0.616 ns), so it was dropped.
 
 4 Breakdown
 ===========

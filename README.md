@@ -11,43 +11,59 @@ with 13 SRAM macros, clocked at 104 MHz at the slow corner (ss, 1.60 V, 100 C).
 
 ## Targets and results
 
-The block comes as two databases with the same outline, pins and macros. The
+The block comes as three databases with the same outline, pins and macros. The
 frozen database is the routed layout of the RTL freeze on the kit as
 installed. The ECO database is that layout after the kit-update ECO, on the
-updated kit. The frozen database was built by make from an empty build folder
-at commit 445cfc9 (run R08). The ECO database was built by make at commit
-05cb980 in a copy of that build folder, where make found the frozen database
-up to date (run R11). The table below gives each target of the specification
-against the figures that the sign-off command measured on them, in runs of its
-checks with --record (frozen: bench, size, placement, routing, power, slack,
-exceptions, constrained, goals; ECO: the same, frozen, electrical and clocks),
-and that the release runs of both configurations confirm (below). See `runs/`
-for every run.
+updated kit. Revision B is the same RTL built again from synthesis on the
+updated kit, as a drop-in for the ECO database in the chip top. The frozen
+database was built by make from an empty build folder at commit 445cfc9 (run
+R08). The ECO database was built by make at commit 05cb980 in a copy of that
+build folder, where make found the frozen database up to date (run R11).
+Revision B was built by `make revb` at commit 8e34724 (run R13). The table
+below gives each target of the specification against the figures that the
+sign-off command measured on them, in runs of its checks with --record
+(frozen: bench, size, placement, routing, power, slack, exceptions,
+constrained, goals; ECO: the same, frozen, electrical and clocks; revision B:
+a whole run), and that the release runs of the frozen and ECO configurations
+confirm (below). See `runs/` for every run.
 
-| Target | Specification | Frozen (R08) | ECO (R11) |
-|---|---|---|---|
-| Core clock, setup | 9.615 ns at ss with 5% OCV, slack >= 0 | +0.623 ns | +0.367 ns (raised RC) |
-| Hold | slack >= 0 at every corner | +0.075 ns (ff) | +0.067 ns (ff, raised RC) |
-| Setup margin for the kit update | frozen slack above the loss that the ECO takes (Block Specification, section 10.7) | +0.623 ns, 0.411 ns required | loss 0.256 ns (0.238 raised RC, 0.018 ECO) |
-| Throughput | >= 2.8 pixels per clock | 3.91 (workload run) | same RTL |
-| Synthesized cells | 85,000 planned, at most 169,500 | 63,301 (LANES 4) | same netlist |
-| Placed standard cells | no limit | 88,814 | 89,232 |
-| Die area | under 7 mm2 | 6.864 mm2 (3,120 x 2,200 um) | unchanged |
-| Die aspect | at most 1.5 | 1.418 | unchanged |
-| Utilization | 56% at placement | 56.9% final (placed cells) | 57.0% final (placed cells) |
-| Routing layers | signals met1 to met5, grid on met4 and met5 | as required, 0 router violations | as required, 0 router violations |
-| Clock skew | port registers within 0.5 ns (func) | 0.182 ns; 0.491 ns over all registers | 0.188 ns; 0.498 ns over all registers |
-| Static IR drop | 3% per rail | 0.12% (2.19 mV), estimate | 0.12% (2.19 mV), estimate |
-| Power | no limit (plan estimate 197 mW) | 256.2 mW at the workload, estimate | 260.2 mW, estimate |
-| DRC, LVS, antennas | clean | clean (SRAMs as the kit's black boxes) | clean (SRAMs as the kit's black boxes) |
-| Banned cells of the kit update | none in the ECO database | 2,483 (2.80%), replaced by the ECO | 0 |
-| ECO changes | at most 8% of standard cells, no macro or pin moved | n/a | 3.28% (418 added, 2,495 resized, 0 moved); 4.15% by the sign-off goal; 0 macros, 0 pins |
-| Coverage | 90% lines and branches | 99.67% / 98.70% (release run of R08) | same RTL |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 (release run of R08) | same RTL |
+| Target | Specification | Frozen (R08) | ECO (R11) | Revision B (R13) |
+|---|---|---|---|---|
+| Core clock, setup | 9.615 ns at ss with 5% OCV, slack >= 0 | +0.623 ns | +0.367 ns (raised RC) | +0.188 ns (raised RC) |
+| Hold | slack >= 0 at every corner | +0.075 ns (ff) | +0.067 ns (ff, raised RC) | +0.061 ns (ff, raised RC) |
+| Setup margin for the kit update | frozen slack above the loss that the ECO takes (Block Specification, section 10.7) | +0.623 ns, 0.411 ns required | loss 0.256 ns (0.238 raised RC, 0.018 ECO) | not needed, built on the updated kit |
+| Throughput | >= 2.8 pixels per clock | 3.91 (workload run) | same RTL | same RTL |
+| Synthesized cells | 85,000 planned, at most 169,500 | 63,301 (LANES 4) | same netlist | 62,052 (high effort) |
+| Placed standard cells | no limit | 88,814 | 89,232 | 78,373 |
+| Die area | under 7 mm2 | 6.864 mm2 (3,120 x 2,200 um) | unchanged | unchanged |
+| Die aspect | at most 1.5 | 1.418 | unchanged | unchanged |
+| Utilization | 56% at placement | 56.9% final (placed cells) | 57.0% final (placed cells) | 56.6% final (placed cells) |
+| Routing layers | signals met1 to met5, grid on met4 and met5 | as required, 0 router violations | as required, 0 router violations | as required, 0 router violations |
+| Clock skew | port registers within 0.5 ns (func) | 0.182 ns; 0.491 ns over all registers | 0.188 ns; 0.498 ns over all registers | 0.250 ns; 0.643 ns over all registers |
+| Static IR drop | 3% per rail | 0.12% (2.19 mV), estimate | 0.12% (2.19 mV), estimate | 0.12% (2.19 mV), estimate |
+| Power | no limit (plan estimate 197 mW) | 256.2 mW at the workload, estimate | 260.2 mW, estimate | 255.04 mW, estimate |
+| DRC, LVS, antennas | clean | clean (SRAMs as the kit's black boxes) | clean (SRAMs as the kit's black boxes) | clean (SRAMs as the kit's black boxes) |
+| Banned cells of the kit update | none in the ECO database | 2,483 (2.80%), replaced by the ECO | 0 | 0 (the update's don't-use list from synthesis on) |
+| ECO changes | at most 8% of standard cells, no macro or pin moved | n/a | 3.28% (418 added, 2,495 resized, 0 moved); 4.15% by the sign-off goal; 0 macros, 0 pins | n/a |
+| Coverage | 90% lines and branches | 99.67% / 98.70% (release run of R08) | same RTL | same RTL, passed in the whole run |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 (release run of R08) | same RTL | same RTL, passed in the whole run |
 
 Figures that involve the SRAMs rest on their typical-only Liberty and are
-estimates. The ECO figures are timed with the kit update's raised
-capacitance.
+estimates. The ECO and revision B figures are timed with the kit update's
+raised capacitance.
+
+Revision B has its own recovery targets, each at least 5% under R11, and its
+own aims for clock skew (Block Specification, section 13). The table below
+gives them against R13.
+
+| Target of revision B | Aim | R11 | R13 |
+|---|---|---|---|
+| Power at the workload | 247.19 mW | 260.19 mW | 255.04 mW (2.0% under R11), missed |
+| Standard-cell area | 908,798 um2 | 956,630 um2 | 930,395 um2 (2.7% under R11), missed |
+| Clock skew, all core_clk registers | 0.30 ns | 0.498 ns | 0.643 ns, missed |
+| Clock skew, port registers | under 0.20 ns | 0.188 ns | 0.250 ns, missed |
+| Flow's final timing against sign-off | worst slacks within 20 ps, 1,000 worst setup endpoints within 2% | not met (up to 3.29%) | met: 2 ps, and 4 ps (0.04%) |
+| Drop-in for release 1.4 | same outline, pins, pin shapes and order | n/a | the abstracts agree; sign-off's frozen check passes |
 
 ## RTL freeze
 
@@ -71,9 +87,18 @@ the GDS merge draws the pin shapes in metal, so that the GDS of both databases
 that sign-off checks is the one that the chip top takes, and from 39736e8 to
 05cb980 the ECO replaces each banned delay gate by a chain of allowed ones and
 repairs hold only where it is missed, at an aim of 0.10 ns, which gives the
-ECO database of R11.
+ECO database of R11. Revision B keeps the RTL of 7a9028f and changes no
+function; its flow settings stand in `flow/revision_b.mk`.
 
 ## Release
+
+Release 2.0, which is to carry revision B, is not named. Its release runs, a
+`signoff run --release` of all three configurations from a clean checkout,
+have not been made, and revision B is not signed off: its recovery targets
+stand in `signoff/pending` (below). Release 1.4's databases still build: a
+fresh clone of commit 1990c15 with an empty build folder, run as CI runs it,
+built the frozen and ECO databases with final DEFs byte for byte those of
+R08 and R11, and revision B with that of R13.
 
 Release 1.4 is commit bdd5185. Both sign-off configurations passed
 `signoff run --release`, by `make signoff SIGNOFF_FLAGS=--release
@@ -176,28 +201,77 @@ Closed:
   models agree with the block within 10 ps at the compared ports of each
   interface in both modes, and the comparison was seen to fail on a model
   with a port's arcs removed.
+- Revision B (R13): `make revb` builds the RTL of 7a9028f from synthesis on
+  the updated kit with the settings of `flow/revision_b.mk`, and
+  `signoff/dibr_revb.toml` signs it off against the ECO database of release
+  1.4 as a drop-in ([frozen]: ports, pins, pin order, outline). The whole
+  sign-off run of R13 gave SIGNOFF OPEN: 29 checks passed, DRC and LVS among
+  them, and only the two recovery goals stand open, in `signoff/pending`. Its
+  final netlist is proved equal to the RTL
+  (`make revb-checks`, and the sign-off command's equiv and rtl checks), its
+  chains pass the shift check, and its abstract equals that of release 1.4
+  in outline, pins and pin shapes (`scripts/lef_compare.py`, seen to fail on
+  a moved pin and a truncated file).
+- Area and power breakdown of a routed database (`scripts/cell_breakdown.py`,
+  `make breakdown-eco`, `make revb-breakdown`), on the sign-off command's
+  per-instance power; its totals equal the sign-off figures, and it was seen
+  to fail on a truncated power table and a changed power figure.
+- Extraction against sign-off: the router's extraction and the open
+  extractor read the same rules differently on wide upper wires over
+  parallel lower ones and on short nets with many vias, and no option of the
+  router closes it (Block Specification, section 13.2). Revision B's final
+  timing reads the open extractor's parasitics, equal to sign-off's, with the
+  SDC read behind them. On R13 the worst slacks agree within 2 ps and the
+  1,000 worst setup endpoints within 4 ps (0.04% of the period), where the
+  bound is 20 ps and 2% (`make slack-compare`, seen to fail on a mismatched
+  pair).
+- The input ports' hold misreading that the ECO's hold aim covers is the
+  register that the SDC picks as the port delays' reference before any
+  parasitics are read, and the router's extraction of the clock trunk nets,
+  not the two corners in one session (Block Specification, section 13.3).
+  Revision B reads the SDC again behind each stage's parasitics and keeps no
+  allowance for it.
 - Global-route overflow: read by location in R08 (section 4 of its record).
   It lies at the feet of two channels of z-buffer set 1, where the plan's
   fixed channels carry the traffic between the central channel and the
   middle band, and it stays; detailed routing is clean.
 
 Open:
-- Clock skew over all registers is 0.491 ns, set by gated branches of the
-  hole fill and one gate of z-buffer bank 0 of set 0.
-- The flow's final timing uses the router's extraction, which reads up to
-  1.7 times less capacitance than the sign-off command's on a few long nets.
-  Raised repair margins cover the gap (Block Specification, section 10.7);
-  no repair reads the sign-off command's extraction.
+- Revision B's recovery targets are missed after three attempts (R12 trials
+  B, F and G): power 255.04 mW (2.0% under R11, 5% asked) and cell
+  area 930,395 um2 (2.7% under R11). Both stand in `signoff/pending`.
+  The macros (106 mW) and the registers (59 mW) take two thirds of the power,
+  and the layout cannot change their clock pins' energy. Gating the SRAM
+  clocks of an idle port, a change of the RTL and of the plan, was not tried.
+- Clock skew misses revision B's aims: 0.643 ns over all core_clk registers
+  (aim 0.30 ns) and 0.250 ns at the port registers (aim under 0.20 ns,
+  limit 0.5 ns). The frozen and ECO databases have 0.491 and 0.498 ns, set by
+  gated branches of the hole fill and one gate of z-buffer bank 0 of set 0.
+  A skew bound at the tree step narrowed the gated subtrees but cost 25,698
+  um2 and 5.6 mW on the revision (R12 trial H), and evening out the routed
+  trees on sign-off parasitics was not tried.
+- The repairs inside the router read its own extraction, with margins
+  derived from the measured gap (Block Specification, section 13.3). Revision
+  B's closure step after routing reads the sign-off parasitics; on R13 it
+  resized one buffer for slew, and its timing repair branch has not been
+  seen to route clean.
+- Revision B's hand-off SPEF and timing models come from the router's
+  extraction, like those of the other databases, while its final timing and
+  sign-off read the open extractor's.
+- The frozen and ECO databases' final timing still uses the router's
+  extraction, which reads up to 1.6 times less capacitance than sign-off's
+  on some long nets; their raised margins cover it (Block Specification,
+  section 10.7).
 - The margin terms come from two ECOs (R10, R11) of one frozen database, and a
   new frozen database needs them measured again. `make swap-loss` alone leaves
   out the three three-input cells, one of which (0.976 ns through it) lies
   within the slack of the measured endpoints; the figure measured on the ECO
   database includes them.
 - The ECO's hold aim of 0.10 ns holds 0.05 ns for the flow's misreading of
-  the input ports' hold with both corners loaded, measured on one database.
-  A hold repair with the fast corner alone was not tried. Hold on the ECO
-  database is +0.067 ns, at the upstream input ports, against +0.075 ns on
-  the frozen database.
+  the input ports' hold, measured on one database. Its cause is now known
+  (above), but the ECO keeps its aim, since changing its inputs would change
+  the ECO database of release 1.4. Hold on the ECO database is +0.067 ns, at
+  the upstream input ports, against +0.075 ns on the frozen database.
 - The functional mode's model comparison leaves out the reset ports, which
   are timed through a max-delay exception that the comparison does not load.
   The shift mode's comparison covers them.
@@ -225,16 +299,23 @@ coverage) beside the flow at full size through the final stage, then the
 floorplan check, the early sign-off on the placed design, the equivalence,
 reset and scan checks, the sign-off command's placement, macro, grid, routing
 and slack checks on the routed design, and beside them the kit-update ECO with
-its counts and the ECO configuration's frozen and slack checks. Other targets:
+its counts and the ECO configuration's frozen and slack checks, and revision B
+from synthesis with its configuration's frozen and slack checks. Other targets:
 `make gds`, `make eco`, `make eco-counts`, `make handoff` (views of both
 databases into `build/handoff/`), `make handoff-views`, `make unit`, `make
 checks`, `make kit-update-report`, `make swap-loss` (the swap loss of the kit
 update on the frozen database), `make prove` (unbounded proofs of the RTL
-invariants, outside CI, up to about 20 minutes), `make signoff` (both
-databases to GDS and both sign-off configurations with the project's own
-checks, about two and a half hours at 8 threads and 30 GB; pass
-`SIGNOFF_FLAGS=--record` or `--release`), and `make model` (the Murphi models,
-outside CI; needs the `rumur` package).
+invariants, outside CI, up to about 20 minutes), `make revb` (revision B
+into `build/dibr_revb`, at 8 threads whatever NUM_CORES says, since the
+layout repeats only at one thread count), `make revb-checks`, `make
+revb-breakdown` and `make breakdown-eco` (area and power by category, after a
+sign-off run with the power check), `make slack-compare` and `make
+rc-compare` (the flow's timing and parasitics against a sign-off run),
+`make signoff` (the three databases to GDS and their three sign-off
+configurations with the project's own checks, about three and a half hours at
+8 threads and 30 GB, not yet run as one call; pass `SIGNOFF_FLAGS=--record`
+or `--release`), and `make model` (the Murphi models, outside CI; needs the
+`rumur` package).
 
 ## Tools
 
