@@ -16,8 +16,8 @@ synthesis on the updated kit, with the settings of trial G of R12, its pins
 copied from the abstract of release 1.4, and the closure step on the sign-off
 parasitics of the routed database. Synthesis gave 62,065 cells (62,052 by the
 sign-off command's count), and the flow reached GDS in about 12 minutes. The
-project's own checks ran with ``make revb-checks`` and ``make revb-lef-
-compare``, and the sign-off command with a whole run of
+project's own checks ran with ``make revb-checks`` and
+``make revb-lef-compare``, and the sign-off command with a whole run of
 ``signoff/dibr_revb.toml`` with ``--record``, which wrote the revision's rows
 of ``runs/signoff.csv``. Its verdict and checks are in section 5.
 
