@@ -17,7 +17,9 @@ from a seeded random generator inside the testbench, and the reference model
 (``model/dibr_model_pkg.sv``) predicts every east beat, stripe by stripe, from
 the specification. Each beat is compared with four-state equality, so an
 unknown value never passes. A watchdog fails a run that stops moving for
-40,000 cycles.
+40,000 cycles. The testbench and the reference model are locked beside the
+sign-off limits, and the sign-off command's lock check compares them with
+the locked copies.
 
 The following table gives the runs. Frames are 16 to 32 lines per stripe so
 that the twelve runs take 15.5 s of simulation together (sign-off command,
@@ -706,7 +708,8 @@ The following were not run for this record.
 
 * Gate-level simulation of the testbench before the freeze. The freeze run
   R06 and the release runs of R08, R09, R10 and R11 ran the twelve runs on the
-  synthesized and the final netlist, and all passed.
+  synthesized and the final netlist, and all passed, as did the whole
+  sign-off run of revision B (R13) on its own netlists.
 * The unit testbenches with seeds other than 1, and with LANES = 2.
 * A frame of 1,080 lines. The testbench's frames are 16 to 32 lines per
   stripe.
