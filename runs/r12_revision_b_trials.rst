@@ -25,7 +25,9 @@ The sign-off command judged each trial with ``--only placement,power,slack``
 The trials are the three attempts at the recovery target of the Block
 Specification, section 13: the margins (B), the placement and clock tree (C
 and F), and synthesis with the derived margins and the open extractor's
-final timing (G). D and H were dropped.
+final timing (G). D and H were dropped. The expected savings in the Block
+Specification, section 13.1, were estimated from the breakdown of R11 as the
+trials went, and were written into the specification only after them.
 
 .. image:: pictures/r12_trial_g_final.png
    :width: 600
