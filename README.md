@@ -98,7 +98,10 @@ have not been made, and revision B is not signed off: its recovery targets
 stand in `signoff/pending` (below). Release 1.4's databases still build: a
 fresh clone of commit 1990c15 with an empty build folder, run as CI runs it,
 built the frozen and ECO databases with final DEFs byte for byte those of
-R08 and R11, and revision B with that of R13.
+R08 and R11, and revision B with that of R13. On those databases the record
+checks of the frozen and ECO configurations passed in partial runs (16 and 17
+figures within their bounds), and `make eco-counts` gave the counts of R11
+(`runs/excerpts/r13_release14_record.txt`).
 
 Release 1.4 is commit bdd5185. Both sign-off configurations passed
 `signoff run --release`, by `make signoff SIGNOFF_FLAGS=--release
