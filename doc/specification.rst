@@ -1573,9 +1573,9 @@ database's outline, pins, pin order, pin layers and port budgets, and the
 function of the RTL of commit 7a9028f. It needs none of the ECO's margins,
 because no part of it is built on the installed kit, and its settings stand in
 a part of the flow configuration of their own (``flow/revision_b.mk``). The
-floorplan of section 8 is kept: the worst paths of every trial lie inside the
-splat engine and the hole fill, not across a channel that a macro move would
-shorten.
+floorplan of section 8 is kept. The worst setup paths of R13 run inside the
+splat engine, from its beat buffer over long wires to its bank dispatch, as in
+R05 to R08 (section 10.7), and moving macros for them was not tried.
 
 13.1 Area and Power of the ECO Database
 ---------------------------------------
@@ -1621,22 +1621,23 @@ the rows that each one drives:
 Two thirds of the power cannot be moved by the layout. The macros take
 106.41 mW, 47 mW of it the limits' macro power and 59.4 mW the Liberty energy
 of the SRAM clock pins, which is the same at every edge whether the port is
-selected or not. The registers take 49.5 mW, nearly all of it internal power
-of their clock pins.
+selected or not. The registers take 58.6 mW in all, nearly all of it internal
+power of their clock pins.
 
 The following table gives the saving that each change was expected to give
-from the breakdown, and what the trials of run R12 measured against trial A,
-which is the revision built with the frozen flow's settings.
+from the breakdown, and what the trials of run R12 measured, each against the
+trial named there (trial A is the revision built with the frozen flow's
+settings).
 
 ================================================  =========================  ==============================
 Change                                            Expected                   Measured (R12)
 ================================================  =========================  ==============================
-Margins 0.15 ns setup, 20% slew, 0.05 ns hold     20-30k um2, 3-5 mW         -28.5k um2, -0.5 mW (B)
-No placer repair against ideal clocks             up to 68k um2              +1.7k um2, +0.24 ns flow setup (C)
+Margins 0.15 ns setup, 20% slew, 0.05 ns hold     20-30k um2, 3-5 mW         -28.5k um2, -0.5 mW (B against A)
+No placer repair against ideal clocks             up to 68k um2              +1.7k um2, +0.24 ns setup (C, flow)
 Power recovery after setup repair                 10k um2 or more            no change, the repair made none (D)
 Sink slew bound 0.22 ns at ss                     5-10 mW of clock power     -8.7 mW (F against B)
 Synthesis at high effort, margin 0.10 ns          7k um2                     -9.9k um2 (G against F)
-Skew bound 0.15 ns at the tree step               skew under 0.40 ns         0.581 ns, +25.7k um2, +5.6 mW (H)
+Skew bound 0.15 ns at the tree step               skew under 0.40 ns         0.581 ns, +25.7k um2, +5.6 mW (H, G)
 ================================================  =========================  ==============================
 
 13.2 Extraction and Sign-Off
@@ -1658,8 +1659,8 @@ threshold, engine, widenings) closed the gap. Its older engines bring the
 total to 0.998 of the open extractor's but leave a largest ratio of 1.71.
 
 The revision's final timing therefore reads the open extractor's parasitics
-(``flow/extract.tcl``, the contact resistances of the kit's Magic technology
-set as sign-off sets them), and reads the SDC again behind them, because the
+(``flow/extract.tcl``, with the kit's contact resistances, which sign-off
+sets too), and reads the SDC again behind them, because the
 port delays count from the register nearest the mean clock arrival, which the
 SDC picks from the arrivals in hand. The agreement bound is:
 
@@ -1685,8 +1686,8 @@ On R11 the router's parasitics read the worst setup slack 79 ps above the
 sign-off command's and the worst hold slack 33 ps above it, and the slew up
 to 1.22 times below it (section 11). The margins are:
 
-* setup: 0.10 ns, the 79 ps by which the router reads the worst endpoint
-  late, and the 20 ps of the agreement bound;
+* setup: 0.10 ns, the 79 ps by which the router reads the worst setup slack
+  too high, and the 20 ps of the agreement bound;
 * hold: 0.05 ns, the 33 ps of the router at ff and the 20 ps of the bound;
 * slew: 20% of the limit, since 1 / 1.22 leaves 18% in hand.
 
@@ -1750,6 +1751,11 @@ Clock skew, all registers        0.498 ns        0.643 ns        0.30 ns
 Clock skew, port registers       0.188 ns        0.250 ns        under 0.20 ns
 Clock network power              40.05 mW        36.19 mW        none
 ===============================  ==============  ==============  ==============
+
+On R13 the flow's final timing agrees with the sign-off command within
+0.9 ps at the worst setup slack, 0.0 ps at the worst hold slack and 1.9 ps in
+the shift mode, and within 4 ps (0.04% of the period) at each of the 1,000
+worst setup endpoints, inside the bound of section 13.2.
 
 Both recovery targets are missed after the three attempts of run R12 (the
 margins, the placement and clock tree, and synthesis with the derived margins
