@@ -42,6 +42,11 @@ set_register_policy keep
 set_keep_registers
 
 set_clock_gating -cells sky130_fd_sc_hd__sdlclkp_2
+# A build may ask for gates on smaller sets of enable bits than cost alone
+# would choose
+if {[info exists ::env(SYNTH_CLOCK_GATING_ARGS)] && $::env(SYNTH_CLOCK_GATING_ARGS) ne ""} {
+  set_clock_gating -cells sky130_fd_sc_hd__sdlclkp_2 {*}$::env(SYNTH_CLOCK_GATING_ARGS)
+}
 set_tie_cells -high {sky130_fd_sc_hd__conb_1 HI} -low {sky130_fd_sc_hd__conb_1 LO}
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
