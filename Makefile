@@ -216,7 +216,7 @@ REVB_MAKE     = $(MAKE) --no-print-directory REVISION=b RESULTS=$(REVB_RESULTS) 
 .PHONY: revb revb-checks revb-breakdown signoff-revb
 
 revb: $(KIT_UPDATE_DIR)/banned_cells.txt
-	$(REVB_MAKE) gds picture final-timing
+	$(REVB_MAKE) gds picture final-timing $(REVB_RESULTS)/design.json
 
 revb-checks: revb
 	$(REVB_MAKE) checks check-floorplan reset-paths clock-report run-summary EQUIV_STAGE=final

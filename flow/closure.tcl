@@ -113,7 +113,7 @@ if {$setup < $::env(CLOSURE_SETUP_MARGIN) || $hold < $::env(CLOSURE_HOLD_MARGIN)
     set sizes {}
     foreach candidate [get_lib_cells */${stem}*] {
       set candidate_name [get_name $candidate]
-      if {![regexp "^${stem}(\[0-9\]+)\$" $candidate_name -> size] || $size < 4 * $drive} {
+      if {![regexp "^${stem}(\[0-9\]+)\$" $candidate_name -> size] || $size <= $drive} {
         continue
       }
       set allowed 1
@@ -126,7 +126,18 @@ if {$setup < $::env(CLOSURE_SETUP_MARGIN) || $hold < $::env(CLOSURE_HOLD_MARGIN)
         lappend sizes $size
       }
     }
-    set stronger [expr {[llength $sizes] ? "${stem}[lindex [lsort -integer $sizes] 0]" : ""}]
+    # Four times the drive where the library has it, else its strongest
+    set sizes [lsort -integer $sizes]
+    set stronger ""
+    foreach size $sizes {
+      if {$size >= 4 * $drive} {
+        set stronger ${stem}$size
+        break
+      }
+    }
+    if {$stronger eq "" && [llength $sizes]} {
+      set stronger ${stem}[lindex $sizes end]
+    }
     if {$stronger eq ""} {
       error "closure: no stronger cell than $master for $name"
     }

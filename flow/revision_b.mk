@@ -32,6 +32,19 @@ REVISION_INPUTS = flow/revision_b.mk $(KIT_UPDATE_DIR)/dont_use.txt $(RCX_RULES_
                   $(PIN_PLACEMENT_LEF)
 
 # -----------------------------------------------------------------------------
+# RTL
+# -----------------------------------------------------------------------------
+
+# The revision's own RTL files take the place of the frozen ones of the same
+# name, and sign-off reads the design description with that list
+REVISION_RTL := $(wildcard rtl/revision_b/*.sv)
+RTL_FILES    := $(foreach file,$(RTL_FILES),$(or $(filter %/$(notdir $(file)),$(REVISION_RTL)),$(file)))
+REVISION_DESIGN = $(RESULTS)/design.json
+
+$(REVISION_DESIGN): design.json scripts/revision_design.py $(RTL_FILES)
+	python3 scripts/revision_design.py design.json $@ $(RTL_FILES)
+
+# -----------------------------------------------------------------------------
 # Synthesis
 # -----------------------------------------------------------------------------
 
@@ -39,6 +52,13 @@ REVISION_INPUTS = flow/revision_b.mk $(KIT_UPDATE_DIR)/dont_use.txt $(RCX_RULES_
 # synthesis's own estimate, in about the same time
 export SYNTH_EFFORT        = high
 SYNTH_SETTINGS            += SYNTH_EFFORT
+
+# The write clock gates of the SRAM wrappers change synthesis's estimate of
+# the tree, and it then gates 814 more bits with their multiplexers kept,
+# which cost 24,000 um2 and 0.2 ns of setup in layout. At most 16 bits behind
+# a gate gives back the frozen netlist's choice (416 bits, no multiplexer).
+export SYNTH_CLOCK_GATING_ARGS = -max_bits 16
+SYNTH_SETTINGS            += SYNTH_CLOCK_GATING_ARGS
 
 # -----------------------------------------------------------------------------
 # Placement

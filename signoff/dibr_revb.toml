@@ -4,7 +4,7 @@
 # =============================================================================
 
 include = "signoff/dibr.limits.toml"
-design  = "design.json"
+design  = "$results/design.json"
 patience = 3
 
 [vars]
