@@ -1765,3 +1765,36 @@ registers, whose clock pins the layout cannot change: the SRAMs' Liberty
 gives every clock edge the same energy whether a port is selected or not.
 Gating the SRAM clocks of an idle port would take most of the macros'
 59.4 mW of Liberty power, but that is a change of the RTL and of the plan.
+
+13.6 Gated SRAM Write Clocks
+----------------------------
+
+The revision changes the RTL in one place. Each SRAM macro's port 0, which
+only writes in this design, is clocked through a clock gate (sdlclkp_4) that
+opens on the wrapper's write request register wr_en_q, the register that csb0
+and web0 already sample. The gate passes an edge exactly in the cycles in
+which the macro writes, so the macro's contents and read data are as before,
+and port 1 stays on the tree. The revision's wrappers stand beside the frozen
+ones (``rtl/revision_b``), the revision's build reads them in their place, and
+the frozen and ECO databases still build from the RTL of commit 7a9028f. The
+revision's RTL is therefore a new freeze of its own, at commit 3c96444.
+
+The reason is the breakdown of R13: the macros take 106.4 mW, of which
+59.4 mW is the Liberty energy of their clock pins (13.8 pJ an edge on the
+2 KB macros and 9.6 pJ on the 1 KB macros, the same whatever the chip
+select). In the workload the depth windows write in 2.7% of the cycles, the
+vector buffer in 5.3% and the z-buffers in about 81%. Gating port 0 was
+expected from these duties to save about 16 mW, and gating port 1 about
+6 mW more, which is not done because its read data would then launch one
+gate delay later on the z-buffer read paths that limit setup. The expected
+saving was worked out before the trials of run R14 and is written here after
+them.
+
+The gate's test enable is tied low in the RTL, and the scan step joins it to
+scan_en as for every clock gate that synthesis infers. With the gated write
+clocks in the wrappers, synthesis put far more bits behind its own gates
+(1,230 against 416) and the layout then needed 24,000 um2 more repair, so
+the revision bounds each inferred gate at 16 bits, which gives back the
+frozen netlist's choice. The revision's netlist is proved equivalent to the
+revision's RTL, not to the frozen RTL, since the two differ at the macros'
+clock pins. Both RTL versions pass the locked testbench.

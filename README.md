@@ -54,16 +54,20 @@ raised capacitance.
 
 Revision B has its own recovery targets, each at least 5% under R11, and its
 own aims for clock skew (Block Specification, section 13). The table below
-gives them against R13.
+gives them against R13 and against R14, the revision with gated SRAM write
+clocks at commit 3c96444 (its whole sign-off run was still in its DRC check
+when these figures were written; R14's power comes from a run of the power
+check on a trial whose final DEF is byte for byte R14's, and its area from
+the flow's final report).
 
-| Target of revision B | Aim | R11 | R13 |
-|---|---|---|---|
-| Power at the workload | 247.19 mW | 260.19 mW | 255.04 mW (2.0% under R11), missed |
-| Standard-cell area | 908,798 um2 | 956,630 um2 | 930,395 um2 (2.7% under R11), missed |
-| Clock skew, all core_clk registers | 0.30 ns | 0.498 ns | 0.643 ns, missed |
-| Clock skew, port registers | under 0.20 ns | 0.188 ns | 0.250 ns, missed |
-| Flow's final timing against sign-off | worst slacks within 20 ps, 1,000 worst setup endpoints within 2% | not met (up to 3.29%) | met: 2 ps, and 4 ps (0.04%) |
-| Drop-in for release 1.4 | same outline, pins, pin shapes and order | n/a | the abstracts agree; sign-off's frozen check passes |
+| Target of revision B | Aim | R11 | R13 | R14 |
+|---|---|---|---|---|
+| Power at the workload | 247.19 mW | 260.19 mW | 255.04 mW (2.0% under R11), missed | 239.30 mW (8.0% under R11), met |
+| Standard-cell area | 908,798 um2 | 956,630 um2 | 930,395 um2 (2.7% under R11), missed | 945,499 um2 (1.2% under R11), missed |
+| Clock skew, all core_clk registers | 0.30 ns | 0.498 ns | 0.643 ns, missed | not yet read |
+| Clock skew, port registers | under 0.20 ns | 0.188 ns | 0.250 ns, missed | not yet read |
+| Flow's final timing against sign-off | worst slacks within 20 ps, 1,000 worst setup endpoints within 2% | not met (up to 3.29%) | met: 2 ps, and 4 ps (0.04%) | not yet compared |
+| Drop-in for release 1.4 | same outline, pins, pin shapes and order | n/a | the abstracts agree; sign-off's frozen check passes | the abstracts agree; the frozen check passed in the whole run |
 
 ## RTL freeze
 
@@ -87,8 +91,14 @@ the GDS merge draws the pin shapes in metal, so that the GDS of both databases
 that sign-off checks is the one that the chip top takes, and from 39736e8 to
 05cb980 the ECO replaces each banned delay gate by a chain of allowed ones and
 repairs hold only where it is missed, at an aim of 0.10 ns, which gives the
-ECO database of R11. Revision B keeps the RTL of 7a9028f and changes no
-function; its flow settings stand in `flow/revision_b.mk`.
+ECO database of R11. Revision B has an RTL freeze of its own at commit
+3c96444: it keeps the RTL of 7a9028f apart from its two SRAM wrappers
+(`rtl/revision_b/`), which clock each macro's write port through a clock gate
+that opens only in cycles that write, because the macros' Liberty charges the
+same energy at every clock edge whatever the chip select (Block
+Specification, section 13.6). The function is unchanged, and both RTL
+versions pass the locked testbench. Its flow settings stand in
+`flow/revision_b.mk`.
 
 ## Release
 
@@ -240,12 +250,14 @@ Closed:
   middle band, and it stays; detailed routing is clean.
 
 Open:
-- Revision B's recovery targets are missed after three attempts (R12 trials
-  B, F and G): power 255.04 mW (2.0% under R11, 5% asked) and cell
-  area 930,395 um2 (2.7% under R11). Both stand in `signoff/pending`.
-  The macros (106 mW) and the registers (59 mW) take two thirds of the power,
-  and the layout cannot change their clock pins' energy. Gating the SRAM
-  clocks of an idle port, a change of the RTL and of the plan, was not tried.
+- Revision B's area target is missed after four attempts (R12 trials B, F
+  and G, and R14): 930,395 um2 in R13 (2.7% under R11) and 945,499 um2 in
+  R14 (1.2%), where 5% is asked. The power target is met by R14 (239.30 mW,
+  8.0% under R11) with the gated SRAM write clocks of its own RTL freeze, but
+  R14's whole sign-off run had not ended when this was written, so R13 stays
+  the revision's signed database and both goals still stand in
+  `signoff/pending`. R14's area lies above R13's because synthesis draws a
+  different netlist, which needs more setup and hold repair (R14, section 2).
 - Clock skew misses revision B's aims: 0.643 ns over all core_clk registers
   (aim 0.30 ns) and 0.250 ns at the port registers (aim under 0.20 ns,
   limit 0.5 ns). The frozen and ECO databases have 0.491 and 0.498 ns, set by
