@@ -35,7 +35,7 @@ R10     f5a1bed    ECO         +0.379    0.000     +0.109    n/a       0      0.
 R11     05cb980    ECO         +0.367    0.000     +0.067    n/a       0      0.957 mm2 cells, SIGNOFF PASS   ``r11_eco_delay_chains.rst``
 R12     fb39f54    trials      +0.044    0.000     +0.071    601 (2)   0      0.926 mm2 cells (trial G)       ``r12_revision_b_trials.rst``
 R13     8e34724    sign-off    +0.188    0.000     +0.061    1534 (2)  0      0.930 mm2 cells, SIGNOFF OPEN   ``r13_revision_b.rst``
-R14     3c96444    sign-off    +0.141    0.000     +0.092    799 (2)   n/a    0.945 mm2 cells (3)             ``r14_revision_b_sram_clocks.rst``
+R14     3c96444    sign-off    +0.144    0.000     +0.098    799 (2)   0      0.945 mm2 cells (3)             ``r14_revision_b_sram_clocks.rst``
 ======  =========  ==========  ========  ========  ========  ========  =====  ==============================  ================================
 
 (1) overflow after the first global route, in R03 to R05 as gcell edges one
@@ -43,8 +43,8 @@ track over their adjusted capacity, in R06 and R08 as tracks over that
 capacity (R06: 705 tracks on 561 edges, R08: 645 on 479), none over the real
 tracks; examined in R08, section 4. Detailed routing was clean.
 
-(3) flow's final timing; the whole sign-off run was still in its DRC check
-when the record was written.
+(3) SIGNOFF FAIL on a stale pending row of the power goal, which passed;
+see section 3 of the record.
 
 (2) revision B on the updated kit, tracks over the adjusted capacity after
 the first global route, none over the real tracks; detailed routing was

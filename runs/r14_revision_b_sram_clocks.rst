@@ -73,40 +73,46 @@ routing when the session's time ran short.
 3 Sign-Off
 ==========
 
-The whole run of ``signoff/dibr_revb.toml`` with ``--record`` started at
-commit 3c96444. When this record was written its DRC check was still
-running, and 28 checks had passed: lock, design, size, structure, equiv,
-placement, bench, crossings, antenna, grid, coverage, frozen, parasitics,
-electrical, slack, corners, macros, power, routing, gatesim, lvs, exceptions,
-constrained, clocks, sdc, ir, mutants and rtl (rebuilt not applicable). The
-mutant draw leaves the four survivors of R13 (2, 7, 21 and 99). The goals
-check and the verdict are not yet in.
-
-The power figure below comes from a run of the power check alone on trial
-f, whose final DEF is byte for byte R14's (SHA-256 52cba140...). The area
-and slacks are the flow's final timing on the open extractor's parasitics.
+The whole run of ``signoff/dibr_revb.toml`` with ``--record`` (50 minutes at
+8 threads, ``excerpts/r14_signoff.txt``) gave SIGNOFF FAIL: 29 checks passed,
+DRC (0 violations) and LVS among them, and the goals check failed only
+because the pending row of the power goal no longer covered a failure (the
+power goal passed). The row was then removed, and the area row was set to
+R14's figure. The mutant draw leaves the four survivors of R13 (2, 7, 21
+and 99).
 
 ================================  ==============  ==============  ==============
 Figure                            R13             R14             Target
 ================================  ==============  ==============  ==============
 Power at the workload             255.04 mW       239.30 mW       247.19 mW
 Macro power                       106.43 mW       90.31 mW        none
-Clock network power               36.19 mW       36.82 mW        none
+Clock network power               36.19 mW        36.82 mW        none
 Standard-cell area                930,395 um2     945,499 um2     908,798 um2
 Placed standard cells             78,373          85,874          none
-Setup slack at ss (flow)          +0.187 ns       +0.141 ns       >= 0
-Hold slack at ff (flow)           +0.061 ns       +0.092 ns       >= 0
+Setup slack at ss                 +0.188 ns       +0.144 ns       >= 0
+Hold slack at ff                  +0.061 ns       +0.098 ns       >= 0
+Clock skew, all core_clk          0.643 ns        0.703 ns        0.30 ns
+Clock skew, port registers        0.250 ns        0.315 ns        under 0.20 ns
+Clock slew at tt                  107 ps          119 ps          150 ps
+IR drop                           2.19 mV         1.62 mV         3%
 ================================  ==============  ==============  ==============
 
 Power is 8.0% under R11 (260.19 mW) and meets its target. Area is 1.2% under
-R11 and misses its target by more than R13 did. The project's checks passed
-on the same database: eqcheck proves the final netlist equal to the
-revision's RTL, the four-state reset check passes on RTL and netlist, all
-16 chains shift, and the floorplan and reset path checks pass
-(``make revb-checks``). The abstract agrees with release 1.4's in outline,
-pins, shapes and layers (``make revb-lef-compare``), and the timing models
-agree with the block's own timing within 10 ps at ss and 2 ps at ff in both
-modes.
+R11 and misses its target by more than R13 did, and both skew aims are
+missed by more too. The flow's final timing read +0.141 ns and +0.092 ns,
+within 4 ps and 7 ps of sign-off; the 1,000-endpoint comparison was not run
+on R14. The project's checks passed on the same database: eqcheck proves the
+final netlist equal to the revision's RTL, the four-state reset check passes
+on RTL and netlist, all 16 chains shift, and the floorplan and reset path
+checks pass (``make revb-checks``). The abstract agrees with release 1.4's
+in outline, pins, shapes and layers (``make revb-lef-compare``), and the
+timing models agree with the block's own timing within 10 ps at ss and 2 ps
+at ff in both modes.
+
+A partial run with the corrected pending list (``--only
+bench,size,placement,power,goals``) then gave the power goal passed and the
+area goal open, as pending (SIGNOFF PARTIAL). A whole run with that list has
+not been made, so revision B has no SIGNOFF OPEN of its own at R14.
 
 4 What Is Next
 ==============

@@ -55,19 +55,16 @@ raised capacitance.
 Revision B has its own recovery targets, each at least 5% under R11, and its
 own aims for clock skew (Block Specification, section 13). The table below
 gives them against R13 and against R14, the revision with gated SRAM write
-clocks at commit 3c96444 (its whole sign-off run was still in its DRC check
-when these figures were written; R14's power comes from a run of the power
-check on a trial whose final DEF is byte for byte R14's, and its area from
-the flow's final report).
+clocks at commit 3c96444, by the sign-off command's whole run of each.
 
 | Target of revision B | Aim | R11 | R13 | R14 |
 |---|---|---|---|---|
 | Power at the workload | 247.19 mW | 260.19 mW | 255.04 mW (2.0% under R11), missed | 239.30 mW (8.0% under R11), met |
 | Standard-cell area | 908,798 um2 | 956,630 um2 | 930,395 um2 (2.7% under R11), missed | 945,499 um2 (1.2% under R11), missed |
-| Clock skew, all core_clk registers | 0.30 ns | 0.498 ns | 0.643 ns, missed | not yet read |
-| Clock skew, port registers | under 0.20 ns | 0.188 ns | 0.250 ns, missed | not yet read |
-| Flow's final timing against sign-off | worst slacks within 20 ps, 1,000 worst setup endpoints within 2% | not met (up to 3.29%) | met: 2 ps, and 4 ps (0.04%) | not yet compared |
-| Drop-in for release 1.4 | same outline, pins, pin shapes and order | n/a | the abstracts agree; sign-off's frozen check passes | the abstracts agree; the frozen check passed in the whole run |
+| Clock skew, all core_clk registers | 0.30 ns | 0.498 ns | 0.643 ns, missed | 0.703 ns, missed |
+| Clock skew, port registers | under 0.20 ns | 0.188 ns | 0.250 ns, missed | 0.315 ns, missed |
+| Flow's final timing against sign-off | worst slacks within 20 ps, 1,000 worst setup endpoints within 2% | not met (up to 3.29%) | met: 2 ps, and 4 ps (0.04%) | worst slacks within 4 ps and 7 ps; endpoints not compared |
+| Drop-in for release 1.4 | same outline, pins, pin shapes and order | n/a | the abstracts agree; sign-off's frozen check passes | the same |
 
 ## RTL freeze
 
@@ -251,16 +248,17 @@ Closed:
 
 Open:
 - Revision B's area target is missed after four attempts (R12 trials B, F
-  and G, and R14): 930,395 um2 in R13 (2.7% under R11) and 945,499 um2 in
-  R14 (1.2%), where 5% is asked. The power target is met by R14 (239.30 mW,
-  8.0% under R11) with the gated SRAM write clocks of its own RTL freeze, but
-  R14's whole sign-off run had not ended when this was written, so R13 stays
-  the revision's signed database and both goals still stand in
-  `signoff/pending`. R14's area lies above R13's because synthesis draws a
-  different netlist, which needs more setup and hold repair (R14, section 2).
-- Clock skew misses revision B's aims: 0.643 ns over all core_clk registers
-  (aim 0.30 ns) and 0.250 ns at the port registers (aim under 0.20 ns,
-  limit 0.5 ns). The frozen and ECO databases have 0.491 and 0.498 ns, set by
+  and G, and R14): 945,499 um2 in R14 (1.2% under R11) and 930,395 um2 at
+  best in R13 (2.7%), where 5% is asked. It stands in `signoff/pending`.
+  The power target is met by R14 (239.30 mW, 8.0% under R11) with the gated
+  SRAM write clocks of its own RTL freeze. R14's whole sign-off run gave
+  SIGNOFF FAIL only on the stale pending row of the power goal, which was
+  then removed (R14, section 3). R14's area lies above R13's because
+  synthesis draws a different netlist, which needs more setup and hold
+  repair (R14, section 2).
+- Clock skew misses revision B's aims: 0.703 ns over all core_clk registers
+  in R14 and 0.643 ns in R13 (aim 0.30 ns), and 0.315 ns and 0.250 ns at the
+  port registers (aim under 0.20 ns, limit 0.5 ns). The frozen and ECO databases have 0.491 and 0.498 ns, set by
   gated branches of the hole fill and one gate of z-buffer bank 0 of set 0.
   A skew bound at the tree step narrowed the gated subtrees but cost 25,698
   um2 and 5.6 mW on the revision (R12 trial H), and evening out the routed
