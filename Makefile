@@ -31,7 +31,7 @@ export RESULTS
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan.tcl flow/pdn.tcl
 MODE_SDC          = constraints/func.sdc constraints/shift.sdc
 STAGE_SCRIPTS     = flow/corners.tcl flow/metrics.tcl
-SCAN_SETTINGS     = SCAN_CHAINS SCAN_RING_CHAINS SCAN_STRIP_HEIGHT SCAN_PORT_BUFFER SLEW_MARGIN
+SCAN_SETTINGS     = SCAN_CHAINS SCAN_RING_CHAINS SCAN_STRIP_HEIGHT SCAN_PORT_BUFFER SLEW_MARGIN SCAN_GROUP_BY_GATE
 KIT_VIEWS         = $(SLOW_LIB_FILES) $(SRAM_LIB_FILES) $(TECH_LEF) $(SC_LEF) $(SRAM_LEF_FILES)
 LAYOUT_INPUTS     = flow/config.mk flow/libraries.tcl tools/tools.mk $(KIT_VIEWS)
 SYNTH_SETTINGS    = DESIGN_NAME RTL_FILES DONT_USE_CELLS SYNTH_RESET_INPUTS SYNTH_KEEP_MODULES

@@ -211,7 +211,7 @@ if {$setup < $::env(CLOSURE_SETUP_MARGIN) || $hold < $::env(CLOSURE_HOLD_MARGIN)
         lappend held $inst
       }
     }
-    repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+    repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN) {*}[antenna_repair_args]
     detailed_placement
     foreach inst $held {
       $inst setPlacementStatus PLACED

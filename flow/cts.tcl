@@ -51,8 +51,8 @@ if {[info exists ::env(SDC_AFTER_PARASITICS)]} {
 # -----------------------------------------------------------------------------
 
 repair_design -slew_margin $::env(SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -setup -setup_margin [stage_setup_margin CTS] {*}[cts_setup_repair_args]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}[hold_repair_args]
 
 # Setup repair sizes down cells off the timed paths, the scan_en tree among
 # them, so the limits are repaired once more.

@@ -88,6 +88,27 @@ export SLEW_MARGIN         = 20
 export SETUP_SLACK_MARGIN  = 0.10
 export HOLD_SLACK_MARGIN   = 0.05
 
+# Unasked, hold repair also pads ends that meet the hold margin narrowly: in
+# R14 the routed round found 3 ends under 0.05 ns and added 2,089 hold cells,
+# and sign-off then read +0.098 ns. The margin above already holds what the
+# router and the agreement bound leave, so nothing more is kept in hand.
+export HOLD_REPAIR_ARGS    = -hold_missed_only
+
+# On global routes the setup repair sizes all cells together whenever an end
+# fails: in trial A of R15, 5 ends missed by at most 0.036 ns and it resized
+# 7,187 cells, 6,981 of them up, for about 20,000 um2 and +0.39 ns. With
+# -few_cells it changes only cells of the failing paths.
+export GLOBAL_SETUP_REPAIR_ARGS = -few_cells
+
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+
+# In R14, 1,436 of the 2,040 scan data inputs behind hold cells took their
+# shift data across a gated and a free branch. Each gate's flops therefore
+# follow each other in the chains.
+export SCAN_GROUP_BY_GATE  = 1
+
 # The port delays count from the register nearest the mean clock arrival,
 # so the modes are read again once the wires of each stage have parasitics
 export SDC_AFTER_PARASITICS = 1

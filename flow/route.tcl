@@ -142,8 +142,8 @@ if {[info exists ::env(SDC_AFTER_PARASITICS)]} {
 
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}[global_setup_repair_args]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}[hold_repair_args]
 repair_design -slew_margin $::env(SLEW_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/congestion_repaired.rpt
@@ -152,7 +152,7 @@ global_route -end_incremental -congestion_report_file $results/congestion_repair
 # Antennas
 # -----------------------------------------------------------------------------
 
-repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN) {*}[antenna_repair_args]
 check_antennas -report_file $results/antenna_global.rpt
 
 estimate_parasitics -global_routing
@@ -179,7 +179,7 @@ if {[info exists ::env(POST_DETAIL_ROUTE_TCL)]} {
 
 # Antenna faults that the router left get diodes and one more route
 if {[check_antennas -report_file $results/antenna_detailed.rpt] > 0} {
-  repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+  repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN) {*}[antenna_repair_args]
   detailed_placement
   check_placement -verbose
   detailed_route -output_drc $results/route_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1

@@ -53,6 +53,34 @@ proc clock_source {iterm} {
   return [list "" 0]
 }
 
+# The clock gate nearest a clock pin, or "" where the pin takes a free branch
+proc nearest_gate {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+      return ""
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match *dlclkp* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
 set domain_flops [dict create core_clk {} ring_clk {}]
 foreach inst [$block getInsts] {
   if {![regexp {^sky130_fd_sc_hd__s(e)?df[a-z]+_[0-9]+$} [[$inst getMaster] getName]]} {
@@ -102,10 +130,50 @@ set ring_chains $::env(SCAN_RING_CHAINS)
 set chain_count $::env(SCAN_CHAINS)
 set chain_plan [list ring_clk $ring_chains core_clk [expr {$chain_count - $ring_chains}]]
 
+# With SCAN_GROUP_BY_GATE, the flops behind one clock gate follow each other
+# in the path, in their own serpentine order, at the place of the group's
+# middle flop in the path through all flops. A hop between a gated and a free
+# branch then comes only where a group begins and ends, rather than wherever
+# their flops lie side by side, and each such hop is a shift path that may
+# need hold cells once the branches' arrivals differ.
+proc group_by_gate {order strip} {
+  set groups [dict create]
+  set index 0
+  set keyed {}
+  foreach inst $order {
+    set gate [nearest_gate [$inst findITerm CLK]]
+    if {$gate eq ""} {
+      lappend keyed [list $index 0 "" $index $inst]
+    } else {
+      dict lappend groups $gate [list $index $inst]
+    }
+    incr index
+  }
+  dict for {gate members} $groups {
+    set middle [lindex [lindex $members [expr {[llength $members] / 2}]] 0]
+    set position 0
+    foreach inst [serpentine [lmap member $members {lindex $member 1}] $strip] {
+      lappend keyed [list $middle 1 $gate $position $inst]
+      incr position
+    }
+  }
+  puts "scan: [dict size $groups] clock gate groups placed in the path"
+  set keyed [lsort -integer -index 3 $keyed]
+  set keyed [lsort -index 2 $keyed]
+  set keyed [lsort -integer -index 1 $keyed]
+  set keyed [lsort -integer -index 0 $keyed]
+  lmap entry $keyed {lindex $entry 4}
+}
+
+set group_by_gate [expr {[info exists ::env(SCAN_GROUP_BY_GATE)] && $::env(SCAN_GROUP_BY_GATE)}]
+
 set chains {}
 set chain_clocks {}
 foreach {port count} $chain_plan {
   set order [serpentine [dict get $domain_flops $port] $strip]
+  if {$group_by_gate} {
+    set order [group_by_gate $order $strip]
+  }
   set total [llength $order]
   for {set index 0} {$index < $count} {incr index} {
     set first [expr {$index * $total / $count}]
