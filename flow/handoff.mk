@@ -34,6 +34,22 @@ $(HANDOFF_DIR)/model_%.sdc: constraints/%.sdc
 # Views of one database
 # -----------------------------------------------------------------------------
 
+# The databases named in HANDOFF_OPEN_SPEF take the SPEF of each corner from
+# the open extractor (flow/extract.tcl), which sign-off's extraction equals,
+# in place of the router's: revision B, whose final timing reads it too.
+HANDOFF_OPEN_SPEF ?= revb
+
+# $(1) name, $(2) database folder, $(3) folder of the extraction rules
+define handoff_open_spef
+for pair in ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min; do \
+	  corner=$$$${pair%:*}; rc=$$$${pair#*:}; \
+	  EXTRACT_DEF=$(2)/final/$(DESIGN_NAME).def EXTRACT_RULES=$(3)/rules.openrcx.sky130A.$$$$rc.calibre \
+	    EXTRACT_SPEF=$(HANDOFF_DIR)/$(1)/$(DESIGN_NAME)_$$$$corner.spef \
+	    $(OPENROAD) flow/extract.tcl > $(HANDOFF_DIR)/$(1)/extract_$$$$corner.log 2>&1 \
+	    || { grep -E '^(Error|\[ERROR)' $(HANDOFF_DIR)/$(1)/extract_$$$$corner.log; exit 1; }; \
+	done
+endef
+
 # $(1) name, $(2) database folder, $(3) folder of the extraction rules,
 # $(4) the file that stands for those rules
 define handoff_rules
@@ -59,9 +75,11 @@ $(HANDOFF_DIR)/$(1)/$(DESIGN_NAME)_pin_order.cfg: $(PIN_ORDER_CFG)
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$$(HANDOFF_$(1)_VIEWS) &: $(2)/final/$(DESIGN_NAME).odb flow/handoff.tcl $(4)
+$$(HANDOFF_$(1)_VIEWS) &: $(2)/final/$(DESIGN_NAME).odb flow/handoff.tcl $(4) $(if $(filter $(1),$(HANDOFF_OPEN_SPEF)),flow/extract.tcl)
 	@mkdir -p $(HANDOFF_DIR)/$(1)
-	$$(HANDOFF_$(1)_ENV) HANDOFF_STEP=views $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/$(1)/views.log 2>&1
+	$$(HANDOFF_$(1)_ENV) HANDOFF_STEP=views $(if $(filter $(1),$(HANDOFF_OPEN_SPEF)),HANDOFF_OPEN_SPEF=1) \
+	  $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/$(1)/views.log 2>&1
+	$(if $(filter $(1),$(HANDOFF_OPEN_SPEF)),$(call handoff_open_spef,$(1),$(2),$(3)))
 
 $(HANDOFF_DIR)/$(1)/$(DESIGN_NAME)_%.sdc: constraints/%.sdc $(HANDOFF_DIR)/$(1)/$(DESIGN_NAME)_ss_100C_1v60.spef \
                                           flow/handoff.tcl $(HANDOFF_SRAM_LIBS)

@@ -31,17 +31,17 @@ dibr_eco,synth_cells,63301
 dibr_eco,timed_endpoints,69463
 dibr_eco,wire_length_um,5.09531e+06
 dibr_revb,bench_pixels_per_clock,3.91
-dibr_revb,cell_area_um2,945499
+dibr_revb,cell_area_um2,917052
 dibr_revb,core_area_um2,6.80032e+06
 dibr_revb,die_area_um2,6.864e+06
 dibr_revb,die_aspect,1.41818
 dibr_revb,excepted_endpoints,1420
 dibr_revb,exceptions,14
-dibr_revb,hold_slack_ns,0.098318
+dibr_revb,hold_slack_ns,0.028012
 dibr_revb,max_delays_ns,49.615
 dibr_revb,period_ns,9.615
-dibr_revb,power_mw,239.304
-dibr_revb,setup_slack_ns,0.144324
+dibr_revb,power_mw,234.772
+dibr_revb,setup_slack_ns,0.135333
 dibr_revb,synth_cells,62786
 dibr_revb,timed_endpoints,69403
-dibr_revb,wire_length_um,4.89841e+06
+dibr_revb,wire_length_um,4.99908e+06
