@@ -471,47 +471,57 @@ are never committed.
 =============
 
 Revision B is the block built again from synthesis on the updated kit, run
-R13 at commit 8e34724 (Lobatse-DIBR Block Specification, section 13). It
-replaces the ECO database of release 1.4 in a top on the updated kit: its
-outline, pin names, shapes, layers and order, port budgets and function are
-those of release 1.4, and ``scripts/lef_compare.py`` finds its abstract equal
-to the committed one in outline, pins and pin shapes. Only the antenna values
-of 284 pins differ, since they follow the inner routing. ``make handoff``
-writes its views into ``build/handoff/revb``, with the same files as those of
-the other two databases. None of them is committed.
+R15 at commit f4cb592 (Lobatse-DIBR Block Specification, section 13), from
+the RTL freeze of commit 3c96444, which clocks each SRAM's write port
+through a clock gate and leaves the function unchanged. It replaces the ECO
+database of release 1.4 in a top on the updated kit: its outline, pin names,
+shapes, layers and order, port budgets and function are those of release
+1.4, and ``scripts/lef_compare.py`` finds its abstract equal to the
+committed one in outline, pins and pin shapes. Only the antenna values of
+270 pins differ, since they follow the inner routing. ``make handoff``
+writes its views into ``build/handoff/revb``, with the same files as those
+of the other two databases. None of them is committed.
 
 The following table gives what differs between the ECO database of release
-1.4 (run R11) and revision B (run R13) for the chip top, by the sign-off
-command on the raised tables unless the row says otherwise. A top balanced to
-the ECO database's models must take the revision's, whose ring_clk arrives
-0.16 ns earlier at ss.
+1.4 (run R11) and revision B (run R15) for the chip top, by the sign-off
+command on the raised tables unless the row says otherwise. A top balanced
+to the ECO database's models must take the revision's: its core_clk arrives
+0.12 ns earlier at the port registers at ss, and its ring_clk 0.09 ns
+earlier.
 
 ==============================  =========================  ==========================
-Figure                          Release 1.4 (R11)          Revision B (R13)
+Figure                          Release 1.4 (R11)          Revision B (R15)
 ==============================  =========================  ==========================
-Standard-cell instances         89,232                     78,373
-Standard-cell area              956,630 um2                930,395 um2
-Power at the workload           260.2 mW                   255.0 mW
-IR drop, VPWR and VGND          2.19 and 2.06 mV           2.19 and 2.06 mV
-Setup slack at ss               +0.367 ns                  +0.188 ns
-Hold slack at ff                +0.067 ns                  +0.061 ns
-Mean core_clk arrival at the    4.411 ns (ss), 2.465 ns    4.417 ns (ss), 2.469 ns
-port registers                  (tt), 1.639 ns (ff)        (tt), 1.647 ns (ff)
-Mean ring_clk arrival at the    2.941 ns (ss), 1.632 ns    2.782 ns (ss), 1.531 ns
-port registers                  (tt), 1.090 ns (ff)        (tt), 1.016 ns (ff)
-core_clk port register skew,    0.188 ns                   0.250 ns (0.394 ns in the
-func, ss                                                   shift mode)
+Standard-cell instances         89,232                     80,412
+Standard-cell area              956,630 um2                917,052 um2
+Power at the workload           260.2 mW                   234.8 mW
+IR drop, VPWR and VGND          2.19 and 2.06 mV           1.62 and 1.53 mV
+Setup slack at ss               +0.367 ns                  +0.135 ns
+Hold slack at ff                +0.067 ns                  +0.028 ns
+Mean core_clk arrival at the    4.411 ns (ss), 2.465 ns    4.288 ns (ss), 2.389 ns
+port registers                  (tt), 1.639 ns (ff)        (tt), 1.585 ns (ff)
+Mean ring_clk arrival at the    2.941 ns (ss), 1.632 ns    2.849 ns (ss), 1.581 ns
+port registers                  (tt), 1.090 ns (ff)        (tt), 1.051 ns (ff)
+core_clk port register skew,    0.188 ns                   0.225 ns
+func, ss
+SPEF of the hand-off views      router's extraction        open extractor, as sign-off
 Largest model difference        10 ps at ss, 2 ps at ff    9 ps at ss, 1 ps at ff
 Kit                             updated kit                updated kit
 ==============================  =========================  ==========================
 
 Both databases belong to the updated kit, and a top on the kit as installed
-takes the frozen database (section 11). The revision's SPEF views and timing
-models come, as those of the other databases, from the router's extraction
-with the update's raised rules, while its final timing and its sign-off read
-the open extractor's. The timing models agree with the revision's own timing
-on the same SPEF within 9 ps at ss and 1 ps at ff in the functional mode, and
-within 7 ps at ss in the shift mode.
+takes the frozen database (section 11). The revision's SPEF views come from
+the open extractor with the update's raised rules, the parasitics that its
+final timing and its sign-off read (equal to the final timing's SPEF apart
+from the date line), and its timing models are written from them. The
+models agree with the revision's own timing on the same SPEF within 9 ps at
+ss and 1 ps at ff in the functional mode, and within 7 ps at ss and 1 ps at
+ff in the shift mode. The port slacks of the block differ by up to 0.31 ns
+at ss between the open extractor's SPEF and the router's, in both
+directions (up_data[0]: hold 0.308 ns lower, setup 0.278 ns higher), since
+the open extractor reads more capacitance on long upper-layer nets and the
+port budgets count from the mean clock arrival of the extracted trees. A top
+that reads the revision's views therefore sees the figures of sign-off.
 
 13 Estimates
 ============

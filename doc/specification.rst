@@ -1701,6 +1701,8 @@ west port registers, which the open extractor puts later behind the trunk nets
 that the SDC picked before any parasitics were read. The revision reads the
 SDC again at each stage once its wires have parasitics, and its hold margin
 of 0.05 ns is the one above; no allowance for the number of corners is kept.
+From R15 on, the revision's hold repairs also keep nothing beyond that
+margin at ends that already meet it (section 13.7).
 
 13.4 Clock Trees
 ----------------
@@ -1730,41 +1732,45 @@ of 0.15 ns at the tree step gives every gated subtree equal levels, and took
 sign-off's skew of the frozen netlist from 0.491 ns to 0.462 ns. On the
 revision (trial H of R12) it gave 0.581 ns for 25,698 um2 and 5.6 mW more,
 so it is not used. Evening the trees out on the open extractor's parasitics
-has not been tried.
+has not been tried. With the scan order of section 13.7 the trees of R15
+have 2,722 cells (27,871 um2, 32.80 mW) against 3,270 in R14, and sign-off
+reads 0.534 ns over all core_clk registers and 0.225 ns at the port
+registers, still above both aims.
 
 13.5 Results
 ------------
 
-Run R13 is the revision of commit 8e34724, built by ``make revb`` at 8
-threads. The following table gives the recovery targets against the ECO
-database of release 1.4, by the sign-off command with the raised tables.
+Run R15 is the revision of commit f4cb592 (the RTL freeze of section 13.6 and
+the flow of section 13.7), built by ``make revb`` at 8 threads. The following
+table gives the recovery targets against the ECO database of release 1.4, by
+the sign-off command with the raised tables; R13 is the last run on the
+frozen RTL.
 
-===============================  ==============  ==============  ==============
-Figure                           R11             R13             Target
-===============================  ==============  ==============  ==============
-Power at the workload            260.19 mW       255.04 mW       247.19 mW
-Standard-cell area               956,630 um2     930,395 um2     908,798 um2
-Placed standard cells            89,232          78,373          none
-Setup slack at ss                +0.367 ns       +0.188 ns       >= 0
-Hold slack at ff                 +0.067 ns       +0.061 ns       >= 0
-Clock skew, all registers        0.498 ns        0.643 ns        0.30 ns
-Clock skew, port registers       0.188 ns        0.250 ns        under 0.20 ns
-Clock network power              40.05 mW        36.19 mW        none
-===============================  ==============  ==============  ==============
+===============================  ==============  ==============  ==============  ==============
+Figure                           R11             R13             R15             Target
+===============================  ==============  ==============  ==============  ==============
+Power at the workload            260.19 mW       255.04 mW       234.77 mW       247.19 mW
+Standard-cell area               956,630 um2     930,395 um2     917,052 um2     908,798 um2
+Placed standard cells            89,232          78,373          80,412          none
+Setup slack at ss                +0.367 ns       +0.188 ns       +0.135 ns       >= 0
+Hold slack at ff                 +0.067 ns       +0.061 ns       +0.028 ns       >= 0
+Clock skew, all registers        0.498 ns        0.643 ns        0.534 ns        0.30 ns
+Clock skew, port registers       0.188 ns        0.250 ns        0.225 ns        under 0.20 ns
+Clock network power              40.05 mW        36.19 mW        33.33 mW        none
+===============================  ==============  ==============  ==============  ==============
 
-On R13 the flow's final timing agrees with the sign-off command within
-0.9 ps at the worst setup slack, 0.0 ps at the worst hold slack and 1.9 ps in
+On R15 the flow's final timing agrees with the sign-off command within
+0.2 ps at the worst setup slack, 0.1 ps at the worst hold slack and 8.7 ps in
 the shift mode, and within 4 ps (0.04% of the period) at each of the 1,000
 worst setup endpoints, inside the bound of section 13.2.
 
-Both recovery targets are missed after the three attempts of run R12 (the
-margins, the placement and clock tree, and synthesis with the derived margins
-and the open extractor), and they stand in the sign-off command's pending
-list with their figures. Two thirds of the power are the macros and the
-registers, whose clock pins the layout cannot change: the SRAMs' Liberty
-gives every clock edge the same energy whether a port is selected or not.
-Gating the SRAM clocks of an idle port would take most of the macros'
-59.4 mW of Liberty power, but that is a change of the RTL and of the plan.
+The power target is met, 9.8% under R11, by the gated SRAM write clocks
+(section 13.6). The area target is missed after five attempts: the three of
+run R12 (the margins, the placement and clock tree, and synthesis with the
+derived margins and the open extractor), R14 (the gated write clocks, which
+cost area) and R15 (the repairs' own allowances, section 13.7). R15 is 4.1%
+under R11, and its figure stands in the sign-off command's pending list.
+Both skew aims are missed.
 
 13.6 Gated SRAM Write Clocks
 ----------------------------
@@ -1798,3 +1804,44 @@ the revision bounds each inferred gate at 16 bits, which gives back the
 frozen netlist's choice. The revision's netlist is proved equivalent to the
 revision's RTL, not to the frozen RTL, since the two differ at the macros'
 clock pins. Both RTL versions pass the locked testbench.
+
+13.7 Repair Allowances and Scan Order
+-------------------------------------
+
+The breakdown of R14 gave three causes of area that no margin of this
+section asks for. The savings below were estimated from R14's breakdown and
+its logs during the trials of run R15, and are written here after them.
+
+* The hold repair of the router pads ends that already meet the hold margin,
+  unless told to keep nothing there. In R14 the routed round found 3 ends
+  under 0.05 ns and added 2,089 hold cells, and sign-off then read +0.098 ns;
+  R14 has 5,243 hold cells (25,442 um2) against 1,436 in R13. Expected: most
+  of the 25,442 um2. The revision's hold repairs keep nothing beyond the
+  margin of section 13.3.
+* The scan chains ran through the flops by location alone, so a chain hopped
+  between a gated and a free clock branch wherever their flops lay side by
+  side. In R14, 1,436 of the 2,040 scan data inputs behind hold cells took
+  their shift data across such a hop. The revision keeps each clock gate's
+  flops together in the chain, at the place of the group's middle flop, so a
+  chain crosses between branches only where a group begins and ends (25
+  gates on ring_clk and 87 on core_clk). Expected: most of the hold cells on
+  scan data inputs that the padding leaves.
+* On global routes the setup repair sizes all cells together whenever an end
+  fails, for slack and area. With the first two changes, 5 ends missed by at
+  most 0.036 ns and the repair resized 7,187 cells, 6,981 of them up, for
+  about 20,000 um2, leaving +0.39 ns that nothing later gave back. The
+  revision's repair on global routes changes only cells of failing paths.
+  Expected: most of the 20,000 um2.
+
+The measured savings (R15, section 2): the three together take the area from
+945,499 um2 to 917,052 um2, with 135 hold cells; the padding alone saves
+3,115 um2 and leaves 866 hold cells. Scan shift and the equivalence check
+pass on the new chain order.
+
+What remains lies in the repair after the clock tree. It starts from
+-3.6 ns on 2,318 ends, most of them enables and data of wide register banks
+whose 165 high-fanout nets synthesis leaves to layout, and it resizes about
+24,000 cells and adds about 8,000 buffers however its margin or price of
+speed is set. The area target of 908,798 um2 is therefore missed after five
+attempts, by 8,254 um2 (R15).
+

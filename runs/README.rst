@@ -36,6 +36,7 @@ R11     05cb980    ECO         +0.367    0.000     +0.067    n/a       0      0.
 R12     fb39f54    trials      +0.044    0.000     +0.071    601 (2)   0      0.926 mm2 cells (trial G)       ``r12_revision_b_trials.rst``
 R13     8e34724    sign-off    +0.188    0.000     +0.061    1534 (2)  0      0.930 mm2 cells, SIGNOFF OPEN   ``r13_revision_b.rst``
 R14     3c96444    sign-off    +0.144    0.000     +0.098    799 (2)   0      0.945 mm2 cells (3)             ``r14_revision_b_sram_clocks.rst``
+R15     f4cb592    sign-off    +0.135    0.000     +0.028    1008 (2)  0      0.917 mm2 cells, SIGNOFF OPEN   ``r15_revision_b_repair_allowances.rst``
 ======  =========  ==========  ========  ========  ========  ========  =====  ==============================  ================================
 
 (1) overflow after the first global route, in R03 to R05 as gcell edges one

@@ -19,7 +19,7 @@ updated kit, as a drop-in for the ECO database in the chip top. The frozen
 database was built by make from an empty build folder at commit 445cfc9 (run
 R08). The ECO database was built by make at commit 05cb980 in a copy of that
 build folder, where make found the frozen database up to date (run R11).
-Revision B was built by `make revb` at commit 8e34724 (run R13). The table
+Revision B was built by `make revb` at commit f4cb592 (run R15). The table
 below gives each target of the specification against the figures that the
 sign-off command measured on them, in runs of its checks with --record
 (frozen: bench, size, placement, routing, power, slack, exceptions,
@@ -27,26 +27,26 @@ constrained, goals; ECO: the same, frozen, electrical and clocks; revision B:
 a whole run), and that the release runs of the frozen and ECO configurations
 confirm (below). See `runs/` for every run.
 
-| Target | Specification | Frozen (R08) | ECO (R11) | Revision B (R13) |
+| Target | Specification | Frozen (R08) | ECO (R11) | Revision B (R15) |
 |---|---|---|---|---|
-| Core clock, setup | 9.615 ns at ss with 5% OCV, slack >= 0 | +0.623 ns | +0.367 ns (raised RC) | +0.188 ns (raised RC) |
-| Hold | slack >= 0 at every corner | +0.075 ns (ff) | +0.067 ns (ff, raised RC) | +0.061 ns (ff, raised RC) |
+| Core clock, setup | 9.615 ns at ss with 5% OCV, slack >= 0 | +0.623 ns | +0.367 ns (raised RC) | +0.135 ns (raised RC) |
+| Hold | slack >= 0 at every corner | +0.075 ns (ff) | +0.067 ns (ff, raised RC) | +0.028 ns (ff, raised RC) |
 | Setup margin for the kit update | frozen slack above the loss that the ECO takes (Block Specification, section 10.7) | +0.623 ns, 0.411 ns required | loss 0.256 ns (0.238 raised RC, 0.018 ECO) | not needed, built on the updated kit |
-| Throughput | >= 2.8 pixels per clock | 3.91 (workload run) | same RTL | same RTL |
-| Synthesized cells | 85,000 planned, at most 169,500 | 63,301 (LANES 4) | same netlist | 62,052 (high effort) |
-| Placed standard cells | no limit | 88,814 | 89,232 | 78,373 |
+| Throughput | >= 2.8 pixels per clock | 3.91 (workload run) | same RTL | 3.91 (workload run, the revision's RTL) |
+| Synthesized cells | 85,000 planned, at most 169,500 | 63,301 (LANES 4) | same netlist | 62,786 (high effort, the revision's RTL) |
+| Placed standard cells | no limit | 88,814 | 89,232 | 80,412 |
 | Die area | under 7 mm2 | 6.864 mm2 (3,120 x 2,200 um) | unchanged | unchanged |
 | Die aspect | at most 1.5 | 1.418 | unchanged | unchanged |
-| Utilization | 56% at placement | 56.9% final (placed cells) | 57.0% final (placed cells) | 56.6% final (placed cells) |
+| Utilization | 56% at placement | 56.9% final (placed cells) | 57.0% final (placed cells) | 56.4% final (placed cells) |
 | Routing layers | signals met1 to met5, grid on met4 and met5 | as required, 0 router violations | as required, 0 router violations | as required, 0 router violations |
-| Clock skew | port registers within 0.5 ns (func) | 0.182 ns; 0.491 ns over all registers | 0.188 ns; 0.498 ns over all registers | 0.250 ns; 0.643 ns over all registers |
-| Static IR drop | 3% per rail | 0.12% (2.19 mV), estimate | 0.12% (2.19 mV), estimate | 0.12% (2.19 mV), estimate |
-| Power | no limit (plan estimate 197 mW) | 256.2 mW at the workload, estimate | 260.2 mW, estimate | 255.04 mW, estimate |
+| Clock skew | port registers within 0.5 ns (func) | 0.182 ns; 0.491 ns over all registers | 0.188 ns; 0.498 ns over all registers | 0.225 ns; 0.534 ns over all registers |
+| Static IR drop | 3% per rail | 0.12% (2.19 mV), estimate | 0.12% (2.19 mV), estimate | 0.09% (1.62 mV), estimate |
+| Power | no limit (plan estimate 197 mW) | 256.2 mW at the workload, estimate | 260.2 mW, estimate | 234.77 mW, estimate |
 | DRC, LVS, antennas | clean | clean (SRAMs as the kit's black boxes) | clean (SRAMs as the kit's black boxes) | clean (SRAMs as the kit's black boxes) |
 | Banned cells of the kit update | none in the ECO database | 2,483 (2.80%), replaced by the ECO | 0 | 0 (the update's don't-use list from synthesis on) |
 | ECO changes | at most 8% of standard cells, no macro or pin moved | n/a | 3.28% (418 added, 2,495 resized, 0 moved); 4.15% by the sign-off goal; 0 macros, 0 pins | n/a |
-| Coverage | 90% lines and branches | 99.67% / 98.70% (release run of R08) | same RTL | same RTL, passed in the whole run |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 (release run of R08) | same RTL | same RTL, passed in the whole run |
+| Coverage | 90% lines and branches | 99.67% / 98.70% (release run of R08) | same RTL | 99.67% / 98.70%, passed in the whole run |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 (release run of R08) | same RTL | 27 of 30, 19 of 20, passed in the whole run |
 
 Figures that involve the SRAMs rest on their typical-only Liberty and are
 estimates. The ECO and revision B figures are timed with the kit update's
@@ -54,16 +54,18 @@ raised capacitance.
 
 Revision B has its own recovery targets, each at least 5% under R11, and its
 own aims for clock skew (Block Specification, section 13). The table below
-gives them against R13 and against R14, the revision with gated SRAM write
-clocks at commit 3c96444, by the sign-off command's whole run of each.
+gives them against R14, the first revision with gated SRAM write clocks
+(commit 3c96444), and R15, the same RTL with the repairs' own allowances
+taken out (commit f4cb592), by the sign-off command's whole run of each.
 
-| Target of revision B | Aim | R11 | R13 | R14 |
+| Target of revision B | Aim | R11 | R14 | R15 |
 |---|---|---|---|---|
-| Power at the workload | 247.19 mW | 260.19 mW | 255.04 mW (2.0% under R11), missed | 239.30 mW (8.0% under R11), met |
-| Standard-cell area | 908,798 um2 | 956,630 um2 | 930,395 um2 (2.7% under R11), missed | 945,499 um2 (1.2% under R11), missed |
-| Clock skew, all core_clk registers | 0.30 ns | 0.498 ns | 0.643 ns, missed | 0.703 ns, missed |
-| Clock skew, port registers | under 0.20 ns | 0.188 ns | 0.250 ns, missed | 0.315 ns, missed |
-| Flow's final timing against sign-off | worst slacks within 20 ps, 1,000 worst setup endpoints within 2% | not met (up to 3.29%) | met: 2 ps, and 4 ps (0.04%) | worst slacks within 4 ps and 7 ps; endpoints not compared |
+| Power at the workload | 247.19 mW | 260.19 mW | 239.30 mW (8.0% under R11), met | 234.77 mW (9.8% under R11), met |
+| Standard-cell area | 908,798 um2 | 956,630 um2 | 945,499 um2 (1.2% under R11), missed | 917,052 um2 (4.1% under R11), missed |
+| Clock skew, all core_clk registers | 0.30 ns | 0.498 ns | 0.703 ns, missed | 0.534 ns, missed |
+| Clock skew, port registers | under 0.20 ns | 0.188 ns | 0.315 ns, missed | 0.225 ns, missed |
+| Clock network power | none | 40.05 mW | 36.82 mW | 33.33 mW |
+| Flow's final timing against sign-off | worst slacks within 20 ps, 1,000 worst setup endpoints within 2% | not met (up to 3.29%) | met: 6 ps, and 7 ps (0.08%) | met: 9 ps, and 4 ps (0.04%) |
 | Drop-in for release 1.4 | same outline, pins, pin shapes and order | n/a | the abstracts agree; sign-off's frozen check passes | the same |
 
 ## RTL freeze
@@ -101,9 +103,12 @@ versions pass the locked testbench. Its flow settings stand in
 
 Release 2.0, which is to carry revision B, is not named. Its release runs, a
 `signoff run --release` of all three configurations from a clean checkout,
-have not been made, and revision B is not signed off: its recovery targets
-stand in `signoff/pending` (below). Release 1.4's databases still build: a
-fresh clone of commit 1990c15 with an empty build folder, run as CI runs it,
+have not been made, and revision B is not signed off: its area target stands
+in `signoff/pending` (below), and `--release` accepts nothing open. Release
+1.4's databases still build: a fresh clone of commit f4cb592 with an empty
+build folder (`make gds eco NUM_CORES=8`) built the frozen and ECO databases
+with final DEFs byte for byte those of R08 and R11, and a fresh clone of
+commit 1990c15, run as CI runs it,
 built the frozen and ECO databases with final DEFs byte for byte those of
 R08 and R11, and revision B with that of R13. On those databases the record
 checks of the frozen and ECO configurations passed in partial runs (16 and 17
@@ -211,17 +216,32 @@ Closed:
   models agree with the block within 10 ps at the compared ports of each
   interface in both modes, and the comparison was seen to fail on a model
   with a port's arcs removed.
-- Revision B (R13): `make revb` builds the RTL of 7a9028f from synthesis on
-  the updated kit with the settings of `flow/revision_b.mk`, and
-  `signoff/dibr_revb.toml` signs it off against the ECO database of release
-  1.4 as a drop-in ([frozen]: ports, pins, pin order, outline). The whole
-  sign-off run of R13 gave SIGNOFF OPEN: 29 checks passed, DRC and LVS among
-  them, and only the two recovery goals stand open, in `signoff/pending`. Its
-  final netlist is proved equal to the RTL
-  (`make revb-checks`, and the sign-off command's equiv and rtl checks), its
-  chains pass the shift check, and its abstract equals that of release 1.4
-  in outline, pins and pin shapes (`scripts/lef_compare.py`, seen to fail on
-  a moved pin and a truncated file).
+- Revision B (R15): `make revb` builds the revision's RTL freeze (commit
+  3c96444, gated SRAM write clocks) from synthesis on the updated kit with
+  the settings of `flow/revision_b.mk`, and `signoff/dibr_revb.toml` signs it
+  off against the ECO database of release 1.4 as a drop-in ([frozen]: ports,
+  pins, pin order, outline). The whole sign-off run of R15 gave SIGNOFF OPEN:
+  29 checks passed, DRC and LVS among them, and only the area goal stands
+  open, in `signoff/pending`. Its final netlist is proved equal to the
+  revision's RTL (`make revb-checks`, and the sign-off command's equiv and
+  rtl checks), its chains pass the shift check, and its abstract equals that
+  of release 1.4 in outline, pins and pin shapes (`scripts/lef_compare.py`,
+  seen to fail on a moved pin and a truncated file).
+- Revision B's power target: 234.77 mW in R15 (9.8% under R11), with the
+  gated SRAM write clocks (macros 106.4 to 90.3 mW, Block Specification,
+  section 13.6) and a clock network of 33.33 mW against 40.05 mW in R11.
+- The repairs' own allowances in revision B (R15, Block Specification,
+  section 13.7): the router's hold repair padded ends that already met the
+  hold margin (5,243 hold cells in R14, 135 in R15), the scan chains hopped
+  between gated and free clock branches, and the setup repair on global
+  routes sized all cells for a few failing ends. Together they took
+  28,447 um2 off R14.
+- Revision B's hand-off views: from commit f2e50e4 its SPEF comes from the
+  open extractor, equal to the SPEF that its final timing and sign-off read,
+  and its timing models are written from it; on R15 they agree with the
+  block within 9 ps at ss and 1 ps at ff (Lobatse-DIBR Integration Notes,
+  section 12). The frozen and ECO views keep the router's extraction, and a
+  fresh `make handoff-eco` gave the committed views byte for byte.
 - Area and power breakdown of a routed database (`scripts/cell_breakdown.py`,
   `make breakdown-eco`, `make revb-breakdown`), on the sign-off command's
   per-instance power; its totals equal the sign-off figures, and it was seen
@@ -231,7 +251,7 @@ Closed:
   parallel lower ones and on short nets with many vias, and no option of the
   router closes it (Block Specification, section 13.2). Revision B's final
   timing reads the open extractor's parasitics, equal to sign-off's, with the
-  SDC read behind them. On R13 the worst slacks agree within 2 ps and the
+  SDC read behind them. On R15 the worst slacks agree within 9 ps and the
   1,000 worst setup endpoints within 4 ps (0.04% of the period), where the
   bound is 20 ps and 2% (`make slack-compare`, seen to fail on a mismatched
   pair).
@@ -247,30 +267,26 @@ Closed:
   middle band, and it stays; detailed routing is clean.
 
 Open:
-- Revision B's area target is missed after four attempts (R12 trials B, F
-  and G, and R14): 945,499 um2 in R14 (1.2% under R11) and 930,395 um2 at
-  best in R13 (2.7%), where 5% is asked. It stands in `signoff/pending`.
-  The power target is met by R14 (239.30 mW, 8.0% under R11) with the gated
-  SRAM write clocks of its own RTL freeze. R14's whole sign-off run gave
-  SIGNOFF FAIL only on the stale pending row of the power goal, which was
-  then removed (R14, section 3). R14's area lies above R13's because
-  synthesis draws a different netlist, which needs more setup and hold
-  repair (R14, section 2).
-- Clock skew misses revision B's aims: 0.703 ns over all core_clk registers
-  in R14 and 0.643 ns in R13 (aim 0.30 ns), and 0.315 ns and 0.250 ns at the
-  port registers (aim under 0.20 ns, limit 0.5 ns). The frozen and ECO databases have 0.491 and 0.498 ns, set by
-  gated branches of the hole fill and one gate of z-buffer bank 0 of set 0.
-  A skew bound at the tree step narrowed the gated subtrees but cost 25,698
-  um2 and 5.6 mW on the revision (R12 trial H), and evening out the routed
-  trees on sign-off parasitics was not tried.
+- Revision B's area target is missed after five attempts (R12 trials B, F
+  and G, R14 and R15): 917,052 um2 in R15, 4.1% under R11, where 5% (908,798
+  um2) is asked. It stands in `signoff/pending`. What remains is the setup
+  repair after the clock tree (53,361 um2 of buffers and 32,903 um2 of
+  upsizing in R15), which starts from -3.6 ns on 2,318 ends, most of them the
+  enables of wide register banks whose nets synthesis leaves to layout
+  (record of R15, sections 2 and 5). Release 2.0 therefore cannot be named, since
+  `signoff run --release` accepts nothing open.
+- Clock skew misses revision B's aims: 0.534 ns over all core_clk registers
+  in R15 (aim 0.30 ns), and 0.225 ns at the port registers (aim under
+  0.20 ns, limit 0.5 ns). The frozen and ECO databases have 0.491 and 0.498
+  ns, set by gated branches of the hole fill and one gate of z-buffer bank 0
+  of set 0. A skew bound at the tree step narrowed the gated subtrees but
+  cost 25,698 um2 and 5.6 mW on the revision (R12 trial H), and evening out
+  the routed trees on sign-off parasitics was not tried.
 - The repairs inside the router read its own extraction, with margins
   derived from the measured gap (Block Specification, section 13.3). Revision
   B's closure step after routing reads the sign-off parasitics; on R13 it
-  resized one buffer for slew, and its timing repair branch has not been
-  seen to route clean.
-- Revision B's hand-off SPEF and timing models come from the router's
-  extraction, like those of the other databases, while its final timing and
-  sign-off read the open extractor's.
+  resized one buffer for slew, on R14 and R15 it changed nothing, and its
+  timing repair branch has not been seen to route clean.
 - The frozen and ECO databases' final timing still uses the router's
   extraction, which reads up to 1.6 times less capacitance than sign-off's
   on some long nets; their raised margins cover it (Block Specification,
