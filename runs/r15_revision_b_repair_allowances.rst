@@ -70,10 +70,16 @@ P      D, no inferred clock gates                      n/a         n/a          
 Q      D, clkbuf_2 among the tree's buffers            n/a         n/a               more area at the tree, stopped
 R      D, synthesis buffers nets to 16 or more pins    n/a         n/a               -2.82 ns routed, closure stopped
 S      D, synthesis buffers nets to 32 or more pins    923,373     +0.267 / +0.040   more area on global routes
+T      D, slew margin 10% (2)                          918,308     +0.197 / +0.044   no gain
+U      D, sink slew bound 0.26 ns at the tree (2)      922,860     +0.108 / +0.026   more area
 =====  ==============================================  ==========  ================  ==================================
 
 (1) on the open extractor's parasitics of the routed database, which the
 closure step then repaired; its final timing was not read.
+
+(2) at 3 threads, beside the clean make signoff run of section 3; T's
+figures are the closure step's reading of the routed database, which met
+both aims.
 
 Trial A removed nearly all hold cells (132, 810 um2), but its area fell by
 only 12,450 um2: on global routes 5 ends missed setup by at most 0.036 ns,
@@ -101,7 +107,8 @@ started from -2.74 ns and ended 2,300 to 4,200 um2 below D, but the repair on
 global routes gave more back than that, and R's routed database missed setup
 by 2.82 ns on the open extractor's parasitics. Keeping the placer's repairs
 (K), a denser placement (L, M), wider tree clusters (N), no inferred gates
-(P) and smaller tree buffers (Q) all gave more area at the tree step. The
+(P) and smaller tree buffers (Q) all gave more area at the tree step, and
+a lower slew margin (T) or a looser sink slew bound (U) gave none back. The
 scan enable tree has about 1,580 buffers (10,500 um2, 10 SCE pins each); its
 pins read 0.2 to 0.4 ns of slew at ss, so a tree of buf_4 leaves built for
 the 0.6 ns aim would still need about 1,300 of them, and it was not rebuilt.
@@ -169,6 +176,18 @@ ss and 1 ps at ff; from commit f2e50e4 the revision's hand-off SPEF comes
 from the open extractor, equal to the final timing's SPEF apart from its
 date line, and the models agree within 9 ps and 1 ps in the functional mode
 and 7 ps and 1 ps in the shift mode.
+
+The closure step changed nothing on R15. Its repair branch ran on trial C,
+which was built again at 4 threads from commit 654e8dc as trial C2 (hold
+padding off, old scan order, old repair on global routes): on the open
+extractor's parasitics the routed database missed hold by 0.023 ns and had 3
+slew and capacitance violations, and the closure step resized or added 47
+cells, routed 24 nets again with 0 router violations and 0 antenna
+violations, and read +0.116 ns and +0.021 ns before its own extraction. A
+partial sign-off run on that database (``--only
+routing,slack,electrical,antenna``, ``excerpts/r15_trial_c2_closure.txt``)
+passed all four checks with +0.106 ns of setup and +0.019 ns of hold. DRC
+was not run on it, and no trial has yet needed the branch's setup repair.
 
 4 Area and Power
 ================

@@ -285,8 +285,11 @@ Open:
 - The repairs inside the router read its own extraction, with margins
   derived from the measured gap (Block Specification, section 13.3). Revision
   B's closure step after routing reads the sign-off parasitics; on R13 it
-  resized one buffer for slew, on R14 and R15 it changed nothing, and its
-  timing repair branch has not been seen to route clean.
+  resized one buffer for slew, and on R14 and R15 it changed nothing. Its
+  repair branch routed clean on a trial of R15 (hold and slew repair, 47
+  cells, 24 nets routed again), where the sign-off command's routing,
+  antenna, electrical and slack checks passed (DRC not run); its setup
+  repair has not yet been needed by any build.
 - The frozen and ECO databases' final timing still uses the router's
   extraction, which reads up to 1.6 times less capacitance than sign-off's
   on some long nets; their raised margins cover it (Block Specification,
