@@ -225,10 +225,15 @@ most of what layout adds to the netlist.
 ==============
 
 The area target stays open at 4.1% under R11. What remains is the repair
-after the clock tree, and its cause lies in synthesis: the 165 nets that
+after the clock tree, and its cause lies in the netlist: the 165 nets that
 drive the enables and data of wide register banks are left to layout, and
 the tree step meets them at -3.6 ns. Buffering them in synthesis (trials R
-and S) moved the area to the repair on global routes. Copies of the
-registers that drive the widest banks would split those nets at their
-source; they change the registers that the equivalence, reset and scan
-checks see, and were not tried.
+and S) moved the area to the repair on global routes. Register copies do
+not reach them: a synthesis with ``set_register_copies -max_fanout 32`` (in
+a copy of the script, stopped after synthesis) made no copy, since the
+registers behind those nets have no reset or sit on untimed paths (SEQ-021),
+and the widest nets are driven by decode logic rather than by a register.
+The next step is therefore in the RTL: a write-enable decode of its own
+for each group of a bank's entries, or one computed a stage earlier, would
+split those nets at their source. That needs a reason from these paths and
+a new freeze, and was not tried.
