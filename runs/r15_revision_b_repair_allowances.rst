@@ -177,6 +177,15 @@ from the open extractor, equal to the final timing's SPEF apart from its
 date line, and the models agree within 9 ps and 1 ps in the functional mode
 and 7 ps and 1 ps in the shift mode.
 
+After the commit of the hand-off change, ``make signoff NUM_CORES=8`` ran
+in a fresh clone of commit f2e50e4 with an empty build folder (132 minutes,
+exit 0, ``excerpts/r15_clean_make_signoff.txt``). It built the frozen and
+ECO databases with the final DEFs of R08 and R11 and R11's ECO counts, and
+revision B with R15's final DEF, and gave SIGNOFF PASS for the frozen (30
+checks) and ECO (32 checks) configurations and SIGNOFF OPEN for revision B
+(30 checks passed, its record check among them against the figures of this
+run; only the area goal open).
+
 The closure step changed nothing on R15. Its repair branch ran on trial C,
 which was built again at 4 threads from commit 654e8dc as trial C2 (hold
 padding off, old scan order, old repair on global routes): on the open

@@ -105,10 +105,17 @@ Release 2.0, which is to carry revision B, is not named. Its release runs, a
 `signoff run --release` of all three configurations from a clean checkout,
 have not been made, and revision B is not signed off: its area target stands
 in `signoff/pending` (below), and `--release` accepts nothing open. Release
-1.4's databases still build: a fresh clone of commit f4cb592 with an empty
-build folder (`make gds eco NUM_CORES=8`) built the frozen and ECO databases
-with final DEFs byte for byte those of R08 and R11, and a fresh clone of
-commit 1990c15, run as CI runs it,
+1.4's databases still build and sign off: `make signoff NUM_CORES=8` in a
+fresh clone of commit f2e50e4 with an empty build folder built the frozen
+and ECO databases with final DEFs byte for byte those of R08 and R11 and the
+ECO counts of R11 (3.28%), then revision B with the final DEF of R15, and
+ran the project's own checks and all three configurations in 132 minutes
+with exit 0: frozen SIGNOFF PASS (30 checks, record check passed), ECO
+SIGNOFF PASS (32 checks, record and rebuilt checks passed), revision B
+SIGNOFF OPEN (30 checks passed, the record check among them; only the area
+goal open) (`runs/excerpts/r15_clean_make_signoff.txt`). A fresh clone of
+commit f4cb592 (`make gds eco NUM_CORES=8`) had given the same two DEFs, and
+a fresh clone of commit 1990c15, run as CI runs it,
 built the frozen and ECO databases with final DEFs byte for byte those of
 R08 and R11, and revision B with that of R13. On those databases the record
 checks of the frozen and ECO configurations passed in partial runs (16 and 17
@@ -304,6 +311,12 @@ Open:
   (above), but the ECO keeps its aim, since changing its inputs would change
   the ECO database of release 1.4. Hold on the ECO database is +0.067 ns, at
   the upstream input ports, against +0.075 ns on the frozen database.
+- The sign-off command's equiv check passes on all three databases but notes
+  that it is not a full proof: about 640 of 46,750 compare points, in the
+  hole fill's sum and divide lanes, rest on 20,000 random cycles. The
+  project's eqcheck returned EQUIVALENT, with its certificate checked, on
+  the frozen database and on revision B (R15) in the clean `make signoff`
+  run below; for the ECO database that run did not call it.
 - The functional mode's model comparison leaves out the reset ports, which
   are timed through a max-delay exception that the comparison does not load.
   The shift mode's comparison covers them.
@@ -346,9 +359,9 @@ revb-breakdown` and `make breakdown-eco` (area and power by category, after a
 sign-off run with the power check), `make slack-compare` and `make
 rc-compare` (the flow's timing and parasitics against a sign-off run),
 `make signoff` (the three databases to GDS and their three sign-off
-configurations with the project's own checks, about three and a half hours at
-8 threads and 30 GB, not yet run as one call; pass `SIGNOFF_FLAGS=--record`
-or `--release`), and `make model` (the Murphi models, outside CI; needs the
+configurations with the project's own checks, 132 minutes at 8 threads from
+a clean clone of commit f2e50e4; pass `SIGNOFF_FLAGS=--record` or
+`--release`), and `make model` (the Murphi models, outside CI; needs the
 `rumur` package).
 
 ## Tools
