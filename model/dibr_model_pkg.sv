@@ -391,6 +391,37 @@ package dibr_model_pkg;
     return drop;
   endfunction
 
+  // Beats of a frame, the sof beat included, that a stream can take before
+  // the frame starts
+  localparam int HOLD_BEATS = 4;
+
+  typedef enum int {
+    RESET_STARTS,
+    RESET_LOST,
+    RESET_EITHER
+  } reset_fate_t;
+
+  // Fate at a core reset alone of a frame that was due to start or running,
+  // from the beats of it that each stream had taken (up, depth, vector). The
+  // inputs keep every beat they took, so a frame that had not started starts
+  // after the clear and one that had started is lost, whichever streams had
+  // passed its sof beat on. The ports prove a start only once a stream has
+  // taken more than HOLD_BEATS beats, and rule it out only while a stream has
+  // not taken the sof beat. Between the two, both fates are allowed.
+  function automatic reset_fate_t core_reset_fate(int taken [3]);
+    for (int s = 0; s < 3; s++) begin
+      if (taken[s] > HOLD_BEATS) begin
+        return RESET_LOST;
+      end
+    end
+    for (int s = 0; s < 3; s++) begin
+      if (taken[s] == 0) begin
+        return RESET_STARTS;
+      end
+    end
+    return RESET_EITHER;
+  endfunction
+
   // ===========================================================================
   // Parameter transfer
   // ===========================================================================

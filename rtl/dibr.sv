@@ -58,6 +58,7 @@ module dibr #(
   logic ring_rst_n_sync;
   logic held_rst_n_raw;
   logic held_rst_n_sync;
+  logic keep_rst_n_sync;
 
   dibr_reset_sync u_core_reset_sync (
     .clk       (core_clk),
@@ -85,12 +86,31 @@ module dibr #(
     .rst_n_out (held_rst_n_sync)
   );
 
+  // The input streams' skid buffers and seek state keep the beats that they
+  // took through a core reset alone, and are cleared, as at power-up, only
+  // while both resets are asserted. The same two pins meet ahead of a
+  // core_clk synchronizer.
+  dibr_reset_sync u_keep_reset_sync (
+    .clk       (core_clk),
+    .rst_n_in  (held_rst_n_raw),
+    .test_mode (test_mode),
+    .rst_n_out (keep_rst_n_sync)
+  );
+
   // Held-bank reset only with both resets
   // Both chains sample the pins at the same ring_clk edges, so the held-bank
   // reset is asserted two edges after both pins were seen low.
   held_reset_needs_both : assert property (
     @(posedge ring_clk) disable iff (test_mode !== 1'b0)
     !held_rst_n_sync |-> !ring_rst_n_sync && !$past(core_rst_n, 2)
+  );
+
+  // Stream reset only with both resets
+  // It asserts at the same core_clk edge as the core reset, or later when
+  // the ring reset pin falls last.
+  keep_reset_needs_both : assert property (
+    @(posedge core_clk) disable iff (test_mode !== 1'b0)
+    !keep_rst_n_sync |-> !core_rst_n_sync && !$past(ring_rst_n, 2)
   );
 
   // ---------------------------------------------------------------------------
@@ -194,6 +214,7 @@ module dibr #(
   ) u_input (
     .clk               (core_clk),
     .rst_n             (core_rst_n_sync),
+    .keep_rst_n        (keep_rst_n_sync),
     .test_enable       (scan_en),
     .up_data           (up_data),
     .up_sof            (up_sof),
@@ -230,6 +251,7 @@ module dibr #(
   ) u_fabric (
     .clk              (core_clk),
     .rst_n            (core_rst_n_sync),
+    .keep_rst_n       (keep_rst_n_sync),
     .test_enable      (scan_en),
     .fab_depth_data   (fab_depth_data),
     .fab_depth_sof    (fab_depth_sof),

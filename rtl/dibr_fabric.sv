@@ -10,6 +10,7 @@ module dibr_fabric #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        keep_rst_n,
   input  logic        test_enable,
 
   // North ports
@@ -74,6 +75,7 @@ module dibr_fabric #(
   ) u_depth_stream (
     .clk        (clk),
     .rst_n      (rst_n),
+    .keep_rst_n (keep_rst_n),
     .port_data  (fab_depth_data),
     .port_sof   (fab_depth_sof),
     .port_valid (fab_depth_valid),
@@ -96,6 +98,7 @@ module dibr_fabric #(
   ) u_vec_stream (
     .clk        (clk),
     .rst_n      (rst_n),
+    .keep_rst_n (keep_rst_n),
     .port_data  (fab_vec_data),
     .port_sof   (fab_vec_sof),
     .port_valid (fab_vec_valid),

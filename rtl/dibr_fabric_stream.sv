@@ -8,6 +8,7 @@ module dibr_fabric_stream #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             keep_rst_n,
 
   // Port
   input  logic [WIDTH-1:0] port_data,
@@ -53,8 +54,12 @@ module dibr_fabric_stream #(
   logic ready_q;
   logic ready_seen_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The skid buffer and the seek state keep their beats through a core reset
+  // and are cleared only with both resets (keep_rst_n), so that a beat taken
+  // from the sender is never discarded and no stream loses a frame that the
+  // others keep (Lobatse-DIBR Interface Specification, section 4.2).
+  always_ff @(posedge clk or negedge keep_rst_n) begin
+    if (!keep_rst_n) begin
       ready_seen_q <= 1'b0;
     end else begin
       ready_seen_q <= ready_q;
@@ -85,17 +90,23 @@ module dibr_fabric_stream #(
 
   assign count_next = count_q + {2'b00, push} - {2'b00, pop};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge keep_rst_n) begin
+    if (!keep_rst_n) begin
       wr_ptr_q <= 2'd0;
       rd_ptr_q <= 2'd0;
       count_q  <= 3'd0;
-      ready_q  <= 1'b0;
     end else begin
       wr_ptr_q <= wr_ptr_q + {1'b0, push};
       rd_ptr_q <= rd_ptr_q + {1'b0, pop};
       count_q  <= count_next;
-      ready_q  <= !clear_busy && ((count_next + {2'b00, ready_q}) < 3'(DEPTH));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= !clear_busy && ((count_next + {2'b00, ready_q}) < 3'(DEPTH));
     end
   end
 
@@ -113,57 +124,58 @@ module dibr_fabric_stream #(
   // Seek, hold and run
   // ---------------------------------------------------------------------------
 
-  localparam logic [1:0] SEEK = 2'd0;
-  localparam logic [1:0] HOLD = 2'd1;
-  localparam logic [1:0] RUN  = 2'd2;
+  // A held sof beat survives a core reset, so hold_q is cleared only with
+  // both resets. A core reset clears run_q with the rest of the domain, and a
+  // stream that was running seeks again from the beats that it still holds.
+  logic hold_q;
+  logic run_q;
+  logic first_q;
+  logic seek;
 
-  logic [1:0] state_q;
-  logic       first_q;
+  assign seek = !hold_q && !run_q;
 
   always_comb begin
     pop = 1'b0;
-    case (state_q)
-      SEEK:    pop = head_valid && !head_sof;
-      HOLD:    pop = drop;
-      RUN:     pop = consume;
-      default: pop = 1'b0;
-    endcase
+    if (seek) begin
+      pop = head_valid && !head_sof;
+    end else if (hold_q) begin
+      pop = drop;
+    end else begin
+      pop = consume;
+    end
+  end
+
+  always_ff @(posedge clk or negedge keep_rst_n) begin
+    if (!keep_rst_n) begin
+      hold_q <= 1'b0;
+    end else if (hold_q) begin
+      hold_q <= !drop && !start;
+    end else if (seek) begin
+      hold_q <= head_valid && head_sof;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state_q <= SEEK;
+      run_q   <= 1'b0;
       first_q <= 1'b0;
-    end else begin
-      case (state_q)
-        SEEK: begin
-          if (head_valid && head_sof) begin
-            state_q <= HOLD;
-          end
-        end
-        HOLD: begin
-          if (drop) begin
-            state_q <= SEEK;
-          end else if (start) begin
-            state_q <= RUN;
-            first_q <= 1'b1;
-          end
-        end
-        RUN: begin
-          if (consume) begin
-            first_q <= 1'b0;
-          end
-          if (consume && frame_end) begin
-            state_q <= SEEK;
-          end
-        end
-        default: state_q <= SEEK;
-      endcase
+    end else if (hold_q) begin
+      if (!drop && start) begin
+        run_q   <= 1'b1;
+        first_q <= 1'b1;
+      end
+    end else if (run_q) begin
+      if (consume) begin
+        first_q <= 1'b0;
+      end
+      if (consume && frame_end) begin
+        run_q <= 1'b0;
+      end
     end
   end
 
-  assign hold       = (state_q == HOLD);
-  assign beat_valid = (state_q == RUN) && head_valid;
+  assign hold       = hold_q;
+  assign beat_valid = run_q && head_valid;
   assign error      = consume && head_sof && !first_q;
 
 endmodule

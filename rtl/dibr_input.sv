@@ -8,6 +8,7 @@ module dibr_input #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  keep_rst_n,
   input  logic                  test_enable,
 
   // West port
@@ -66,8 +67,12 @@ module dibr_input #(
   logic ready_q;
   logic ready_seen_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The skid buffer and the seek state keep their beats through a core reset
+  // and are cleared only with both resets (keep_rst_n), so that a beat taken
+  // from the sender is never discarded and no stream loses a frame that the
+  // others keep (Lobatse-DIBR Interface Specification, section 4.2).
+  always_ff @(posedge clk or negedge keep_rst_n) begin
+    if (!keep_rst_n) begin
       ready_seen_q <= 1'b0;
     end else begin
       ready_seen_q <= ready_q;
@@ -98,18 +103,24 @@ module dibr_input #(
 
   assign count_next = count_q + {2'b00, push} - {2'b00, pop};
 
-  // One beat can still be in the port registers when ready falls.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge keep_rst_n) begin
+    if (!keep_rst_n) begin
       wr_ptr_q <= 2'd0;
       rd_ptr_q <= 2'd0;
       count_q  <= 3'd0;
-      ready_q  <= 1'b0;
     end else begin
       wr_ptr_q <= wr_ptr_q + {1'b0, push};
       rd_ptr_q <= rd_ptr_q + {1'b0, pop};
       count_q  <= count_next;
-      ready_q  <= !clear_busy && ((count_next + {2'b00, ready_q}) < 3'(DEPTH));
+    end
+  end
+
+  // One beat can still be in the port registers when ready falls.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= !clear_busy && ((count_next + {2'b00, ready_q}) < 3'(DEPTH));
     end
   end
 
@@ -131,17 +142,21 @@ module dibr_input #(
   // Frame alignment
   // ---------------------------------------------------------------------------
 
-  localparam logic [1:0] SEEK = 2'd0;
-  localparam logic [1:0] HOLD = 2'd1;
-  localparam logic [1:0] RUN  = 2'd2;
+  // A held sof beat survives a core reset, so hold_q is cleared only with
+  // both resets. A core reset clears run_q with the rest of the domain, and
+  // the stream seeks again from the beats that it still holds.
+  logic hold_q;
+  logic run_q;
+  logic seek;
+  logic up_drop;
 
-  logic [1:0] state_q;
-  logic       up_drop;
+  assign seek = !hold_q && !run_q;
 
   dibr_input_align u_align (
     .clk              (clk),
     .rst_n            (rst_n),
-    .up_hold          (state_q == HOLD),
+    .clear_busy       (clear_busy),
+    .up_hold          (hold_q),
     .up_hold_frame    (head_frame),
     .depth_hold       (depth_hold),
     .depth_hold_frame (depth_hold_frame),
@@ -182,38 +197,32 @@ module dibr_input #(
 
   always_comb begin
     pop = 1'b0;
-    case (state_q)
-      SEEK:    pop = head_valid && !head_sof;
-      HOLD:    pop = up_drop;
-      RUN:     pop = transfer && last_half;
-      default: pop = 1'b0;
-    endcase
+    if (seek) begin
+      pop = head_valid && !head_sof;
+    end else if (hold_q) begin
+      pop = up_drop;
+    end else begin
+      pop = transfer && last_half;
+    end
+  end
+
+  always_ff @(posedge clk or negedge keep_rst_n) begin
+    if (!keep_rst_n) begin
+      hold_q <= 1'b0;
+    end else if (hold_q) begin
+      hold_q <= !up_drop && !frame_go;
+    end else if (seek) begin
+      hold_q <= head_valid && head_sof;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state_q <= SEEK;
-    end else begin
-      case (state_q)
-        SEEK: begin
-          if (head_valid && head_sof) begin
-            state_q <= HOLD;
-          end
-        end
-        HOLD: begin
-          if (up_drop) begin
-            state_q <= SEEK;
-          end else if (frame_go) begin
-            state_q <= RUN;
-          end
-        end
-        RUN: begin
-          if (frame_end) begin
-            state_q <= SEEK;
-          end
-        end
-        default: state_q <= SEEK;
-      endcase
+      run_q <= 1'b0;
+    end else if (hold_q) begin
+      run_q <= !up_drop && frame_go;
+    end else if (frame_end) begin
+      run_q <= 1'b0;
     end
   end
 
@@ -256,7 +265,7 @@ module dibr_input #(
   );
 
   always_ff @(posedge clk) begin
-    if ((state_q == HOLD) && frame_go) begin
+    if (hold_q && frame_go) begin
       frame_q <= head_frame;
     end
   end
@@ -294,7 +303,7 @@ module dibr_input #(
 
   logic up_error;
 
-  assign up_error = pop && (state_q == RUN)
+  assign up_error = pop && run_q
                     && ((head_sof != first_beat) || (head_eol != last_beat_of_line));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -309,7 +318,7 @@ module dibr_input #(
   // Pixel beats
   // ---------------------------------------------------------------------------
 
-  assign pix_valid = (state_q == RUN) && head_valid;
+  assign pix_valid = run_q && head_valid;
   assign pix_sof   = first_beat && !half_q;
   assign pix_eol   = last_beat_of_line && last_half;
   assign pix_frame = frame_q;

@@ -6,6 +6,7 @@
 module dibr_input_align (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       clear_busy,
   input  logic       up_hold,
   input  logic [1:0] up_hold_frame,
   input  logic       depth_hold,
@@ -41,12 +42,14 @@ module dibr_input_align (
 
   // Decision
   // The hold flags lag a decision by one cycle, so no new decision is taken
-  // while the previous one is still registered.
+  // while the previous one is still registered. Streams can hold a sof beat
+  // that they kept through a core reset, so no decision is taken before the
+  // initial clear has ended.
   logic pending;
   logic decide;
 
   assign pending = frame_go || up_drop || depth_drop || vec_drop;
-  assign decide  = up_hold && depth_hold && vec_hold && !pending;
+  assign decide  = up_hold && depth_hold && vec_hold && !pending && !clear_busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -123,15 +123,15 @@ reason = "The held bank changes only at an accepted commit and is stable while r
 scheme = "synchroniser"
 modes  = ["func"]
 from   = ["core_rst_n"]
-to     = ["u_core_reset_sync.stage1_q", "u_held_reset_sync.stage1_q"]
-reason = "Core reset pin into the first stage of the core reset synchronizer, and with the ring reset pin into the first stage of the held-bank reset synchronizer, so each reset asserts and releases at ring_clk or core_clk edges"
+to     = ["u_core_reset_sync.stage1_q", "u_held_reset_sync.stage1_q", "u_keep_reset_sync.stage1_q"]
+reason = "Core reset pin into the first stage of the core reset synchronizer, and with the ring reset pin into the first stages of the held-bank (ring_clk) and input-stream (core_clk) reset synchronizers, so each reset asserts and releases at ring_clk or core_clk edges"
 
 [[crossing]]
 scheme = "synchroniser"
 modes  = ["func"]
 from   = ["ring_rst_n"]
-to     = ["u_ring_reset_sync.stage1_q", "u_held_reset_sync.stage1_q"]
-reason = "Ring reset pin into the first stage of the ring reset synchronizer, and with the core reset pin into the first stage of the held-bank reset synchronizer, so each reset asserts and releases at ring_clk edges"
+to     = ["u_ring_reset_sync.stage1_q", "u_held_reset_sync.stage1_q", "u_keep_reset_sync.stage1_q"]
+reason = "Ring reset pin into the first stage of the ring reset synchronizer, and with the core reset pin into the first stages of the held-bank (ring_clk) and input-stream (core_clk) reset synchronizers, so each reset asserts and releases at ring_clk or core_clk edges"
 
 [[crossing]]
 scheme = "other"

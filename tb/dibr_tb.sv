@@ -17,7 +17,6 @@ module dibr_tb;
   localparam int       MAX_FRAMES      = 64;
   localparam int       HANG_CYCLES     = 40000;
   localparam int       MAX_ERRORS      = 8;
-  localparam int       SKID_BEATS      = 4;
   localparam int       TAIL_HOLD       = 4000;
   localparam real      RING_PERIOD_NS  = 50.0;
   localparam real      DRIVE_DELAY_NS  = 1.0;
@@ -45,6 +44,7 @@ module dibr_tb;
   localparam int STATE_NONE    = 0;
   localparam int STATE_START   = 1;
   localparam int STATE_STARTED = 2;
+  localparam int STATE_LOST    = 3;
 
   string  test_name = "workload";
   int     seed = 1;
@@ -245,6 +245,7 @@ module dibr_tb;
     dibr_frame frame;
     params_t   candidates [$];
     bit        inherit;
+    bit        optional;
   endclass
 
   dibr_view_tracker tracker;
@@ -272,6 +273,7 @@ module dibr_tb;
   dibr_frame up_frames [$];
   dibr_frame depth_frames [$];
   dibr_frame vec_frames [$];
+  dibr_frame frame_of [MAX_FRAMES];
 
   int     next_frame_id = 0;
   int     send_index [3];
@@ -281,6 +283,9 @@ module dibr_tb;
   int     align_index [3];
   int     gap_percent [3];
   int     long_gap_permille [3];
+  int     valid_percent [3];
+  bit     early_reported [3];
+  int     feed_lines = 0;
   longint present_cycle [MAX_FRAMES][3];
   bit     presented [MAX_FRAMES][3];
   int     start_state [MAX_FRAMES];
@@ -412,6 +417,7 @@ module dibr_tb;
       return null;
     end
     frame = new(next_frame_id, 2'(next_frame_id % 4), lines, $urandom);
+    frame_of[next_frame_id] = frame;
     next_frame_id++;
     return frame;
   endfunction
@@ -903,7 +909,7 @@ module dibr_tb;
     end
     core_in_reset = 1'b1;
     tracker.core_reset();
-    forget_core_state();
+    forget_core_state(ring_rst_n === 1'b0);
   endtask
 
   // The tracker takes the pin's fall, and its margin covers the edges until
@@ -922,19 +928,78 @@ module dibr_tb;
     quiet_until   = cycle + CLEAR_CYCLES;
   endtask
 
-  function automatic void forget_core_state();
+  // Both resets together clear the inputs, so every stream loses the frame
+  // that it had taken beats of, and the pairing is predicted afresh. A core
+  // reset alone keeps the beats, so the predicted pairing stands and only a
+  // frame that was running is lost.
+  function automatic void forget_core_state(bit clear_inputs);
+    int            taken [3];
+    dibr_frame     frame;
+    expected_frame entry;
+    params_t       candidates [$];
+    bit            inherit;
+    string         fate;
+
     for (int s = 0; s < 3; s++) begin
-      align_index[s] = (beat_index[s] == 0) ? send_index[s] : send_index[s] + 1;
-      gap_left[s]    = 0;
-    end
-    for (int id = 0; id < next_frame_id; id++) begin
-      if (start_state[id] == STATE_START) begin
-        start_state[id] = STATE_NONE;
-      end
+      gap_left[s] = 0;
     end
     drop_expected();
     frames_started = 0;
-    run_aligner();
+
+    if (clear_inputs) begin
+      for (int s = 0; s < 3; s++) begin
+        align_index[s] = (beat_index[s] == 0) ? send_index[s] : send_index[s] + 1;
+      end
+      for (int id = 0; id < next_frame_id; id++) begin
+        if (start_state[id] == STATE_START) begin
+          start_state[id] = STATE_NONE;
+        end else if (start_state[id] == STATE_STARTED) begin
+          start_state[id] = STATE_LOST;
+        end
+      end
+      run_aligner();
+      return;
+    end
+
+    // A frame whose west sof beat was taken may still be held. Where the
+    // ports cannot show whether it had started, the east checker accepts
+    // the frame or its successor and nothing else.
+    for (int id = 0; id < next_frame_id; id++) begin
+      if (start_state[id] != STATE_STARTED) begin
+        continue;
+      end
+      frame = frame_of[id];
+      for (int s = 0; s < 3; s++) begin
+        taken[s] = beats_taken(s, frame);
+      end
+      case (core_reset_fate(taken))
+        RESET_LOST: begin
+          start_state[id] = STATE_LOST;
+          if (taken[UP] < frame_beats(UP, frame)) begin
+            $display("frame %0d was running at the core reset (beats taken up %0d depth %0d vec %0d)", id,
+                     taken[UP], taken[DEPTH], taken[VEC]);
+          end
+        end
+        default: begin
+          tracker.frame_start(id, cycle, cycle, candidates, inherit);
+          entry = new;
+          entry.frame    = frame;
+          entry.inherit  = inherit;
+          entry.optional = (core_reset_fate(taken) == RESET_EITHER);
+          foreach (candidates[c]) begin
+            entry.candidates.push_back(candidates[c]);
+          end
+          expected_frames.push_back(entry);
+          fate = "may have started";
+          if (!entry.optional) begin
+            frames_started++;
+            fate = "is held";
+          end
+          $display("frame %0d %s at the core reset (beats taken up %0d depth %0d vec %0d)", id, fate,
+                   taken[UP], taken[DEPTH], taken[VEC]);
+        end
+      endcase
+    end
   endfunction
 
   task automatic core_reset_pulse(int hold_cycles, real fall_ns = CHANGE_DELAY_NS, real rise_ns = CHANGE_DELAY_NS);
@@ -963,7 +1028,7 @@ module dibr_tb;
     end
     ring_checking = 1'b1;
     tracker.power_up();
-    forget_core_state();
+    forget_core_state(1'b1);
     quiet_streams_until = cycle + 40 + CLEAR_CYCLES;
     repeat (3) @(negedge ring_clk);
     #(CHANGE_DELAY_NS);
@@ -1094,13 +1159,33 @@ module dibr_tb;
     fab_vec_valid = 1'b1;
   endfunction
 
+  // Every stream has the frame after its current one, so that no stream
+  // waits for the testbench
+  function automatic void feed_streams();
+    bit short;
+    if (feed_lines == 0) begin
+      return;
+    end
+    short = 1'b0;
+    for (int s = 0; s < 3; s++) begin
+      if (schedule_size(s) <= send_index[s] + 1) begin
+        short = 1'b1;
+      end
+    end
+    if (short) begin
+      send_to_all(random_frame(feed_lines));
+    end
+  endfunction
+
   function automatic void drive_core();
     dibr_frame frame;
+    feed_streams();
     for (int s = 0; s < 3; s++) begin
       if (!presenting[s]) begin
         if (gap_left[s] > 0) begin
           gap_left[s]--;
-        end else if (send_index[s] < schedule_size(s)) begin
+        end else if (send_index[s] < schedule_size(s) &&
+                     (cycle < quiet_streams_until || int'($urandom_range(99)) < valid_percent[s])) begin
           presenting[s] = 1'b1;
           if (beat_index[s] == 0) begin
             frame = scheduled(s, send_index[s]);
@@ -1221,8 +1306,15 @@ module dibr_tb;
     n     = beat_index[stream];
     // The input skid buffers may take the sof beat and a few beats behind it
     // while the other streams are still seeking; more than that is a fault.
-    if (n >= SKID_BEATS && align_index[stream] <= send_index[stream]) begin
+    // Of the frames due to start, the first fault of each stream is reported.
+    if (n >= HOLD_BEATS && align_index[stream] <= send_index[stream]) begin
       fail($sformatf("stream %0d took %0d beats of frame %0d before every stream showed its sof", stream, n + 1, frame.id));
+    end
+    if (n == HOLD_BEATS && !early_reported[stream] && sof_taken(frame) != 3'b111 &&
+        (start_state[frame.id] == STATE_START || start_state[frame.id] == STATE_STARTED)) begin
+      early_reported[stream] = 1'b1;
+      fail($sformatf("stream %0d took %0d beats of frame %0d before every stream had taken its sof beat",
+                     stream, n + 1, frame.id));
     end
     if (stream == UP) begin
       note_up_beat(frame, n);
@@ -1253,6 +1345,21 @@ module dibr_tb;
         return;
       end
       entry = expected_frames.pop_front();
+
+      // A frame that may have started before a core reset is lost when the
+      // east port begins with a later one
+      while (entry.optional && sv_frame !== entry.frame.number && expected_frames.size() > 0) begin
+        $display("frame %0d had started before the core reset and is lost", entry.frame.id);
+        entry = expected_frames.pop_front();
+      end
+      if (entry.optional && sv_frame === entry.frame.number) begin
+        if (expected_frames.size() > 0 && expected_frames[0].frame.number == entry.frame.number) begin
+          fail($sformatf("testbench cannot tell frame %0d from frame %0d at the east port", entry.frame.id,
+                         expected_frames[0].frame.id));
+        end
+        frames_started++;
+        $display("frame %0d was held through the core reset", entry.frame.id);
+      end
       out_frame = entry.frame;
       out_candidates.delete();
       out_live.delete();
@@ -1540,6 +1647,71 @@ module dibr_tb;
     check_counters(1'b0);
   endtask
 
+  // Core resets in quick succession while the slow side is still inside the
+  // first frame. Between two resets the fast side has time to pass a whole
+  // frame, and it holds the next sof beat at each reset. Once the resets are
+  // over, the slow side runs at the full rate to shorten the run.
+  task automatic reset_burst(int up_percent, int fabric_percent, int resets, int spacing_min, int spacing_max);
+    dibr_frame first;
+    int        slow [$];
+    int        checked;
+    int        hold;
+    longint    reset_cycle;
+
+    wait_done();
+    set_stalls(0, 0, 0, 0);
+    valid_percent[UP]    = up_percent;
+    valid_percent[DEPTH] = fabric_percent;
+    valid_percent[VEC]   = fabric_percent;
+    if (up_percent < fabric_percent) begin
+      slow = '{UP};
+    end else begin
+      slow = '{DEPTH, VEC};
+    end
+    checked    = frames_checked;
+    first      = random_frame(16);
+    send_to_all(first);
+    feed_lines = 16;
+
+    // First reset once the first frame has surely started
+    while (beats_taken(UP, first) <= HOLD_BEATS && beats_taken(DEPTH, first) <= HOLD_BEATS &&
+           beats_taken(VEC, first) <= HOLD_BEATS) begin
+      wait_cycles(1);
+    end
+    wait_cycles(int'($urandom_range(200)));
+
+    for (int r = 0; r < resets; r++) begin
+      foreach (slow[k]) begin
+        if (beats_taken(slow[k], first) == frame_beats(slow[k], first)) begin
+          fail($sformatf("testbench: stream %0d left frame %0d before core reset %0d", slow[k], first.id, r + 1));
+        end
+      end
+      hold = 2 + int'($urandom_range(4));
+      $display("core reset %0d of %0d for %0d cycles: up frame %0d beat %0d, depth %0d beat %0d, vec %0d beat %0d",
+               r + 1, resets, hold, scheduled(UP, send_index[UP]).id, beat_index[UP],
+               scheduled(DEPTH, send_index[DEPTH]).id, beat_index[DEPTH], scheduled(VEC, send_index[VEC]).id,
+               beat_index[VEC]);
+      reset_cycle = cycle;
+      core_reset_pulse(hold);
+      if (r < resets - 1) begin
+        reset_cycle += longint'($urandom_range(spacing_max, spacing_min));
+        while (cycle < reset_cycle) begin
+          wait_cycles(1);
+        end
+      end
+    end
+
+    for (int s = 0; s < 3; s++) begin
+      valid_percent[s] = 100;
+    end
+    while (frames_checked < checked + 2) begin
+      wait_cycles(1);
+    end
+    feed_lines = 0;
+    wait_done();
+    $display("%0d frames left the east port after the core resets", frames_checked - checked);
+  endtask
+
   task automatic test_core_reset();
     params_t   view;
     dibr_frame frames [$];
@@ -1551,6 +1723,10 @@ module dibr_tb;
     view = random_view(16);
     program_view(view);
     commit_view();
+
+    // Slow west stream against fast fabric streams, then the reverse
+    reset_burst(30, 100, 6, 1200, 2500);
+    reset_burst(100, 1, 4, 9000, 10000);
     set_stalls(10, 0, 10, 0);
 
     // Fabric streams a frame ahead of the up stream
@@ -1571,8 +1747,10 @@ module dibr_tb;
     core_reset_pulse(3);
     wait_done();
 
-    // At a frame start, with the sof beats taken on some streams only
-    for (int round = 0; round < 2; round++) begin
+    // At a frame start, with the sof beats taken on some streams only, and
+    // a few cycles after every stream took its sof beat, when the frame may
+    // just have started
+    for (int round = 0; round < 3; round++) begin
       first  = random_frame(16);
       second = random_frame(16);
       send_to_all(first);
@@ -1582,9 +1760,12 @@ module dibr_tb;
         first = second;
       end
       taken = 3'b000;
-      while (taken == 3'b000) begin
+      while (taken == 3'b000 || (round == 2 && taken != 3'b111)) begin
         wait_cycles(1);
         taken = sof_taken(first);
+      end
+      if (round == 2) begin
+        wait_cycles(int'($urandom_range(3)));
       end
       $display("core reset at the start of frame %0d with the sof beat taken on streams %03b (vec depth up)",
                first.id, taken);
@@ -1915,7 +2096,9 @@ module dibr_tb;
   task automatic test_power_up();
     params_t   view;
     dibr_frame frame;
+    dibr_frame frames [$];
     int        first_lines;
+    int        waited;
 
     // Committed view before the first frame
     view = random_view(16);
@@ -1924,6 +2107,32 @@ module dibr_tb;
     set_stalls(5, 0, 5, 0);
     frame = random_frame(16);
     send_to_all(frame);
+    wait_done();
+    check_counters(1'b0);
+
+    // Both resets while the fabric streams hold the sof beat of the next frame
+    // and the west stream is inside the current one. The held beats are
+    // discarded, so the west stream drops that frame and the one after starts.
+    set_stalls(0, 0, 0, 0);
+    valid_percent[UP] = 30;
+    for (int k = 0; k < 3; k++) begin
+      frames.push_back(random_frame(16));
+      send_to_all(frames[k]);
+    end
+    waited = 0;
+    while (!(sof_taken(frames[1]) == 3'b110 && beats_taken(UP, frames[0]) > HOLD_BEATS) && waited < 30000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (waited >= 30000) begin
+      fail("testbench: the fabric streams never held the sof beat of the next frame");
+    end
+    $display("both resets with the fabric holding frame %0d and the up stream at beat %0d of frame %0d",
+             frames[1].id, beats_taken(UP, frames[0]), frames[0].id);
+    both_resets_pulse(BOTH_RESETS_MIN_NS);
+    program_view(view);
+    commit_view();
+    valid_percent[UP] = 100;
     wait_done();
     check_counters(1'b0);
 
@@ -2208,6 +2417,8 @@ module dibr_tb;
       align_index[s]       = 0;
       gap_percent[s]       = 0;
       long_gap_permille[s] = 0;
+      valid_percent[s]     = 100;
+      early_reported[s]    = 1'b0;
     end
     for (int id = 0; id < MAX_FRAMES; id++) begin
       start_state[id]         = STATE_NONE;

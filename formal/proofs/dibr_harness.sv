@@ -68,6 +68,7 @@ module dibr_harness (
       assume (!u_dibr.u_core_reset_sync.stage1_q && !u_dibr.u_core_reset_sync.stage2_q);
       assume (!u_dibr.u_ring_reset_sync.stage1_q && !u_dibr.u_ring_reset_sync.stage2_q);
       assume (!u_dibr.u_held_reset_sync.stage1_q && !u_dibr.u_held_reset_sync.stage2_q);
+      assume (!u_dibr.u_keep_reset_sync.stage1_q && !u_dibr.u_keep_reset_sync.stage2_q);
     end
   end
 

@@ -45,10 +45,10 @@ module window_progress_check (
   input logic [10:0] param_lines,
 
   // Fabric
-  input logic [1:0]  depth_state,
-  input logic [1:0]  vec_state,
-  input logic [2:0]  depth_count,
-  input logic [2:0]  vec_count,
+  input logic        depth_hold,
+  input logic        depth_run,
+  input logic        vec_hold,
+  input logic        vec_run,
   input logic        depth_ready,
   input logic        depth_ready_seen,
   input logic        vec_ready,
@@ -86,10 +86,6 @@ module window_progress_check (
   input logic [6:1]  last_early
 );
 
-  localparam logic [1:0] SEEK = 2'd0;
-  localparam logic [1:0] HOLD = 2'd1;
-  localparam logic [1:0] RUN  = 2'd2;
-
   logic [7:0]  captured_lines;
   logic [19:0] stripe_blocks;
   logic [19:0] fetch_position;
@@ -122,18 +118,17 @@ module window_progress_check (
   always_ff @(posedge clk) begin
     if (rst_n) begin
       // Stream states and the writers at a frame start
-      assert ((depth_state != 2'd3) && (vec_state != 2'd3));
-      assert ((depth_state == RUN) || ({depth_stripe, depth_row, depth_map, depth_beat, depth_half} == '0));
-      assert ((vec_state == RUN) || ({vec_stripe, vec_block_row, vec_column} == '0));
-      assert (!frame_go || ((depth_state == HOLD) && (vec_state == HOLD)));
+      assert (!(depth_hold && depth_run) && !(vec_hold && vec_run));
+      assert (depth_run || ({depth_stripe, depth_row, depth_map, depth_beat, depth_half} == '0));
+      assert (vec_run || ({vec_stripe, vec_block_row, vec_column} == '0));
+      assert (!frame_go || (depth_hold && vec_hold));
       assert (!start_seen || ({depth_stripe, depth_row, depth_map, depth_beat, vec_stripe, vec_block_row, vec_column} == '0));
-      assert (!clear_busy || ((depth_state == SEEK) && (vec_state == SEEK)
-                              && (depth_count == 3'd0) && (vec_count == 3'd0)
+      assert (!clear_busy || (!depth_run && !vec_run
                               && !depth_ready && !depth_ready_seen && !vec_ready && !vec_ready_seen));
 
       // Parameter copies
       assert ((fabric_lines >= 8'd2) && (project_lines >= 8'd2));
-      assert ((vec_state != RUN) || start_seen || (fabric_lines == captured_lines));
+      assert (!vec_run || start_seen || (fabric_lines == captured_lines));
       assert ((fabric_lines == project_lines)
               || ((project_epoch == 1'b0) && (fetch_position == '0) && (issue_position == '0)
                   && !fetch_stripe && !issue_stripe)
@@ -189,10 +184,10 @@ bind dibr window_progress_check u_window_progress_check (
   .clear_busy       (clear_busy),
   .frame_go         (frame_go),
   .param_lines      (param_lines),
-  .depth_state      (u_fabric.u_depth_stream.state_q),
-  .vec_state        (u_fabric.u_vec_stream.state_q),
-  .depth_count      (u_fabric.u_depth_stream.count_q),
-  .vec_count        (u_fabric.u_vec_stream.count_q),
+  .depth_hold       (u_fabric.u_depth_stream.hold_q),
+  .depth_run        (u_fabric.u_depth_stream.run_q),
+  .vec_hold         (u_fabric.u_vec_stream.hold_q),
+  .vec_run          (u_fabric.u_vec_stream.run_q),
   .depth_ready      (u_fabric.u_depth_stream.ready_q),
   .depth_ready_seen (u_fabric.u_depth_stream.ready_seen_q),
   .vec_ready        (u_fabric.u_vec_stream.ready_q),

@@ -13,6 +13,7 @@ module input_stripe_reads_check #(
 ) (
   input logic                clk,
   input logic                rst_n,
+  input logic                keep_rst_n,
   input logic                test_enable,
   input logic [95:0]         up_data,
   input logic                up_sof,
@@ -48,7 +49,8 @@ module input_stripe_reads_check #(
   input logic                last_half,
   input logic                last_beat_of_line,
   input logic                last_line,
-  input logic [1:0]          state_q,
+  input logic                hold_q,
+  input logic                run_q,
   input logic                up_drop,
   input logic [2:0]          count_q,
   input logic [1:0]          wr_ptr_q,
@@ -63,9 +65,6 @@ module input_stripe_reads_check #(
   input logic [1:0]          port_frame_q,
   input logic [99:0]         entry_q [4]
 );
-
-  localparam logic [1:0] HOLD = 2'd1;
-  localparam logic [1:0] RUN  = 2'd2;
 
   // ---------------------------------------------------------------------------
   // Second input stage
@@ -87,6 +86,7 @@ module input_stripe_reads_check #(
   ) u_twin (
     .clk               (clk),
     .rst_n             (rst_n),
+    .keep_rst_n        (keep_rst_n),
     .test_enable       (test_enable),
     .up_data           (up_data),
     .up_sof            (up_sof),
@@ -155,18 +155,26 @@ module input_stripe_reads_check #(
                                                   == {pix_color, pix_sof, pix_eol, pix_frame}));
 
       // Strengthening
-      stripe_read_counts  : assert ({u_twin.line_q, u_twin.beat_q, u_twin.half_q, u_twin.state_q,
-                                     u_twin.count_q, u_twin.wr_ptr_q, u_twin.rd_ptr_q,
-                                     u_twin.ready_seen_q, u_twin.lines_copy_q, u_twin.up_drop}
-                                    == {line_q, beat_q, half_q, state_q, count_q, wr_ptr_q, rd_ptr_q,
-                                        ready_seen_q, lines_copy_q, up_drop});
+      stripe_read_counts  : assert ({u_twin.line_q, u_twin.beat_q, u_twin.half_q, u_twin.run_q,
+                                     u_twin.lines_copy_q, u_twin.up_drop}
+                                    == {line_q, beat_q, half_q, run_q, lines_copy_q, up_drop});
+      stripe_read_frame   : assert (!run_q || (u_twin.frame_q == frame_q));
+    end
+  end
+
+  // The port registers, the skid buffer and hold_q keep their values through a
+  // core reset, so their agreement is checked whenever keep_rst_n is high.
+  always_ff @(posedge clk) begin
+    if (keep_rst_n) begin
+      stripe_read_kept    : assert ({u_twin.hold_q, u_twin.count_q, u_twin.wr_ptr_q, u_twin.rd_ptr_q,
+                                     u_twin.ready_seen_q}
+                                    == {hold_q, count_q, wr_ptr_q, rd_ptr_q, ready_seen_q});
       stripe_read_port    : assert ({u_twin.port_data_q, u_twin.port_sof_q, u_twin.port_eol_q,
                                      u_twin.port_valid_q, u_twin.port_frame_q}
                                     == {port_data_q, port_sof_q, port_eol_q, port_valid_q, port_frame_q});
-      stripe_read_frame   : assert ((state_q != RUN) || (u_twin.frame_q == frame_q));
       stripe_read_entries : assert (entries_match);
       stripe_read_fill    : assert ((count_q <= 3'd4) && (2'(wr_ptr_q - rd_ptr_q) == 2'(count_q)));
-      stripe_read_state   : assert ((state_q != 2'd3) && ((state_q != HOLD) || (count_q != 3'd0)));
+      stripe_read_state   : assert (!(hold_q && run_q) && (!hold_q || (count_q != 3'd0)));
     end
   end
 

@@ -14,6 +14,7 @@ module dibr_front_wrap #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 keep_rst_n,
   input  logic                 test_enable,
   input  logic [95:0]          up_data,
   input  logic                 up_sof,
@@ -87,6 +88,7 @@ module dibr_front_wrap #(
   ) u_input (
     .clk               (clk),
     .rst_n             (rst_n),
+    .keep_rst_n        (keep_rst_n),
     .test_enable       (test_enable),
     .up_data           (up_data),
     .up_sof            (up_sof),
@@ -119,6 +121,7 @@ module dibr_front_wrap #(
   ) u_fabric (
     .clk              (clk),
     .rst_n            (rst_n),
+    .keep_rst_n       (keep_rst_n),
     .test_enable      (test_enable),
     .fab_depth_data   (fab_depth_data),
     .fab_depth_sof    (fab_depth_sof),
@@ -244,6 +247,7 @@ module dibr_front_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic keep_rst_n = 1'b0;
   logic clear_busy = 1'b1;
 
   always #4.8075 clk = !clk;
@@ -287,6 +291,7 @@ module dibr_front_tb;
   ) dut (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .keep_rst_n          (keep_rst_n),
     .test_enable         (1'b0),
     .up_data             (up_data),
     .up_sof              (up_sof),
@@ -493,6 +498,7 @@ module dibr_front_tb;
   // ---------------------------------------------------------------------------
 
   bit drivers_on = 1'b0;
+  bit up_paused = 1'b0;
   int valid_percent = 80;
   int ready_percent = 80;
 
@@ -592,7 +598,7 @@ module dibr_front_tb;
         end
       end
       if (!up_valid || up_ready) begin
-        if ($urandom_range(99) < valid_percent) begin
+        if (!up_paused && $urandom_range(99) < valid_percent) begin
           present_up();
         end else begin
           up_valid <= 1'b0;
@@ -649,6 +655,7 @@ module dibr_front_tb;
 
   frame_t expected_frames[$];
   int     frames_started = 0;
+  int     first_start = -1;
 
   task automatic drive_params(params_t p);
     param_lines         <= 11'(p.lines);
@@ -671,6 +678,11 @@ module dibr_front_tb;
                up_id, depth_id, vec_id);
         errors++;
       end
+      if ((first_start >= 0) && (up_id != first_start)) begin
+        $error("first frame after the reset is %0d, expected %0d", up_id, first_start);
+        errors++;
+      end
+      first_start = -1;
       expected_frames.push_back(started);
       frames_started++;
       drive_params(started.params);
@@ -812,6 +824,7 @@ module dibr_front_tb;
   task automatic core_reset(int cycles, int base);
     #1;
     rst_n      = 1'b0;
+    keep_rst_n = 1'b0;
     clear_busy = 1'b1;
     drivers_on = 1'b0;
     restart_streams(base);
@@ -819,11 +832,75 @@ module dibr_front_tb;
     expected_frames.delete();
     in_frame = 1'b0;
     drive_params(frame_params(9999));
-    rst_n <= 1'b1;
+    rst_n      <= 1'b1;
+    keep_rst_n <= 1'b1;
     @(posedge clk);
     drivers_on = 1'b1;
     repeat (256) @(posedge clk);
     clear_busy <= 1'b0;
+  endtask
+
+  // Held sof beat through a reset
+  // The fabric streams take the sof beat of frame base and hold it while the
+  // west stream is paused. A core reset alone keeps the beat, so frame base
+  // starts once the west stream sends it. Both resets together discard it,
+  // so the fabric streams seek to frame base + 1 and the west stream drops
+  // frame base.
+  task automatic held_sof_reset(bit both, int base);
+    int target;
+
+    #1;
+    rst_n      = 1'b0;
+    keep_rst_n = 1'b0;
+    clear_busy = 1'b1;
+    drivers_on = 1'b0;
+    up_paused  = 1'b1;
+    up_id          = base;
+    depth_id       = base;
+    vec_id         = base;
+    up_position    = 0;
+    depth_position = 0;
+    vec_position   = 0;
+    repeat (5) @(posedge clk);
+    expected_frames.delete();
+    in_frame = 1'b0;
+    drive_params(frame_params(9999));
+    rst_n      <= 1'b1;
+    keep_rst_n <= 1'b1;
+    @(posedge clk);
+    drivers_on = 1'b1;
+    repeat (256) @(posedge clk);
+    clear_busy <= 1'b0;
+
+    repeat (200) @(posedge clk);
+    if ((depth_position == 0) || (vec_position == 0) || (depth_position > 4) || (vec_position > 4)) begin
+      $error("fabric streams took %0d and %0d beats of frame %0d, expected 1 to 4", depth_position,
+             vec_position, base);
+      errors++;
+    end
+    $display("%s with the fabric streams holding frame %0d (%0d and %0d beats taken)",
+             both ? "both resets" : "core reset", base, depth_position, vec_position);
+
+    #1;
+    rst_n      = 1'b0;
+    keep_rst_n = !both;
+    clear_busy = 1'b1;
+    repeat (3) @(posedge clk);
+    rst_n      <= 1'b1;
+    keep_rst_n <= 1'b1;
+    repeat (256) @(posedge clk);
+    clear_busy <= 1'b0;
+
+    first_start = both ? base + 1 : base;
+    up_paused   = 1'b0;
+    target      = frames_checked + 1;
+    while ((frames_checked < target) && (idle_cycles < 200000)) begin
+      @(posedge clk);
+    end
+    if (first_start >= 0) begin
+      $error("no frame started after the reset");
+      errors++;
+    end
   endtask
 
   int frame_target = 8;
@@ -850,6 +927,9 @@ module dibr_front_tb;
       repeat (wait_cycles) @(posedge clk);
       core_reset(3 + $urandom_range(20), up_id + 3);
     end
+
+    held_sof_reset(1'b0, up_id + 3);
+    held_sof_reset(1'b1, up_id + 3);
 
     // Settle and count checked frames
     valid_percent = 90;
