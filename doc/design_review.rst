@@ -251,12 +251,17 @@ covers it.
 |       |                               |        | changed first and has a     |                     |
 |       |                               |        | three-lane variant.         |                     |
 +-------+-------------------------------+--------+-----------------------------+---------------------+
-| DR-25 | A commit issued in the same   | Medium | Stated. A commit at an edge | commit run (commit  |
-|       | ring cycle as the resend      |        | at which no transfer is     | 0 to 6 ring cycles  |
-|       | request that follows a core   |        | busy is accepted and its    | after release,      |
-|       | reset has no stated outcome.  |        | transfer serves as the      | first frame checked |
-|       |                               |        | resend. A later commit is   | against the set     |
-|       |                               |        | refused with COMMIT_ERROR   | that CTRL reports)  |
+| DR-25 | A commit issued in the same   | Medium | Stated. The core asks for   | commit run (core    |
+|       | ring cycle as the resend      |        | the resend from edge 2 of   | reset of three      |
+|       | request that follows a core   |        | its reset, so the two meet  | core_clk cycles,    |
+|       | reset has no stated outcome.  |        | in the first ring_clk       | commit 0 to 6 ring  |
+|       |                               |        | cycles after the pin is     | cycles after        |
+|       |                               |        | taken. A commit at an edge  | release, first      |
+|       |                               |        | at which no transfer is     | frame checked       |
+|       |                               |        | busy is accepted and its    | against the set     |
+|       |                               |        | transfer serves as the      | that CTRL reports)  |
+|       |                               |        | resend. A later commit is   |                     |
+|       |                               |        | refused with COMMIT_ERROR   |                     |
 |       |                               |        | and the old set is          |                     |
 |       |                               |        | captured. Either way one    |                     |
 |       |                               |        | whole set is captured       |                     |

@@ -377,7 +377,11 @@ host can commit from the third ring_clk edge after ring_rst_n rises. Either
 reset can later be asserted alone at any time, and the core then regains the
 last committed parameters from the ring during its initial clear. A reset that
 overlaps the other returns the parameters to their reset values, and the host
-then programs the view again. In shift mode test_mode bypasses the
+then programs the view again. A core reset alone keeps every beat that the
+input streams have taken, so sources that keep sending through it stay paired
+frame by frame, however many core resets follow. A reset that overlaps the
+other also clears the inputs, as at power-up, and the sources must then be
+within one frame of each other. In shift mode test_mode bypasses the
 synchronizers, and both reset pins are held high.
 
 9 Scan

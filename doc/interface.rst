@@ -198,18 +198,19 @@ all beats of the frame.
 4.2 Frame Start
 ---------------
 
-After the initial clear that follows a core reset, and again after the last
-beat of each frame, each input stream seeks the start of a frame. A seeking
-stream takes beats whose sof flag is low and drops them. When it takes a beat
-whose sof flag is high, it holds that beat and stalls. Its ready falls within
-the cycles that its skid buffer covers, and any beat taken meanwhile is kept
-behind the held beat. At most four beats of a frame, the sof beat included,
-are taken before the frame starts. The block compares the frame numbers of the
-held beats by these rules:
+After the last beat of each frame, and after a core reset, each input stream
+seeks the start of a frame. A seeking stream takes beats whose sof flag is low
+and drops them. When it takes a beat whose sof flag is high, it holds that beat
+and stalls. Its ready falls within the cycles that its skid buffer covers, and
+any beat taken meanwhile is kept behind the held beat. At most four beats of a
+frame, the sof beat included, are taken before the frame starts. The block
+compares the frame numbers of the held beats by these rules, and takes no
+decision during the initial clear that follows a core reset:
 
 1. When all three streams hold a sof beat and the numbers are equal, the frame
    starts. FRAME_COUNT counts up, a pending parameter transfer is captured
-   (section 6), and the held beats enter the pipeline from the next cycle.
+   (section 6), and the held beats enter the pipeline from the next cycle. A
+   read returns the new count from 4 ring_clk cycles after the frame starts.
 
 2. A stream whose held number is one behind (modulo 4) the number held by
    another stream drops its held beat and seeks again, which drops the rest of
@@ -220,11 +221,25 @@ held beats by these rules:
 
 Rules 2 and 3 may act as soon as two streams hold a beat. While the sources stay
 within one frame of each other, the first frame to start is the earliest that
-all three deliver, whichever stream comes first. For example, after a core
-reset at a frame boundary, a west stream that starts with frame number 2 and
-a depth stream that starts with number 3 lose frame 2 on the west side, and
-the block starts with frame 3. A west stream at 0 and a depth stream at 3
-lose frame 3 on the depth side, and the block starts with frame 0.
+all three deliver, whichever stream comes first. For example, a west stream
+that starts with frame number 2 and a depth stream that starts with number 3
+lose frame 2 on the west side, and the block starts with frame 3. A west
+stream at 0 and a depth stream at 3 lose frame 3 on the depth side, and the
+block starts with frame 0.
+
+A core reset discards no beat that a stream has taken. The skid buffers and
+the seek state keep their beats through it. A stream that was inside a frame,
+running or seeking, drops the rest of that frame, and a stream that held a sof
+beat holds it still. Each stream therefore goes on from the first frame whose
+sof beat it has neither passed to the pipeline nor dropped by rule 2 or 3, and
+the streams are no further apart after a core reset than before it, whatever
+the number and spacing of core resets. Only the frame that was running is
+lost. Where one stream had passed its sof beat on and another had not, the two
+are one frame apart, and rule 2 drops that frame on the side that still holds
+it. A frame that had started before any stream passed its sof beat on starts
+again after the clear.
+Both resets together clear the skid buffers and the seek state, as at power-up
+(section 8.3).
 
 4.3 Framing Errors
 ------------------
@@ -233,7 +248,9 @@ Within a frame the block counts beats and follows that count. A beat on
 which up_sof is high other than the first, up_eol differs from the count (high
 off beat 255 or low on beat 255), or fab_depth_sof or fab_vec_sof is high other
 than on the first beat, sets the sticky FRAME_ERROR flag. The beat is processed
-as the count says. Frame numbers outside a sof beat are ignored, and beats
+as the count says. FRAME_ERROR reads 1 within 10 ring_clk cycles after the
+block processes the beat, which it does before it takes the eighth later beat
+of that stream, or before the frame leaves the east port. Frame numbers outside a sof beat are ignored, and beats
 dropped while seeking set no flag.
 
 4.4 Output Frames
@@ -332,14 +349,14 @@ all later ones use it, from its first beat to its last, until the next
 transfer. A frame that starts less than one ring_clk period after the commit
 word was handled may still use the previous set, and a frame that starts later
 uses the new one. LINES takes effect the same way, and all four streams of a
-frame use the EL of the set captured at its start. BUSY falls a few ring cycles
-after the capture, so the host can commit at most once per frame.
+frame use the EL of the set captured at its start. BUSY falls within 8 ring_clk
+cycles after the capture, so the host can commit at most once per frame.
 
 A commit while BUSY is 1 is refused. The held bank and the frames keep the
 previous set, COMMIT_ERROR is set, and the staging registers keep the values
 written. A commit after BUSY falls sends them.
 
-After a core reset ends, the ring sends the held bank to the core once more,
+Once a core reset is taken, the ring sends the held bank to the core once more,
 without copying staging, if a commit has been accepted since the last reset of
 both domains. BUSY is then 1 until the core has captured it, which happens
 during the initial clear when the ring is out of reset (section 8.1). The host
@@ -463,12 +480,14 @@ counted on core_clk.
 +======================+================================+==========================================+
 | up_ready,            | As usual up to edge 2, then 0  | 0 during the initial clear, at least 256 |
 | fab_depth_ready,     |                                | cycles. Then each stream seeks a frame   |
-| fab_vec_ready        |                                | start (section 4.2). A beat offered at   |
-|                      |                                | R3, the first cycle after the reset      |
-|                      |                                | ends, waits for its ready.               |
+| fab_vec_ready        |                                | start from the beats that it kept        |
+|                      |                                | (section 4.2). A beat offered at R3, the |
+|                      |                                | first cycle after the reset ends, waits  |
+|                      |                                | for its ready.                           |
 +----------------------+--------------------------------+------------------------------------------+
 | up, fab inputs       | Taken with their ready up to   | Taken only with their ready              |
-|                      | edge 2 and discarded, then     |                                          |
+|                      | edge 2 and kept in the skid    |                                          |
+|                      | buffer (section 4.2), then     |                                          |
 |                      | ignored                        |                                          |
 +----------------------+--------------------------------+------------------------------------------+
 | sv_valid             | As usual up to edge 2, then 0. | 0 until the first beat of the first      |
@@ -478,10 +497,13 @@ counted on core_clk.
 | sv_ready             | Used up to edge 2, then        | Ignored until sv_valid rises             |
 |                      | ignored                        |                                          |
 +----------------------+--------------------------------+------------------------------------------+
-| ring ports           | Words forwarded and answered   | As usual. If a commit was accepted since |
-|                      | as usual                       | the held bank was last reset, BUSY reads |
-|                      |                                | 1 from a few ring cycles after the reset |
-|                      |                                | ends until the resend is captured.       |
+| ring ports           | Words forwarded and answered   | As usual. BUSY stays 1 until the resend  |
+|                      | as usual. If a commit was      | is captured in the initial clear.        |
+|                      | accepted since the held bank   |                                          |
+|                      | was last reset, BUSY reads 1   |                                          |
+|                      | from at most six ring_clk      |                                          |
+|                      | cycles after the pin is taken, |                                          |
+|                      | and a commit is then refused.  |                                          |
 +----------------------+--------------------------------+------------------------------------------+
 | FRAME_COUNT          | Reads 0 from four ring cycles  | 0 until the first frame starts           |
 |                      | after the pin falls, any value |                                          |
@@ -493,7 +515,7 @@ counted on core_clk.
 The output formatter must accept a frame that stops short at a core reset. The
 next frame on the east port begins with sv_sof.
 
-The core asks for the held bank as soon as its reset ends and keeps asking
+The core asks for the held bank from edge 2 of its reset and keeps asking
 until it has captured a transfer. The ring answers if a commit has been
 accepted since the held bank was last reset, which happens only while both
 pins are low together (section 8.3). Otherwise the held bank holds the reset
@@ -504,10 +526,12 @@ parameters. If the ring is itself in reset at that time, the ring sends the
 held bank when its reset ends, and the core captures it at the next frame
 start.
 
-A host commit can meet the resend. A commit at a ring_clk edge at which no
-transfer is busy is accepted, and its transfer serves as the resend, so the
-first frame uses the new set. A commit once the resend has raised BUSY is
-refused with COMMIT_ERROR, and the first frame uses the last committed set.
+A host commit can meet the resend in the first ring_clk cycles after the pin
+is taken. A commit at a ring_clk edge at which no transfer is busy, before the
+request has reached the ring, is accepted, and its transfer serves as the
+resend, so the first frame uses the new set. A commit once the resend has
+raised BUSY is refused with COMMIT_ERROR, the staging registers keep their
+values, and the first frame uses the last committed set.
 CTRL shows which of the two happened, and the first frame always uses one whole
 set.
 
@@ -542,7 +566,8 @@ a transfer that the core has not yet captured when the reset takes effect, and
 the core never captures a mix. After a ring reset the host writes the staging
 registers again and commits. FRAME_COUNT and the frame error events keep
 tracking the core through a ring reset, and BUSY reads 1 while the core still
-holds ack from a capture.
+holds ack from a capture. A framing error that reaches the ring from edge 1 to
+R2 of a ring reset is lost.
 
 8.3 Both Resets and Power-Up
 ----------------------------
@@ -551,7 +576,12 @@ Whenever core_rst_n and ring_rst_n are low together for the time that the Block
 Specification, section 6.2, gives for the held bank, the held bank also
 returns to the register reset values. It is cleared at the second ring_clk
 edge after one at which both pins were low. The programmed view is then lost,
-and the core uses the reset values until the next commit.
+and the core uses the reset values until the next commit. The input streams'
+skid buffers and seek state are cleared in the same way at the second core_clk
+edge after one at which both pins were low, and the beats that they held are
+discarded. As after power-up, the first frame then pairs the sources' frames by
+the rules of section 4.2, so the sources must be within one frame of each other
+when both resets end.
 
 Until each reset has taken effect after power-up, all outputs are unknown.
 Both resets must then be low together, with both clocks running, for at least

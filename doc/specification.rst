@@ -490,7 +490,8 @@ the pin registers of rule 3 and the read capture register, which keeps the last
 word read until the next read returns. A request in cycle t is latched by the
 macro at the end of t+1. The wrapper ties wmask0 high and does not read on port
 0. A read and a write latched at the same edge on one address give an undefined
-read, and the design does not issue them.
+read. Only the splat bank issues them, for a request three cycles behind one to
+the same word, and it uses the forwarded result instead (section 4.4).
 
 5.2 Instances
 -------------
@@ -583,12 +584,15 @@ in shift mode. The following table lists the three synchronized resets.
 =========  ========  ==================  ==========================================================
 Reset      Domain    Asserted while      Clears
 =========  ========  ==================  ==========================================================
-Core       core_clk  core_rst_n is low   Core pipeline, captured set and unit copies, frame counter,
-                                         core side of the transfer
+Core       core_clk  core_rst_n is low   Core pipeline apart from the input streams' skid buffers,
+                                         captured set and unit copies, frame counter, core side of
+                                         the transfer
 Ring       ring_clk  ring_rst_n is low   Staging bank, CTRL flags, ring station, ring side of the
                                          transfer
 Held bank  ring_clk  both pins are low   Held bank and its valid flag, ring-side synchronizers from
                                          the core, seen error flag, core-side frame error toggle
+Stream     core_clk  both pins are low   Skid buffers of the three input streams, their registered
+                                         ready flags and their hold state
 =========  ========  ==================  ==========================================================
 
 Edge 1 is the first rising edge of the domain's clock at which the first stage
@@ -607,7 +611,13 @@ ends at the second ring_clk edge after the first of the two pins rises. When
 ring_rst_n rises first, the held bank and the ring station leave reset at the
 same edge, or one edge apart in either order if the pin changes inside a flop's
 setup window. When core_rst_n rises first, the held bank leaves reset before
-the ring station.
+the ring station. The stream reset comes from a fourth dibr_reset_sync, on
+core_clk, whose first stage takes the same OR. A core reset alone therefore
+leaves every beat that an input stream has taken in its skid buffer, together
+with a held sof beat, and clears only the run state, so the stream drops the
+rest of a running frame and no stream loses a frame that the others keep
+(Lobatse-DIBR Interface Specification, section 4.2). The stream reset ends
+inside the core reset or its initial clear, while the readies are 0.
 Every flop that sees the held-bank reset is a ring_clk flop except the frame
 error toggle (section 6.4). No other path runs from a pin to an output or to
 the held bank.
@@ -624,6 +634,8 @@ Core       2 core_clk periods          19.23 ns
 Ring       2 ring_clk periods          100 ns
 Held bank  2 ring_clk periods, with    100 ns with both pins low
            both pins low together
+Stream     2 core_clk periods, with    19.23 ns with both pins low
+           both pins low together
 =========  ==========================  ========================================
 
 The held bank is reset only when both pins are low together, as at power-up.
@@ -631,8 +643,8 @@ A reset of either domain alone leaves it as the last commit wrote it, and a ring
 reset cannot change what the core captures. The held bank's clock gate enable
 and data depend only on ring_clk flops and the ring inputs, so a commit in the
 cycle in which a ring reset takes effect loads the whole bank at its edge. A
-core reset alone empties the core pipeline, resets the captured set and unit
-copies and starts the initial clear, after which the held bank is sent again
+core reset alone empties the core pipeline apart from the input skid buffers,
+resets the captured set and unit copies and starts the initial clear, after which the held bank is sent again
 (section 7). The behaviour at the ports is specified in the Lobatse-DIBR
 Interface Specification, section 8.
 
@@ -654,6 +666,8 @@ Signal           From      To        Scheme        Notes
 core_rst_n       pin       core_clk  synchronizer  First stage of the core dibr_reset_sync
 ring_rst_n       pin       ring_clk  synchronizer  First stage of the ring dibr_reset_sync
 Held-bank reset  pins      ring_clk  synchronizer  OR of both pins into the first stage of a third
+                                                   dibr_reset_sync
+Stream reset     pins      core_clk  synchronizer  OR of both pins into the first stage of a fourth
                                                    dibr_reset_sync
 Held-bank reset  ring_clk  core_clk  other         Clears the frame error toggle, see below
 req              ring_clk  core_clk  synchronizer  Two stages, raised at a commit or a resend
@@ -728,17 +742,20 @@ resend takes about 0.3 us of the 2.5 us clear, and when the ring is out of reset
 it is captured before the first frame. At power-up no resend is made, BUSY
 stays 0, and the first commit of the host is accepted.
 
-A host commit can meet the resend request, which reaches the ring a few
-ring_clk cycles after the core reset ends. A commit at an edge at which no
+A host commit can meet the resend request. The core raises it from edge 2 of
+its reset, and it reaches the ring a few ring_clk cycles after the core reset
+is taken. BUSY then reads 1 for the rest of the reset until the resend is
+captured in the initial clear. A commit at an edge at which no
 transfer is busy is accepted and copies staging into the held bank, whether or
 not the resend request is already there, and its transfer serves as the
 resend, so the core captures the new set. A commit at an edge at which the
 resend has already raised req is refused with COMMIT_ERROR, the held bank is
 unchanged, and the core captures the old set. In both cases the core captures
 one whole set before the first frame after the reset, and CTRL tells the host
-which one. The commit run of the bench issues a commit 0 to 6 ring cycles after
-the core reset ends and checks the first frame against the set that CTRL
-reports.
+which one. The commit run of the bench holds core_rst_n low for three core_clk
+cycles, less than one ring_clk cycle, issues a commit 0 to 6 ring cycles after
+the pin rises and checks the first frame against the set that CTRL reports.
+Its commits at 0 and 1 ring cycles are accepted and later ones refused.
 
 8 Floorplan and Clocking
 ========================
@@ -1036,7 +1053,9 @@ A 1080p frame in two stripes of 1,024 columns holds 2 x 1,024 x 1,080 =
 2,211,840 pixels. At 120 Hz that is 265.4 million pixels per second, or 2.55
 pixels per clock at 104 MHz. The goal of 2.8 pixels per clock leaves 10% above
 that need, and it allows a loss of 30% of the peak of 4 pixels per clock. The
-loss budget is shared as the following table shows.
+loss budget is shared as the following table shows. The two-lane part serves
+60 Hz panels, which need 1.28 pixels per clock. At LANES = 2 the goal is 1.4
+pixels per clock, half the four-lane goal.
 
 ==============================  =====  ==========================================================
 Loss                            Share  Cost

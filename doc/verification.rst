@@ -35,22 +35,27 @@ stalls          2, 3   Valid gaps on every input stream, sv_ready drops of 1 to 
                        and long ones (DR-1, DR-2), in two rounds of one run, the second
                        reseeded with 3
 banks           4      Every lane on one pixel, every lane on one bank (DR-3)
-core_reset      5      Core reset alone in mid-traffic, at frame starts with the sof beat
-                       taken on some streams only, and while a stream discards a frame
-                       one behind (DR-8, frame numbers)
+core_reset      5      Six core resets 1,200 to 2,500 cycles apart while the west stream,
+                       at 30% valid, is still inside its first frame, and four while the
+                       fabric streams, at 1% valid, are, with each output frame checked
+                       against the input frames of equal index. Core reset alone in
+                       mid-traffic, at frame starts with the sof beat taken on some
+                       streams only, and while a stream discards a frame one behind
+                       (DR-8, frame numbers)
 ring_reset      6      Ring reset alone in mid-traffic and at a frame start during a
                        transfer, ring words at the first three edges after release
                        (DR-4, DR-13)
 commit          7      Commit while busy, sticky error flags and their clearing, phase
                        change between frames, framing errors (DR-9), a commit 0 to 6
-                       ring cycles after a core reset ends (DR-25)
+                       ring cycles after a core reset of three cycles (DR-25)
 edges           8      Holes at both line edges and across the seam, the 20-pixel hole
                        between depths 40 and 200, disparity at its clamp, depth 0 and
                        255, confidence 0 and 255, vectors leaving the window (DR-10)
 registers       9      Reset values, every register written and read back, unused
                        addresses, other stations and ops
 power_up        10     First frame with and without a commit, both resets for their
-                       minimum low time
+                       minimum low time, both resets while the fabric streams hold the
+                       next sof beat, which is then dropped
 east_hold       11     The last line of a frame held at the east port while the next
                        frame enters the splat engine
 reset_async     12     Each reset alone, its pin changing between clock edges in
@@ -462,7 +467,7 @@ Stripe 0 parameters         From the cycle after the projection  dibr_ring core,
 ==========================  ===================================  ==================  ====================
 
 The following table gives the result of each proof in one whole ``make
-prove``, in which all thirteen passed in 18.6 minutes. All are unbounded. The
+prove``, in which all thirteen passed in 14.1 minutes. All are unbounded. The
 k-induction proofs use yices through smtbmc with the depth in solver steps
 that the table gives, and the others use the PDR engine of abc.
 
@@ -471,33 +476,33 @@ Proof                 Proves                             Units kept       Engine
 ====================  =================================  ===============  ===============  =====
 input_stripe          stripe_turns_at_stripe_end,        dibr_input       k-induction, 20  1 s
                       stripe_holds_within_stripe
-input_stripe_reads    stripe_read_outputs,               dibr_input and   k-induction, 20  92 s
+input_stripe_reads    stripe_read_outputs,               dibr_input and   k-induction, 20  60 s
                       stripe_read_beats                  a second copy
-input_first_beat      First pixel beat                   dibr_input       PDR              3 s
+input_first_beat      First pixel beat                   dibr_input       PDR              1 s
 disparity_first_beat  First splat beat                   dibr_disparity   PDR              1 s
                                                          without lanes
-splat_first_line      First line offered, initial clear  dibr_splat       PDR              11 s
+splat_first_line      First line offered, initial clear  dibr_splat       PDR              9 s
                                                          without banks
 splat_read_data       Read data                          dibr_splat       PDR              1 s
                                                          without banks
 readout_first_line    first_line_starts_frame            dibr_holefill    PDR              1 s
                                                          readout only
-holefill_background   first_beat_loads_copies,           dibr_holefill    k-induction, 20  4 s
+holefill_background   first_beat_loads_copies,           dibr_holefill    k-induction, 20  2 s
                       copies_loaded_before_use,          readout, window
                       beat_flags_follow_line,            and copies
                       load_at_frame_lines
-held_reset            held_reset_needs_both              Reset            PDR              1 s
+held_reset            held_reset_needs_both              Reset            PDR              <1 s
                                                          synchronizers
-fabric_epoch          depth_writer_ahead_of_epoch,       dibr_input,      k-induction, 8   3 s
+fabric_epoch          depth_writer_ahead_of_epoch,       dibr_input,      k-induction, 8   2 s
                       vec_writer_ahead_of_epoch          dibr_fabric,
                                                          dibr_project
                                                          control,
                                                          dibr_ring core
-params_hold           params_hold_in_stripe_0 with the   As above         k-induction, 8   3 s
+params_hold           params_hold_in_stripe_0 with the   As above         k-induction, 8   2 s
                       fabric_epoch set
 stripe_params         Stripe 0 parameters with the       As above         k-induction, 8   3 s
                       fabric_epoch set
-disparity_line_start  column_at_line_start,              dibr_project     k-induction, 4   992 s
+disparity_line_start  column_at_line_start,              dibr_project     k-induction, 4   763 s
                       copy_at_line_start                 control and
                                                          output buffer,
                                                          dibr_disparity
@@ -506,12 +511,14 @@ disparity_line_start  column_at_line_start,              dibr_project     k-indu
                                                          buffer
 ====================  =================================  ===============  ===============  =====
 
-The time of splat_first_line varied from 11 s to 81 s between runs. The
+The time of splat_first_line varied from 9 s to 81 s between runs. The
 fabric and projection proofs are inductive only with 34 further invariants,
 each proved with them. They relate the row and vector row counts to the
 writer positions, the fetch and issue points of the projection to its vector
 credits, the last block of a stripe to its drain, and the line counts of the
-fabric and the projection to the captured LINES register. held_reset starts
+fabric and the projection to the captured LINES register. During the initial
+clear no stream runs and no ready is set, but a stream may still hold a sof
+beat and the beats that it kept through the core reset. held_reset starts
 from a pin history that is low, as the power-up reset leaves it.
 
 input_stripe_reads binds a second dibr_input beside the design's own, on the
@@ -521,7 +528,10 @@ cycle that transfers the first beat of line 0, of either stripe, or the last
 beat of the last line. Under it both copies drive the same up_ready,
 frame_go, depth_drop, vec_drop, frame_error_event and pix_valid in every
 cycle and the same pix_color, pix_sof, pix_eol and pix_frame at every
-transfer, and six further invariants hold the rest of their state equal. So
+transfer, and seven further invariants hold the rest of their state equal.
+Those on the port registers, the skid buffer and the hold flag are checked
+whenever the stream reset is high, because that state is kept through a core
+reset, and checked only outside a core reset they are not inductive. So
 ``stripe_q`` reaches an output or another register of the input stage only at
 those two transfers. With either point left out of the hypothesis the proof
 does not pass. Without the first beat of line 0 it fails at step 17, and
@@ -659,7 +669,9 @@ splat stepped      1/5 with ``slope_step=2``       Disparity in steps of two col
                                                    are not neighbours (DR-24)
 front              defaults                        Input, fabric, projection and disparity
                                                    against the projection model, framing
-                                                   faults
+                                                   faults, a held fabric sof beat kept
+                                                   through a core reset alone and dropped
+                                                   by both resets
 holefill stalls    ``+test=stalls``                Hole fill and output stage under east
                                                    stalls
 holefill rate      ``+test=rate``                  Readout rate with no stalls
