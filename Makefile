@@ -77,7 +77,7 @@ $(SYNTH_DIR)/inputs.sha256: SETTINGS = $(SYNTH_SETTINGS)
 $(SYNTH_DIR)/inputs.sha256: $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SYNTH_SDC) $(KIT_VIEWS) $(REVISION_INPUTS) FORCE
 	$(inputs_sum)
 
-$(RESULTS)/floorplan/inputs.sha256: $(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS) $(PIN_ORDER_CFG) $(SYNTH_SDC) $(LAYOUT_INPUTS) FORCE
+$(RESULTS)/floorplan/inputs.sha256: $(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS) $(PIN_ORDER_CFG) $(PIN_PLACEMENT_LEF) $(SYNTH_SDC) $(LAYOUT_INPUTS) FORCE
 	$(inputs_sum)
 
 $(RESULTS)/place/inputs.sha256: $(RESULTS)/floorplan/$(DESIGN_NAME).odb flow/place.tcl $(SYNTH_SDC) $(LAYOUT_INPUTS) FORCE
@@ -96,7 +96,13 @@ $(RESULTS)/cts/inputs.sha256: $(RESULTS)/scan/$(DESIGN_NAME).odb flow/cts.tcl $(
 $(RESULTS)/route/inputs.sha256: $(RESULTS)/cts/$(DESIGN_NAME).odb flow/route.tcl $(STAGE_SCRIPTS) $(CLOCK_TRUNK_TCL) $(CLOCK_REPAIR_TCL) $(POST_DETAIL_ROUTE_TCL) $(MODE_SDC) $(LAYOUT_INPUTS) $(FAST_LIB_FILES) FORCE
 	$(inputs_sum)
 
-$(RESULTS)/final/inputs.sha256: $(RESULTS)/route/$(DESIGN_NAME).odb flow/final.tcl $(STAGE_SCRIPTS) $(MODE_SDC) $(LAYOUT_INPUTS) $(FAST_LIB_FILES) FORCE
+CLOSURE_SPEF = $(RESULTS)/closure/$(DESIGN_NAME)_route_max.spef $(RESULTS)/closure/$(DESIGN_NAME)_route_min.spef
+
+$(RESULTS)/closure/inputs.sha256: $(RESULTS)/route/$(DESIGN_NAME).odb $(CLOSURE_SPEF) flow/closure.tcl $(STAGE_SCRIPTS) \
+                                  $(MODE_SDC) $(LAYOUT_INPUTS) $(FAST_LIB_FILES) FORCE
+	$(inputs_sum)
+
+$(RESULTS)/final/inputs.sha256: $(RESULTS)/$(FINAL_INPUT_STAGE)/$(DESIGN_NAME).odb flow/final.tcl $(STAGE_SCRIPTS) $(MODE_SDC) $(LAYOUT_INPUTS) $(FAST_LIB_FILES) FORCE
 	$(inputs_sum)
 
 # -----------------------------------------------------------------------------
@@ -138,6 +144,21 @@ $(RESULTS)/cts/$(DESIGN_NAME).odb: $(RESULTS)/cts/inputs.sha256
 
 $(RESULTS)/route/$(DESIGN_NAME).odb: $(RESULTS)/route/inputs.sha256
 	$(PNR_RUN) flow/route.tcl > $(RESULTS)/route/route.log 2>&1
+
+# Parasitics of the routed database by the open extractor, for the closure
+# step, with the rules of each corner
+define extract_route
+$(RESULTS)/closure/$(DESIGN_NAME)_route_$(1).spef: $(RESULTS)/route/$(DESIGN_NAME).odb $(2) flow/extract.tcl
+	@mkdir -p $$(@D)
+	EXTRACT_DEF=$(RESULTS)/route/$(DESIGN_NAME).def EXTRACT_RULES=$(2) EXTRACT_SPEF=$$@ \
+	  $(OPENROAD) flow/extract.tcl > $$(@:.spef=.log) 2>&1 \
+	  || { grep -E '^(Error|\[ERROR)' $$(@:.spef=.log); rm -f $$@; exit 1; }
+endef
+$(eval $(call extract_route,max,$(RCX_RULES_MAX)))
+$(eval $(call extract_route,min,$(RCX_RULES_MIN)))
+
+$(RESULTS)/closure/$(DESIGN_NAME).odb: $(RESULTS)/closure/inputs.sha256
+	$(PNR_RUN) flow/closure.tcl > $(RESULTS)/closure/closure.log 2>&1
 
 $(RESULTS)/final/$(DESIGN_NAME).odb: $(RESULTS)/final/inputs.sha256
 	$(PNR_RUN) flow/final.tcl > $(RESULTS)/final/final.log 2>&1

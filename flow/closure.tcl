@@ -93,22 +93,21 @@ if {$setup < $::env(CLOSURE_SETUP_MARGIN) || $hold < $::env(CLOSURE_HOLD_MARGIN)
   # same function in place. New buffers would have to find free sites among
   # the locked cells, and legalisation can put them far from their net.
   report_check_types -max_slew -max_capacitance -violators > $results/limits_before.rpt
-  set drivers [dict create]
+  set violating [dict create]
   set channel [open $results/limits_before.rpt]
   foreach line [split [read $channel] "\n"] {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
       continue
     }
     set net [get_nets -of_objects [get_pins [string map {[ \[ ] \]} $pin_name]]]
-    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
-      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
-    }
+    dict set violating [get_full_name $net] 1
   }
   close $channel
-  foreach name [dict keys $drivers] {
-    set master [get_property [get_cells $name] ref_name]
+
+  # Drive strengths of the same function above a cell's own, allowed ones only
+  proc stronger_sizes {master} {
     if {![regexp {^(.*_)([0-9]+)$} $master -> stem drive]} {
-      error "closure: no drive strength in $master of $name"
+      error "closure: no drive strength in $master"
     }
     set sizes {}
     foreach candidate [get_lib_cells */${stem}*] {
@@ -126,8 +125,30 @@ if {$setup < $::env(CLOSURE_SETUP_MARGIN) || $hold < $::env(CLOSURE_HOLD_MARGIN)
         lappend sizes $size
       }
     }
+    return [list $stem $drive [lsort -integer $sizes]]
+  }
+
+  set repeaters 0
+  foreach net_name [dict keys $violating] {
+    set net [$block findNet $net_name]
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {![string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq ""} {
+      error "closure: no driver on $net_name"
+    }
+    set inst   [$driver getInst]
+    set name   [$inst getName]
+    set master [[$inst getMaster] getName]
+    lassign [stronger_sizes $master] stem drive sizes
+
     # Four times the drive where the library has it, else its strongest
-    set sizes [lsort -integer $sizes]
     set stronger ""
     foreach size $sizes {
       if {$size >= 4 * $drive} {
@@ -138,11 +159,50 @@ if {$setup < $::env(CLOSURE_SETUP_MARGIN) || $hold < $::env(CLOSURE_HOLD_MARGIN)
     if {$stronger eq "" && [llength $sizes]} {
       set stronger ${stem}[lindex $sizes end]
     }
-    if {$stronger eq ""} {
+
+    # A clock tree buffer is resized like any driver. One that is already
+    # the strongest drives a wire too long for it, since its net detours
+    # round the macros, so a repeater of its own master takes the loads
+    # halfway between the buffer and them.
+    set clock [expr {[$net getSigType] eq "CLOCK"}]
+    if {$stronger ne ""} {
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      replace_cell $name $stronger
+      $inst setDoNotTouch $kept
+      puts "closure: $name from $master to $stronger"
+    } elseif {$clock && [llength $loads]} {
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      lassign [$inst getLocation] driver_x driver_y
+      set x [expr {($driver_x + $sum_x / [llength $loads]) / 2}]
+      set y [expr {($driver_y + $sum_y / [llength $loads]) / 2}]
+      incr repeaters
+      set repeater [odb::dbInst_create $block [$inst getMaster] closure_clkbuf_$repeaters]
+      set repeated [odb::dbNet_create $block closure_clknet_$repeaters]
+      $repeated setSigType CLOCK
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $repeated
+      }
+      [$repeater findITerm A] connect $net
+      [$repeater findITerm X] connect $repeated
+      $repeater setLocation $x $y
+      $repeater setPlacementStatus PLACED
+      $repeater setDoNotTouch 1
+      $repeated setDoNotTouch 1
+      puts "closure: [$repeater getName] ($master) takes [llength $loads] loads of $net_name"
+    } else {
       error "closure: no stronger cell than $master for $name"
     }
-    replace_cell $name $stronger
-    puts "closure: $name from $master to $stronger"
+  }
+  if {$repeaters > 0} {
+    global_connect
   }
 
   repair_timing -setup -setup_margin $::env(CLOSURE_SETUP_MARGIN)

@@ -55,9 +55,17 @@ export SRAM_TOP_OFFSET     = 0.8
 export CHANNEL_PIN_REACH   = 200
 export CHANNEL_OUTER_REACH = 40
 
+# Lift of the set 1 z-buffer row above its planned place, in um
+export SET1_ROW_LIFT       = 0
+
 # -----------------------------------------------------------------------------
 # Pins
 # -----------------------------------------------------------------------------
+
+# Every database replaces release 1.4 in the chip top, so every pin takes its
+# shape from the committed abstract. Only the floorplan reads it, and its
+# pin shapes are those of release 1.4.
+export PIN_PLACEMENT_LEF   = views/generated/dibr.lef
 
 export PIN_ORDER_CFG       = flow/pin_order.cfg
 export IO_PLACER_H         = met3
@@ -129,6 +137,20 @@ export CLOCK_REPAIR_ARGS   = -max_skew 0.3 -max_slew 0.14 -rounds 4 -more_rounds
 export SLEW_MARGIN         = 45
 export SETUP_SLACK_MARGIN  = 0.55
 export HOLD_SLACK_MARGIN   = 0.08
+
+# The port delays count from the register nearest the mean clock arrival,
+# so the modes are read again once the wires of each stage have parasitics.
+# Without it the first frozen build of the RTL with the stream reset read
+# +0.131 ns of hold where sign-off read -0.061 ns at the west port registers.
+export SDC_AFTER_PARASITICS = 1
+
+# A closure step repairs what still misses on the open extractor's
+# parasitics of the routed database, which are those of sign-off, as an ECO
+# round: new and resized cells alone move, and only their nets are routed
+# again. The final stage starts from its database.
+export CLOSURE_SETUP_MARGIN = 0.02
+export CLOSURE_HOLD_MARGIN  = 0.02
+export FINAL_INPUT_STAGE    = closure
 
 # -----------------------------------------------------------------------------
 # Routing

@@ -36,6 +36,13 @@ ECO_SLEW_MARGIN    = 20
 # much more.
 ECO_HOLD_SLACK_MARGIN = 0.10
 
+# The routed repair of the ECO repairs hold only at ends that miss the aim.
+# Without this it also pads ends that meet the aim narrowly. On the first
+# frozen build of the RTL with the stream reset it added 1,237 hold buffers
+# and resized 178 cells where no end missed, and the ECO changed 6.62% of the
+# standard cells (5.24% with this setting).
+ECO_HOLD_REPAIR_ARGS = -hold_missed_only
+
 # The ECO runs on the frozen database's kit views, and its estimates,
 # extraction and routed repair take the update's raised RC rules.
 ECO_ENV = RESULTS=$(ECO_RESULTS) FROZEN_RESULTS=$(FROZEN_RESULTS) \
@@ -43,7 +50,7 @@ ECO_ENV = RESULTS=$(ECO_RESULTS) FROZEN_RESULTS=$(FROZEN_RESULTS) \
           RCX_RULES_MAX=$(KIT_UPDATE_DIR)/rules.openrcx.sky130A.max.calibre \
           RCX_RULES_MIN=$(KIT_UPDATE_DIR)/rules.openrcx.sky130A.min.calibre \
           SETUP_SLACK_MARGIN=$(ECO_SETUP_SLACK_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_SLACK_MARGIN) \
-          SLEW_MARGIN=$(ECO_SLEW_MARGIN)
+          SLEW_MARGIN=$(ECO_SLEW_MARGIN) HOLD_REPAIR_ARGS="$(ECO_HOLD_REPAIR_ARGS)"
 
 .PHONY: eco eco-counts signoff-eco
 
@@ -67,7 +74,7 @@ $(ECO_RESULTS)/swap/inputs.sha256: private SETTINGS = $(ECO_SETTINGS)
 $(ECO_RESULTS)/swap/inputs.sha256: $(ECO_FROZEN_ODB) $(ECO_INPUTS) FORCE
 	$(inputs_sum)
 
-$(ECO_RESULTS)/route/inputs.sha256: private SETTINGS = $(ECO_SETTINGS) ANTENNA_RATIO_MARGIN DIODE_CELL
+$(ECO_RESULTS)/route/inputs.sha256: private SETTINGS = $(ECO_SETTINGS) ANTENNA_RATIO_MARGIN DIODE_CELL ECO_HOLD_REPAIR_ARGS
 $(ECO_RESULTS)/route/inputs.sha256: $(ECO_RESULTS)/swap/$(DESIGN_NAME).odb $(ECO_INPUTS) $(POST_DETAIL_ROUTE_TCL) FORCE
 	$(inputs_sum)
 

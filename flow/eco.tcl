@@ -48,6 +48,15 @@ proc extract_corners {folder name} {
   foreach scene {fast shift_fast} {
     read_spef -corner $scene $folder/${name}_min.spef
   }
+
+  # The port delays count from the register nearest the mean clock arrival,
+  # which the SDC picks from the arrivals in hand
+  if {[info exists ::env(SDC_AFTER_PARASITICS)]} {
+    read_sdc -mode func constraints/func.sdc
+    read_sdc -mode shift constraints/shift.sdc
+    set_mode func
+    unset_case_analysis [get_ports scan_en]
+  }
 }
 
 # Each instance with its master, place, orientation and status, and each net
@@ -305,6 +314,9 @@ if {$step eq "route"} {
           lappend locked $inst
         }
       }
+    }
+    if {[info exists ::env(SDC_AFTER_PARASITICS)]} {
+      extract_corners $results $design
     }
     source $::env(POST_DETAIL_ROUTE_TCL)
     foreach inst $locked {

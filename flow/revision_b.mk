@@ -24,12 +24,18 @@ endif
 export RCX_RULES_MAX = $(KIT_UPDATE_DIR)/rules.openrcx.sky130A.max.calibre
 export RCX_RULES_MIN = $(KIT_UPDATE_DIR)/rules.openrcx.sky130A.min.calibre
 
-# The revision replaces release 1.4 in the chip top, so every pin takes its
-# shape from that release's committed abstract
-export PIN_PLACEMENT_LEF   = views/generated/dibr.lef
+REVISION_INPUTS = flow/revision_b.mk $(KIT_UPDATE_DIR)/dont_use.txt $(RCX_RULES_MAX) $(RCX_RULES_MIN)
 
-REVISION_INPUTS = flow/revision_b.mk $(KIT_UPDATE_DIR)/dont_use.txt $(RCX_RULES_MAX) $(RCX_RULES_MIN) \
-                  $(PIN_PLACEMENT_LEF)
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+# The channel between the two z-buffer rows holds the banks' pin registers and
+# the crossbar. On the RTL with the stream reset, global routing overflowed at
+# its mouths in front of bank 1 (707 nets over 702 tracks), and the setup
+# repair on the detoured routes (925 ends at -3.16 ns) left it unroutable.
+# Set 1 lifted by 40 um widens the channel from 110 to 150 um.
+export SET1_ROW_LIFT       = 40
 
 # -----------------------------------------------------------------------------
 # RTL
@@ -108,40 +114,6 @@ export GLOBAL_SETUP_REPAIR_ARGS = -few_cells
 # shift data across a gated and a free branch. Each gate's flops therefore
 # follow each other in the chains.
 export SCAN_GROUP_BY_GATE  = 1
-
-# The port delays count from the register nearest the mean clock arrival,
-# so the modes are read again once the wires of each stage have parasitics
-export SDC_AFTER_PARASITICS = 1
-
-# -----------------------------------------------------------------------------
-# Closure on sign-off parasitics
-# -----------------------------------------------------------------------------
-
-# The routed repair reads the router's own extraction. A closure step then
-# repairs what still misses on the open extractor's parasitics of the routed
-# database, as an ECO round: new and resized cells alone move, and only their
-# nets are routed again.
-export CLOSURE_SETUP_MARGIN = 0.02
-export CLOSURE_HOLD_MARGIN  = 0.02
-export FINAL_INPUT_STAGE    = closure
-
-$(RESULTS)/closure/$(DESIGN_NAME)_route_%.spef: $(RESULTS)/route/$(DESIGN_NAME).odb \
-                                                $(KIT_UPDATE_DIR)/rules.openrcx.sky130A.%.calibre flow/extract.tcl
-	@mkdir -p $(@D)
-	EXTRACT_DEF=$(RESULTS)/route/$(DESIGN_NAME).def EXTRACT_RULES=$(word 2,$^) EXTRACT_SPEF=$@ \
-	  $(OPENROAD) flow/extract.tcl > $(@:.spef=.log) 2>&1 \
-	  || { grep -E '^(Error|\[ERROR)' $(@:.spef=.log); rm -f $@; exit 1; }
-
-$(RESULTS)/closure/inputs.sha256: $(RESULTS)/route/$(DESIGN_NAME).odb $(RESULTS)/closure/$(DESIGN_NAME)_route_max.spef \
-                                  $(RESULTS)/closure/$(DESIGN_NAME)_route_min.spef flow/closure.tcl $(STAGE_SCRIPTS) \
-                                  $(MODE_SDC) $(LAYOUT_INPUTS) $(REVISION_INPUTS) $(FAST_LIB_FILES) FORCE
-	$(inputs_sum)
-
-$(RESULTS)/closure/$(DESIGN_NAME).odb: $(RESULTS)/closure/inputs.sha256
-	$(PNR_RUN) flow/closure.tcl > $(RESULTS)/closure/closure.log 2>&1
-
-# The final stage starts from the closure step's database
-$(RESULTS)/final/inputs.sha256: $(RESULTS)/closure/$(DESIGN_NAME).odb
 
 # -----------------------------------------------------------------------------
 # Final extraction

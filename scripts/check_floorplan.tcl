@@ -63,6 +63,15 @@ set macro_plan {
   u_splat/u_zb_s1_b3/u_macro     sky130_sram_1kbyte_1rw1r_32x256_8  1687.9   557.5  R0
 }
 
+# Revision B lifts the set 1 row of z-buffers by SET1_ROW_LIFT um, which widens
+# the channel between the two rows
+set macro_plan [concat {*}[lmap {name master x y orient} $macro_plan {
+  if {[string match u_splat/u_zb_s1_* $name]} {
+    set y [expr {$y + $::env(SET1_ROW_LIFT)}]
+  }
+  list $name $master $x $y $orient
+}]]
+
 # Edge and layer of each port, by name, as in the pin table
 set pin_table {
   up_*   W  met3
