@@ -21,7 +21,12 @@ the Lobatse-DIBR Interface Specification.
 The block comes from three databases. The frozen database is the routed layout
 that make builds from the frozen RTL and scripts on the kit as installed, and
 the figures below that name no other run come from run R08, its build at
-commit 445cfc9 from an empty build folder. The ECO database is the same layout
+commit 445cfc9 from an empty build folder, on the RTL before the stream reset
+of the Interface Specification, section 4.2. The delivered databases are
+those of runs R16 (frozen), R17 (ECO) and R18 (revision B), built at commit
+344b13d on the RTL with the stream reset, and sections 10 to 12 give their
+figures. The IR drop, port timing and clock tree figures of sections 5 to 9
+were not measured again on R16. The ECO database is the same layout
 after the kit-update ECO (section 10). Revision B is the same RTL built again
 from synthesis on the updated kit, as a drop-in for the ECO database (section
 12). All three have the same outline, pins and macros, so the top places the
@@ -409,39 +414,38 @@ raised rules and routes incrementally. It may move no macro or pin and change
 at most 8% of the standard-cell instances.
 
 The following table compares the two databases. The figures of the ECO
-database come from run R11, with the kit update's raised capacitance, and
-those of the frozen database from run R08.
+database come from run R17, with the kit update's raised capacitance, and
+those of the frozen database from run R16, each by its whole sign-off run.
 
 ==============================  ====================================  ================================
 Figure                          Frozen database                       ECO database
 ==============================  ====================================  ================================
-Banned instances                2,483 in R08 (2,193 clkbuf_1, 73      0 in R11
-                                clkinv_1, 208 dlygate4sd3_1, 6
-                                dlygate4sd2_1, 2 xnor3_1, 1 xor3_1),
-                                2.80% of 88,753
-Changed standard-cell           none                                  2,913 in R11 (3.28% of 88,814):
-instances                                                             418 added, 2,495 resized, 0
-                                                                      moved, 0 removed
-Setup slack, ss, raised RC      +0.385 ns, R08 timed so in run R09    +0.367 ns, sign-off
-Setup slack, ss, sign-off       +0.623 ns in R08, kit's own RC        +0.367 ns, raised RC
-Hold slack, ff, sign-off        +0.075 ns in R08, kit's own RC        +0.067 ns, raised RC
-Clock skew, sign-off            0.491 ns in R08                       0.498 ns, raised RC
-Power at the workload           256.2 mW in R08                       260.2 mW
-IR drop, VPWR                   2.19 mV (0.122%) in R08               2.19 mV (0.122%)
+Banned instances                1,925 in R16 (1,675 clkbuf_1, 61      0 in R17
+                                clkinv_1, 178 dlygate4sd3_1, 7
+                                dlygate4sd2_1, 4 xnor3_1), 2.22%
+                                of 86,612
+Changed standard-cell           none                                  2,290 in R17 (2.64%): 351 added,
+instances                                                             1,937 resized, 2 moved, 0
+                                                                      removed
+Setup slack, ss, sign-off       +0.407 ns in R16, kit's own RC        +0.109 ns, raised RC
+Hold slack, ff, sign-off        +0.055 ns in R16, kit's own RC        +0.066 ns, raised RC
+Clock skew, sign-off            0.748 ns in R16                       0.797 ns, raised RC
+Port register skew, func, ss    0.271 ns in R16                       0.359 ns
+Power at the workload           257.6 mW in R16                       261.5 mW
+IR drop, VPWR                   2.19 mV (0.122%) in R16               2.19 mV (0.122%)
 Largest model difference        10 ps at ss, 2 ps at ff, both modes   10 ps at ss, 2 ps at ff, both
                                                                       modes
-Outline, macros, pins           as placed in the frozen build         unchanged
+Outline, macros, pins           pins and shapes of release 1.4        unchanged
 ==============================  ====================================  ================================
 
 The ECO replaced clkbuf_1 and clkinv_1 by the next drive of the same
 function, each banned delay gate by a chain of dlygate4sd1_1 that is no
-slower (two for dlygate4sd3_1, one for dlygate4sd2_1) and each xnor3_1 and
-xor3_1 by two-input cells. The clock trees are the cells of the frozen
-database, but the raised capacitance slows their wires: the sign-off
-command's clocks check of run R11 measures the mean core_clk arrival at the
-port registers at 4.411 ns at ss, against 4.303 ns on the frozen database,
-and 2.941 ns for ring_clk against 2.880 ns. A top on the updated kit
-balances to the ECO database's models, which hold these delays.
+slower (two for dlygate4sd3_1, one for dlygate4sd2_1) and each xnor3_1 by
+two-input cells. The clock trees are the cells of the frozen database, but
+the raised capacitance slows their wires: the sign-off command's mean
+core_clk arrival is 4.579 ns at ss on R17 against 4.469 ns on R16, and that
+of ring_clk 2.823 ns against 2.768 ns. A top on the updated kit balances to
+the ECO database's models, which hold these delays.
 
 11 Views by Kit
 ===============
@@ -453,7 +457,7 @@ following table gives what each view rests on.
 =============================  ==================================  =====================================
 View                           Frozen database                     ECO database
 =============================  ==================================  =====================================
-GDS, LEF, netlists, pins       Frozen build of commit 445cfc9      Layout after the ECO, with no banned
+GDS, LEF, netlists, pins       Frozen build of commit 344b13d      Layout after the ECO, with no banned
                                                                    cell
 SPEF and Liberty models        The kit's minimum, nominal and      The update's raised rules of the
                                maximum extraction rules            three corners (``build/kit_update``)
@@ -475,41 +479,42 @@ are never committed.
 =============
 
 Revision B is the block built again from synthesis on the updated kit, run
-R15 at commit f4cb592 (Lobatse-DIBR Block Specification, section 13), from
-the RTL freeze of commit 3c96444, which clocks each SRAM's write port
-through a clock gate and leaves the function unchanged. It replaces the ECO
-database of release 1.4 in a top on the updated kit: its outline, pin names,
-shapes, layers and order, port budgets and function are those of release
-1.4, and ``scripts/lef_compare.py`` finds its abstract equal to the
+R18 at commit 344b13d (Lobatse-DIBR Block Specification, section 13), from
+the RTL with the stream reset and the revision's SRAM wrappers, which clock
+each SRAM's write port through a clock gate and leave the function
+unchanged. Its z-buffer set 1 stands 40 um higher than in the other
+databases (Block Specification, section 13.8), which the top does not see.
+It replaces the ECO database in a top on the updated kit: its outline, pin
+names, shapes, layers and order, port budgets and function are those of
+release 1.4, and ``scripts/lef_compare.py`` finds its abstract equal to the
 committed one in outline, pins and pin shapes. Only the antenna values of
-270 pins differ, since they follow the inner routing. ``make handoff``
+292 pins differ, since they follow the inner routing. ``make handoff``
 writes its views into ``build/handoff/revb``, with the same files as those
 of the other two databases. None of them is committed.
 
-The following table gives what differs between the ECO database of release
-1.4 (run R11) and revision B (run R15) for the chip top, by the sign-off
-command on the raised tables unless the row says otherwise. A top balanced
-to the ECO database's models must take the revision's: its core_clk arrives
-0.12 ns earlier at the port registers at ss, and its ring_clk 0.09 ns
-earlier.
+The following table gives what differs between the ECO database (run R17)
+and revision B (run R18) for the chip top, by the sign-off command on the
+raised tables. A top balanced to the ECO database's models must take the
+revision's: its mean core_clk arrival is 0.32 ns earlier at ss, and that of
+ring_clk 0.05 ns earlier.
 
 ==============================  =========================  ==========================
-Figure                          Release 1.4 (R11)          Revision B (R15)
+Figure                          ECO database (R17)         Revision B (R18)
 ==============================  =========================  ==========================
-Standard-cell instances         89,232                     80,412
-Standard-cell area              956,630 um2                917,052 um2
-Power at the workload           260.2 mW                   234.8 mW
-IR drop, VPWR and VGND          2.19 and 2.06 mV           1.62 and 1.53 mV
-Setup slack at ss               +0.367 ns                  +0.135 ns
-Hold slack at ff                +0.067 ns                  +0.028 ns
-Mean core_clk arrival at the    4.411 ns (ss), 2.465 ns    4.288 ns (ss), 2.389 ns
-port registers                  (tt), 1.639 ns (ff)        (tt), 1.585 ns (ff)
-Mean ring_clk arrival at the    2.941 ns (ss), 1.632 ns    2.849 ns (ss), 1.581 ns
-port registers                  (tt), 1.090 ns (ff)        (tt), 1.051 ns (ff)
-core_clk port register skew,    0.188 ns                   0.225 ns
+Standard-cell instances         87,016                     79,941
+Standard-cell area              962,129 um2                931,939 um2
+Power at the workload           261.5 mW                   237.2 mW
+IR drop, VPWR                   2.19 mV                    1.77 mV
+Setup slack at ss               +0.109 ns                  +0.056 ns
+Hold slack at ff                +0.066 ns                  +0.022 ns
+Mean core_clk arrival           4.579 ns (ss), 2.557 ns    4.260 ns (ss), 2.375 ns
+                                (tt), 1.705 ns (ff)        (tt), 1.577 ns (ff)
+Mean ring_clk arrival           2.823 ns (ss), 1.569 ns    2.773 ns (ss), 1.531 ns
+                                (tt), 1.044 ns (ff)        (tt), 1.018 ns (ff)
+core_clk port register skew,    0.359 ns                   0.213 ns
 func, ss
 SPEF of the hand-off views      router's extraction        open extractor, as sign-off
-Largest model difference        10 ps at ss, 2 ps at ff    9 ps at ss, 1 ps at ff
+Largest model difference        10 ps at ss, 2 ps at ff    10 ps at ss, 2 ps at ff
 Kit                             updated kit                updated kit
 ==============================  =========================  ==========================
 
@@ -518,11 +523,11 @@ takes the frozen database (section 11). The revision's SPEF views come from
 the open extractor with the update's raised rules, the parasitics that its
 final timing and its sign-off read (equal to the final timing's SPEF apart
 from the date line), and its timing models are written from them. The
-models agree with the revision's own timing on the same SPEF within 9 ps at
-ss and 1 ps at ff in the functional mode, and within 7 ps at ss and 1 ps at
-ff in the shift mode. The port slacks of the block differ by up to 0.31 ns
-at ss between the open extractor's SPEF and the router's, in both
-directions (up_data[0]: hold 0.308 ns lower, setup 0.278 ns higher), since
+models agree with the revision's own timing on the same SPEF within 10 ps
+at ss and 2 ps at ff in the functional mode, and within 7 ps at ss and 1 ps
+at ff in the shift mode (R18). On R15 the port slacks of the block differed
+by up to 0.31 ns at ss between the open extractor's SPEF and the router's,
+in both directions (up_data[0]: hold 0.308 ns lower, setup 0.278 ns higher), since
 the open extractor reads more capacitance on long upper-layer nets and the
 port budgets count from the mean clock arrival of the extracted trees. A top
 that reads the revision's views therefore sees the figures of sign-off.

@@ -1373,6 +1373,14 @@ the layout of commit 7a9028f and 184 in R05, so L_swap must be measured again on
 it. R06 also holds three xnor3_1 in the hole fill, which the ECO must rebuild
 from allowed cells, and that rebuild is not included in L_swap.
 
+From R16 on, a closure step after routing also repairs on the sign-off
+command's parasitics (section 13.8), and on R16 it found nothing to repair.
+The margin was measured directly on the frozen database of R16, which a new
+netlist redraws: the ECO of R17 took the worst setup slack by sign-off from
++0.407 ns to +0.109 ns, a loss of 0.298 ns at the worst slack, so the
+frozen slack covers the kit update's loss. The endpoint by endpoint loss was
+not measured on R16.
+
 11 Kit Update
 =============
 
@@ -1468,6 +1476,16 @@ changed 2,913 standard cells (3.28%): 418 added (208 of them chain cells),
 raised tables the sign-off command read +0.367 ns of setup slack at ss and
 +0.067 ns of hold slack at ff, the latter at the input ports of the upstream
 interface.
+
+From R16 on, the frozen flow reads the SDC again behind each stage's
+parasitics, so no allowance for the port reference remains, and the ECO does
+the same behind its extraction. Its routed repair also repairs only the ends
+under the aim. On the frozen database of R16, which carries the stream reset
+of the Interface Specification, section 4.2, the ECO of run R17 left no
+banned instance, moved no macro or pin and changed 2,290 standard cells
+(2.64%): 351 added, 1,937 resized and 2 unchanged cells moved. The sign-off
+command read +0.109 ns of setup slack at ss and +0.066 ns of hold slack at ff
+on the raised tables.
 
 12 Model Checking
 =================
@@ -1760,23 +1778,24 @@ registers, still above both aims.
 ------------
 
 Run R15 is the revision of commit f4cb592 (the RTL freeze of section 13.6 and
-the flow of section 13.7), built by ``make revb`` at 8 threads. The following
-table gives the recovery targets against the ECO database of release 1.4, by
-the sign-off command with the raised tables; R13 is the last run on the
-frozen RTL.
+the flow of section 13.7), built by ``make revb`` at 8 threads. Run R18 is
+the revision on the RTL with the stream reset and the floorplan of section
+13.8, commit 344b13d. The following table gives the recovery targets
+against the ECO database of release 1.4, by the sign-off command with the
+raised tables. R13 is the last run on the RTL of commit 7a9028f.
 
-===============================  ==============  ==============  ==============  ==============
-Figure                           R11             R13             R15             Target
-===============================  ==============  ==============  ==============  ==============
-Power at the workload            260.19 mW       255.04 mW       234.77 mW       247.19 mW
-Standard-cell area               956,630 um2     930,395 um2     917,052 um2     908,798 um2
-Placed standard cells            89,232          78,373          80,412          none
-Setup slack at ss                +0.367 ns       +0.188 ns       +0.135 ns       >= 0
-Hold slack at ff                 +0.067 ns       +0.061 ns       +0.028 ns       >= 0
-Clock skew, all registers        0.498 ns        0.643 ns        0.534 ns        0.30 ns
-Clock skew, port registers       0.188 ns        0.250 ns        0.225 ns        under 0.20 ns
-Clock network power              40.05 mW        36.19 mW        33.33 mW        none
-===============================  ==============  ==============  ==============  ==============
+===============================  ==============  ==============  ==============  ==============  ==============
+Figure                           R11             R13             R15             R18             Target
+===============================  ==============  ==============  ==============  ==============  ==============
+Power at the workload            260.19 mW       255.04 mW       234.77 mW       237.18 mW       247.19 mW
+Standard-cell area               956,630 um2     930,395 um2     917,052 um2     931,939 um2     908,798 um2
+Placed standard cells            89,232          78,373          80,412          79,941          none
+Setup slack at ss                +0.367 ns       +0.188 ns       +0.135 ns       +0.056 ns       >= 0
+Hold slack at ff                 +0.067 ns       +0.061 ns       +0.028 ns       +0.022 ns       >= 0
+Clock skew, all registers        0.498 ns        0.643 ns        0.534 ns        0.649 ns        0.30 ns
+Clock skew, port registers       0.188 ns        0.250 ns        0.225 ns        0.213 ns        under 0.20 ns
+Clock network power              40.05 mW        36.19 mW        33.33 mW        36.07 mW        none
+===============================  ==============  ==============  ==============  ==============  ==============
 
 On R15 the flow's final timing agrees with the sign-off command within
 0.2 ps at the worst setup slack, 0.1 ps at the worst hold slack and 8.7 ps in
@@ -1788,8 +1807,15 @@ The power target is met, 9.8% under R11, by the gated SRAM write clocks
 run R12 (the margins, the placement and clock tree, and synthesis with the
 derived margins and the open extractor), R14 (the gated write clocks, which
 cost area) and R15 (the repairs' own allowances, section 13.7). R15 is 4.1%
-under R11, and its figure stands in the sign-off command's pending list.
-Both skew aims are missed.
+under R11. R18, on the RTL with the stream reset, meets the power target
+(8.8% under R11) and misses the area target by 23,141 um2 (2.6% under R11,
+section 13.8), and its figure stands in the sign-off command's pending list.
+Both skew aims are missed in R15 and R18. On R18 the flow's final timing
+agrees with the sign-off command within 0.9 ps, 0.2 ps and 2.5 ps at the
+worst slacks, and within 4 ps at 999 of the 1,000 worst setup endpoints. The
+last, scan_out[14], is read 278 ps (2.90% of the period) lower by the flow
+than by sign-off, so the bound of section 13.2 is missed at that output port,
+on the safe side. Its cause was not traced.
 
 13.6 Gated SRAM Write Clocks
 ----------------------------
@@ -1864,3 +1890,27 @@ whose 165 high-fanout nets synthesis leaves to layout, and it resizes about
 speed is set. The area target of 908,798 um2 is therefore missed after five
 attempts, by 8,254 um2 (R15).
 
+
+13.8 Floorplan on the Stream Reset RTL
+--------------------------------------
+
+The stream reset of the Lobatse-DIBR Interface Specification, section 4.2,
+adds a fourth reset synchronizer and moves nine flops of each input stream
+to it. Revision B was built again from synthesis on that RTL (R18), and its
+synthesis drew 61,196 cells against 62,786, mostly in the hole fill and the
+projection, which the change does not touch. Its placement then crowded the
+channel between the two z-buffer rows, where the banks' pin registers and
+the crossbar meet, and global routing failed: 707 nets crossed the edge of
+the area in front of bank 1 over 702 tracks, and the setup repair on the
+detoured routes started from -3.16 ns on 925 ends. Revision B therefore
+lifts z-buffer set 1 by 40 um, which widens that channel from 110 um to
+150 um. The first-route overflow falls from 43,316 to 25,229 tracks and the
+repair on global routes from 925 ends to 14. A lift of 25 um still left 660
+ends. The frozen and ECO databases keep the plan of section 8.
+
+The closure step of section 13.3 runs in every flow from R16 on. On R18 it
+upsized one clock tree buffer (clkbuf_6_10_0_core_clk, to clkbuf_16) and one
+slew buffer, whose nets sign-off read at up to 0.85 ns against the 0.75 ns
+limit, and changed nothing else. R18's area of 931,939 um2 misses the target
+by 23,141 um2. What adds the area is the same repair after the clock tree as
+in R15, and the lift takes 40 um of row height from the central logic.

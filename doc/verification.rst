@@ -262,7 +262,10 @@ Control logic (bar 14)  19 of 20 (95%)        18 of 20
 ======================  ====================  ==========================
 
 The release run of R08 (commit 4fb11c0) drew the same mutants and got the same
-counts and survivors. The survivors of R06 are mutants 2, 7 and 21 of the
+counts and survivors. The whole sign-off run of R16 (commit 6d0bdba, RTL of
+commit 8018c63) got the same counts, 27 of 30 and 19 of 20, with the same
+four survivors, the depth write epoch match now drawn as mutant 98 of the
+control draw, and line coverage of 100% and branch coverage of 99.56%. The survivors of R06 are mutants 2, 7 and 21 of the
 all-module draw and mutant 99 of the control draw, with mutant 107 set aside,
 the same as in the rerun on commit 67c8a99 (section 3.1). The merge mutant 94
 was caught by the receding run. In the pre-freeze run on commit 7a9028f there

@@ -37,12 +37,16 @@ R12     fb39f54    trials      +0.044    0.000     +0.071    601 (2)   0      0.
 R13     8e34724    sign-off    +0.188    0.000     +0.061    1534 (2)  0      0.930 mm2 cells, SIGNOFF OPEN   ``r13_revision_b.rst``
 R14     3c96444    sign-off    +0.144    0.000     +0.098    799 (2)   0      0.945 mm2 cells (3)             ``r14_revision_b_sram_clocks.rst``
 R15     f4cb592    sign-off    +0.135    0.000     +0.028    1008 (2)  0      0.917 mm2 cells, SIGNOFF OPEN   ``r15_revision_b_repair_allowances.rst``
+R16     344b13d    sign-off    +0.407    0.000     +0.055    470 (1)   0      0.958 mm2 cells, SIGNOFF PASS   ``r16_stream_reset_databases.rst``
+R17     344b13d    ECO         +0.109    0.000     +0.066    n/a       0      0.962 mm2 cells, SIGNOFF PASS   ``r16_stream_reset_databases.rst``
+R18     344b13d    sign-off    +0.056    0.000     +0.022    542 (2)   0      0.932 mm2 cells, SIGNOFF OPEN   ``r16_stream_reset_databases.rst``
 ======  =========  ==========  ========  ========  ========  ========  =====  ==============================  ================================
 
 (1) overflow after the first global route, in R03 to R05 as gcell edges one
 track over their adjusted capacity, in R06 and R08 as tracks over that
-capacity (R06: 705 tracks on 561 edges, R08: 645 on 479), none over the real
-tracks; examined in R08, section 4. Detailed routing was clean.
+capacity (R06: 705 tracks on 561 edges, R08: 645 on 479, R16: 470 on 351),
+none over the real tracks; examined in R08, section 4. Detailed routing was
+clean.
 
 (3) SIGNOFF FAIL on a stale pending row of the power goal, which passed;
 see section 3 of the record.
@@ -64,6 +68,10 @@ commit 1c937f7 (SIGNOFF PASS), in which the frozen configuration passed
 again on R08. The release run of release 1.4 at commit bdd5185 passed both
 configurations again on the same databases, with the timing models of the
 shift mode added to the hand-off views.
+
+R16, R17 and R18 are the databases on the RTL with the stream reset, each
+recorded by a whole sign-off run of ``make signoff SIGNOFF_FLAGS=--record``
+at commit 6d0bdba.
 
 ``signoff.csv`` holds the main figures that the sign-off command wrote with
 --record, and its record check compares later runs with them.
