@@ -23,8 +23,7 @@ specification against the figures that the sign-off command measured on
 them in the whole runs of `make signoff SIGNOFF_FLAGS=--record NUM_CORES=8`
 at commit 6d0bdba, which ran every stage again after a comment of the flow
 settings had changed, with the same final DEFs of the frozen database and
-revision B (record of R16 to R18,
-section 5). See `runs/` for every run.
+revision B (record of R16 to R18, section 5). See `runs/` for every run.
 
 | Target | Specification | Frozen (R16) | ECO (R17) | Revision B (R18) |
 |---|---|---|---|---|
@@ -91,9 +90,9 @@ databases built again from synthesis. Their make flow stays in the history:
 `make signoff` in a fresh clone of commit f2e50e4 builds R08, R11 and R15
 (its clean run took 132 minutes with exit 0), and `make gds` and `make revb`
 at commit 159be54 gave the final DEFs of R08 and R15 byte for byte again on
-the present machine. No ECO script or patch of
-those databases is needed by the new ones, since the kit-update ECO is a
-scripted stage that ran unchanged in kind on R16. The flow changes of commit
+the present machine. No ECO script or patch of those databases is needed by
+the new ones, since the kit-update ECO is a scripted stage that ran
+unchanged in kind on R16. The flow changes of commit
 344b13d that came with the rebuild are given in the record of R16 to R18,
 section 2: every database takes its pins from release 1.4's abstract, every
 flow reads the SDC again behind its parasitics and ends with the closure
