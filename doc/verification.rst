@@ -639,8 +639,11 @@ Fabric depth write epoch      Both assertions proved, with the stripe taller tha
 match                         included, since read_row is free in the proof
 ============================  =================================================================
 
-held_reset_needs_both, whose survivor is no longer drawn, is proved too. No
-mutant was proved equivalent by these proofs. They prove the invariants of
+held_reset_needs_both, whose survivor is no longer drawn, is proved too. Its
+counterpart for the stream reset, keep_reset_needs_both, has no proof. It
+runs in every testbench run, and it failed the core_reset run on a copy of
+the RTL whose stream reset synchronizer took core_rst_n alone. No mutant was
+proved equivalent by these proofs. They prove the invariants of
 the design, which the sign-off command does not read.
 
 4 Unit Testbenches

@@ -192,8 +192,9 @@ Open:
 - Nothing proves the new alignment rule itself: that a core reset discards
   no beat and leaves the streams no further apart, or that the stream reset
   asserts only with both pins. The testbench checks them, and the assertion
-  keep_reset_needs_both runs in every testbench run; the proofs carry only
-  the invariants that their induction needs.
+  keep_reset_needs_both runs in every testbench run (it failed the core_reset
+  run on a copy whose synchronizer took core_rst_n alone); the proofs carry
+  only the invariants that their induction needs.
 - The testbench accepts either outcome for a frame that may or may not have
   started at a core reset, when the ports cannot tell, and the bench's own
   seed resolves it as held; the lost outcome ran only in trial seeds. A
