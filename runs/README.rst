@@ -71,7 +71,8 @@ shift mode added to the hand-off views.
 
 R16, R17 and R18 are the databases on the RTL with the stream reset, each
 recorded by a whole sign-off run of ``make signoff SIGNOFF_FLAGS=--record``
-at commit 6d0bdba.
+at commit 6d0bdba. The release run of release 1.5 at commit 76d4d04 passed
+the frozen and ECO configurations again on R16 and R17.
 
 ``signoff.csv`` holds the main figures that the sign-off command wrote with
 --record, and its record check compares later runs with them.

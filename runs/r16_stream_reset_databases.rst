@@ -174,7 +174,6 @@ values), and sign-off's frozen check against R17 passes.
 * The closure step's repeater branch for a clock buffer that is already the
   strongest was written for R16's first build, whose violation the later
   build no longer has; no build has run it.
-* The release runs of R16 and R17 from a clean checkout.
 * The IR drop, port timing and clock figures of the Integration Notes,
   sections 5 to 9, were not measured again on R16.
 
@@ -200,3 +199,15 @@ The three configurations gave:
 Each wrote its figures to ``signoff.csv``. Mutants: 27 of 30 and 19 of 20
 in each run, with survivors 2, 7, 21 and 98 (the depth write epoch match,
 formerly drawn as 99). Coverage: 100% of lines and 99.56% of branches.
+
+6 Release Run
+=============
+
+In a fresh clone of commit 76d4d04 with an empty build folder, ``make
+signoff-frozen signoff-eco SIGNOFF_FLAGS=--release NUM_CORES=8`` built the
+frozen and ECO databases with the final DEFs of R16 and R17 byte for byte
+and the same ECO counts, ran the project's own checks, and gave SIGNOFF PASS
+on both configurations with --release: frozen 30 checks, its record check
+passing on all 17 recorded figures, and ECO 32 checks, its record and
+rebuilt checks passing (``excerpts/r16_r17_release.txt``). The make call
+took 76 minutes. This is release 1.5.

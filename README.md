@@ -101,13 +101,19 @@ revision B lifts z-buffer set 1 by 40 um.
 
 ## Release
 
-No release carries the new databases yet. Release 1.4 (commit bdd5185)
-signed off R08 and R11, which do not have the stream reset, and revision B
-is not signed off: its area target stands in `signoff/pending` (below), and
-`signoff run --release` accepts nothing open. The frozen and ECO
-configurations passed whole sign-off runs with --record on R16 and R17 at
-commit 6d0bdba (SIGNOFF PASS, 29 and 31 checks); their release runs from a
-clean checkout have not been made.
+Release 1.5 is commit 76d4d04, with the frozen database of R16 and the ECO
+database of R17, both with the stream reset. In a fresh clone of that
+commit with an empty build folder, `make signoff-frozen signoff-eco
+SIGNOFF_FLAGS=--release NUM_CORES=8` built both databases with final DEFs
+byte for byte those of R16 and R17 and the same ECO counts (2.64%), ran the
+project's own checks, and gave SIGNOFF PASS on both configurations: frozen
+30 checks (its record check passed, 17 of 17 figures), ECO 32 checks (record
+and rebuilt checks passed), in 76 minutes
+(`runs/excerpts/r16_r17_release.txt`). Commits after 76d4d04 change
+documents alone. Revision B is not in the release: its area target stands in
+`signoff/pending` (below), and `signoff run --release` accepts nothing
+open. Release 1.4 (commit bdd5185) carried R08 and R11, which do not have
+the stream reset.
 
 Release 1.4 (commit bdd5185) passed `signoff run --release` on both of its
 configurations, from a clean checkout, with the timing models of the shift
@@ -141,7 +147,8 @@ Closed:
   catches it (the bank tail join, caught since the full-rate bound).
 - The frozen and ECO databases on the stream reset RTL: whole sign-off runs
   with --record, SIGNOFF PASS (R16: 29 checks, R17: 31 checks), with the
-  project's own checks passing in the same make call. Their pins, pin
+  project's own checks passing in the same make call, and release 1.5 from a
+  clean checkout (SIGNOFF PASS with --release, 30 and 32 checks). Their pins, pin
   shapes, layers and outline are those of release 1.4, and the hand-off
   views in `views/generated/` are those of R17.
 - The kit-update ECO on R16: 0 banned instances left, no macro or pin moved,
@@ -177,8 +184,6 @@ Open:
   enables of wide register banks, as in R15. No RTL change for area was
   made, since the stream reset was the only change asked of this RTL. No
   release of revision B can be named while it is open.
-- No release carries R16 and R17: their `signoff run --release` from a clean
-  checkout has not been made.
 - Clock skew over all core_clk registers rose to 0.748 ns on R16 and 0.797
   ns on R17 (R08: 0.491 ns), set by the gated branches of z-buffer set 0
   (clockgate$_2 of bank 0, mean 5.005 ns, and clockgate$_1 of bank 2, up to
