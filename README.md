@@ -112,10 +112,10 @@ and rebuilt checks passed), in 76 minutes
 (`runs/excerpts/r16_r17_release.txt`). Commits after 76d4d04 change
 documents alone. Revision B is not in the release: its area target stands in
 `signoff/pending` (below), and `signoff run --release` accepts nothing
-open. Release 1.4 (commit bdd5185) carried R08 and R11, which do not have
-the stream reset.
+open.
 
-Release 1.4 (commit bdd5185) passed `signoff run --release` on both of its
+Release 1.4 (commit bdd5185) carried R08 and R11, which do not have the
+stream reset, and passed `signoff run --release` on both of its
 configurations, from a clean checkout, with the timing models of the shift
 mode added to the hand-off views. Releases 1.0 to 1.3 (commits c466f13,
 4fb11c0, 805aac7 and 1c937f7) carried the earlier databases R06, R07 and R08
